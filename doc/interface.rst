@@ -1,0 +1,265 @@
+mitre-sbuf interface
+====================
+
+This note gives what is seen at the ports and registers of ``sbuf_top``.
+Timing inside the buffer is in the specification (mitre-sbuf specification).
+
+Ports
+-----
+
+Port p runs from 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 888 ps
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 5 ns, asynchronous
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ingress<p>_valid``
+     - in
+     - 1
+     - core_clk
+     - a beat is on the bus
+   * - ``ingress<p>_first``
+     - in
+     - 1
+     - core_clk
+     - the beat is the first of a cell
+   * - ``ingress<p>_dest``
+     - in
+     - 3
+     - core_clk
+     - destination port, with the first beat
+   * - ``ingress<p>_data``
+     - in
+     - 128
+     - core_clk
+     - beat data
+   * - ``ingress<p>_credit``
+     - out
+     - 1
+     - core_clk
+     - one staging entry freed (one credit for one cell)
+   * - ``egress<p>_valid``
+     - out
+     - 1
+     - core_clk
+     - a beat is on the bus
+   * - ``egress<p>_first``
+     - out
+     - 1
+     - core_clk
+     - the beat is the first of a cell
+   * - ``egress<p>_data``
+     - out
+     - 128
+     - core_clk
+     - beat data
+   * - ``egress<p>_credit``
+     - in
+     - 1
+     - core_clk
+     - the neighbour returns one credit (room for one cell)
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - a register access is offered
+   * - ``ring_in_write``
+     - in
+     - 1
+     - ring_clk
+     - the access is a write
+   * - ``ring_in_addr``
+     - in
+     - 14
+     - ring_clk
+     - node (bits 13 to 10) and register (bits 9 to 0)
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring_clk
+     - write data
+   * - ``ring_out_ready``
+     - out
+     - 1
+     - ring_clk
+     - an access offered now is accepted
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - the access has been performed (one cycle)
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring_clk
+     - read data with ``ring_out_valid`` (0 for a write)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode (0 in functional mode)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     - core_clk, ring_clk
+     - scan chains: 4p to 4p+3 run through ``u_slice<p>``, 32 to 34 through the top's core_clk registers, 35 through the ring_clk registers
+
+Ingress cell bus
+----------------
+
+A cell is four beats on consecutive cycles with ``ingress<p>_valid`` high, and ``ingress<p>_first`` and ``ingress<p>_dest`` on the first beat.
+A new cell may start in the cycle after the last beat of the previous one, at any phase.
+The sender holds one credit for each cell it may send.
+After a core reset it holds none, and the buffer gives 16 credits, one pulse of ``ingress<p>_credit`` a cycle, starting within 8 cycles of the reset's release.
+Afterwards the buffer returns one credit for every cell taken, admitted or dropped.
+A sender that starts a cell without a credit breaks the contract, and the buffer's behaviour is then undefined.
+During a core reset the buffer takes no beat and gives no credit.
+
+Egress cell bus
+---------------
+
+A cell leaves as four beats on consecutive cycles with ``egress<p>_valid`` high and ``egress<p>_first`` on the first beat.
+The buffer starts a cell only while it holds a credit, and uses one credit a cell.
+After a core reset it holds none, and the neighbour gives its credits again, one pulse of ``egress<p>_credit`` each, at most 8 outstanding.
+The neighbour must return one credit for each cell within 8 slots of the cell's first beat while it runs at line rate.
+A cell whose departure slot comes while no credit is held waits in a holding buffer of two cells.
+A cell that finds the holding buffer full is dropped and counted in the output's egress drop register.
+Cells of one output leave in the order of their departure slots, which is the order of their arrival slots and, within one arrival slot, of their ingress ports.
+
+Admission and drops
+-------------------
+
+Cells of one arrival slot are stamped in ingress port order.
+A cell is dropped at admission, and counted by cause, when its output already holds 1,024 cells (cap drop, counted per output), or when fewer than 22 banks report free addresses (bank drop, counted per ingress port).
+A cell is held from admission until the read request of its departure slot.
+An admitted cell always leaves, unless its output's holding buffer is full.
+It leaves at 4(D + 1) + 1 core cycles after the reset or later, where D is its departure slot, and no earlier than 37 cycles after its first beat entered the ingress port register.
+
+Resources where requests meet
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two picks of one pair on one bank
+     - cannot happen: the even port takes the lowest free bank and the odd port the highest, and with 22 free banks at least two remain
+   * - a read and a write on one bank in one slot
+     - both are done; the write and the read use the bank's two macros in different phases
+   * - two appends on one descriptor queue in one cycle
+     - both are kept, the even port's first
+   * - a booking racing a query on the same slot
+     - the top's in-flight compare excludes the booked bank
+   * - a cell for an output that holds 1,024 cells
+     - dropped and counted as a cap drop of that output
+   * - a batch while fewer than 22 banks have free addresses
+     - every cell of the batch is dropped and counted as a bank drop of its ingress port
+   * - an egress cell without a credit
+     - held in the holding buffer; dropped and counted when the buffer is full
+   * - a ring access during a core reset
+     - accepted only if offered before the reset; performed after the reset ends
+   * - a ring access during a ring reset
+     - not accepted (``ring_out_ready`` low); a started core access completes
+   * - the first ring access after a ring reset
+     - accepted once ``ring_out_ready`` rises, and performed
+
+Registers
+---------
+
+Registers are 32 bits wide and reached over the register ring.
+Node 0 to 7 is partition 0 to 7 and node 8 the top.
+A read of an unused address returns 0, and a write to a read-only register is ignored.
+Counters count up from 0 after a core reset and wrap at 2^32.
+
+Partition registers (node p):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - access
+     - meaning
+   * - 0x000
+     - RO
+     - identity, 0x5B0F0000 + p
+   * - 0x001
+     - RO
+     - cells received on the ingress (first beats)
+   * - 0x002
+     - RO
+     - cells sent on the egress
+   * - 0x003
+     - RO
+     - egress holding-buffer drops
+   * - 0x004
+     - RO
+     - free addresses of local banks 0 to 3, 8 bits each, bank 0 in bits 7 to 0
+   * - 0x005
+     - RO
+     - descriptor queue depth
+   * - 0x006
+     - RO
+     - egress credits held
+   * - 0x007
+     - RW
+     - scratch, 0 after a core reset
+
+Top registers (node 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - access
+     - meaning
+   * - 0x000
+     - RO
+     - identity, 0x5B0F0100
+   * - 0x010 + o
+     - RO
+     - cap drops of output o
+   * - 0x020 + p
+     - RO
+     - bank drops of ingress port p
+   * - 0x030 + o
+     - RO
+     - cells held for output o
+   * - 0x040
+     - RO
+     - banks reporting free addresses
+   * - 0x041
+     - RW
+     - scratch, 0 after a core reset
+   * - 0x042
+     - RO
+     - placement failures (no free bank for an admitted cell); 0 in correct operation

@@ -1,0 +1,304 @@
+mitre-sbuf specification
+========================
+
+mitre-sbuf is the cell buffer of one group of eight 100G ports in a 25.6 Tb/s switch.
+A 64-byte cell arrives as four 128-bit beats on a credit-based cell bus, is stored in one of 32 payload banks, and leaves on its destination port in the slot that an output-queued switch would have used.
+The design is built in ASAP7 at 1.125 GHz (888 ps) as a top level, ``sbuf_top``, with eight copies of one hardened partition, ``sbuf_slice``.
+Instance ``u_slice<p>`` serves port p.
+
+A slot is four core cycles, the time of one cell on one port, so each port carries 144 Gb/s.
+In every slot at most eight cells arrive and at most eight leave.
+The port-level behaviour, the registers and the credit contracts are in the interface document (mitre-sbuf interface).
+
+Levels, clocks and resets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - top level
+     - ``sbuf_top``
+     - stamper, placement unit, spine repeaters, read merge, ring master
+   * - partition
+     - ``sbuf_slice``
+     - one master, instances ``u_slice0`` to ``u_slice7``
+   * - core clock
+     - ``core_clk``
+     - 888 ps; also the scan shift clock at 10 ns
+   * - ring clock
+     - ``ring_clk``
+     - 5 ns, asynchronous to ``core_clk``, clocks only the ring master's front end
+   * - resets
+     - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous, active low; synchronized in the top, synchronous resets inside
+   * - modes
+     - ``func``, ``shift``
+     - shift runs every clock at 10 ns with ``scan_en`` high
+   * - sizing parameter
+     - ``BANKS``
+     - payload banks per partition, 4 (3 is supported)
+
+Time base
+---------
+
+Every unit counts the same core cycle number T from the end of the core reset.
+The phase is T mod 4 and the slot is T div 4, taken modulo 1024 (10 bits) wherever a slot is carried.
+The top synchronizes ``core_rst_n`` and sends ``core_rst_sync`` to every partition through the same number of register stages as its own logic sees, so the cycle counters of all nine units start in the same cycle.
+Cycle 0 is the first cycle after the reset is released at the unit, and it is phase 0 of slot 0.
+
+Below, t0 = 4s is the first cycle of slot s, and "valid in cycle x" means that a register's output holds the value during cycle x.
+A spine hop is one cycle: a register in the sending unit, wires and repeaters in the top, and a register in the receiving unit.
+
+Data flow
+---------
+
+1. The ingress of partition p registers each beat in its port register.
+   The cycle c in which the first beat of a cell is in the port register defines the cell's batch, the slot c div 4.
+   A port delivers at most one first beat per slot, so a batch holds at most one cell per port.
+   The beats are written into the staging memory, and the arrival (destination) goes to the top with the first beat.
+2. The stamper gives each cell of the batch its departure slot D = max(s + L, next[out]), in port order, with L = 8.
+   Before a cell gets a slot it is dropped when its output already holds 1,024 cells, or when fewer than 22 banks have free addresses.
+   Every stamped cell is placed, so no departure slot is left unused behind a failed placement.
+3. The placement unit places the batch in four iterations, one per cycle.
+   Iteration i places the cells of ports 2i (even) and 2i+1 (odd).
+   It sends both departure slots to all partitions, each partition answers with the bank bits booked at those slots, and the top merges the answers into one map of 8 x BANKS banks.
+   A bank is excluded when it is booked to read at either departure slot, already picked for this batch (the bank-reservation register), booked by a pick that the map cannot show yet (the in-flight compare), or without free addresses.
+   The even port takes the lowest free bank and the odd port the highest, counted from a start bank that advances by one every slot.
+4. The pick is broadcast.
+   The bank's partition pops a free address, books the read at slot D in its reservation map, selects the ingress port's write bus for the batch's write, and returns the address.
+   The top merges the returned addresses and broadcasts the descriptor (destination, bank, address, D).
+   The destination's partition appends it to its descriptor queue.
+5. The ingress reads each cell from staging on the batch's fixed schedule and drives it onto its own write bus, without waiting for the pick.
+   A dropped cell's beats go out, but no bank selects them.
+6. One slot ahead of slot D the egress of the output broadcasts a read request (bank, address).
+   The bank's partition reads the cell in slot D, frees the address, and drives the beats onto read lane ``out``.
+   The top ORs the eight partitions' lanes and delivers lane ``out`` to its partition.
+7. The egress sends the cell when it holds a credit from its neighbour.
+   A cell that arrives without a credit waits in a two-cell holding buffer, and a cell that finds the buffer full is dropped and counted.
+
+Global bank g lies in partition g div BANKS as its local bank g mod BANKS.
+
+Pipeline
+--------
+
+The cycles below are those of batch s, counted from t0 = 4s.
+Iteration i (0 to 3) adds i to every step from the query on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - step
+   * - 0 to 3
+     - slice ingress
+     - first beat valid in the port register (cycle c)
+   * - c + 1
+     - slice
+     - ``spine_arrival_valid``, ``spine_arrival_dest`` out register
+   * - c + 2
+     - top
+     - arrival in register
+   * - 6
+     - top
+     - batch register complete
+   * - 7
+     - top
+     - stamping and admission
+   * - 8 + i
+     - top
+     - ``spine_query_*`` out register (slots of ports 2i and 2i+1)
+   * - 9 + i
+     - slice
+     - query in register; map read address and stale flag
+   * - 10 + i
+     - slice
+     - map read data
+   * - 11 + i
+     - slice
+     - ``spine_answer0``, ``spine_answer1`` out register
+   * - 12 + i
+     - top
+     - answers in register; merge, in-flight compare, rotation
+   * - 13 + i
+     - top
+     - pick: lowest and highest free bank, bank-reservation register update
+   * - 14 + i
+     - top
+     - ``spine_pick_*`` out register
+   * - 15 + i
+     - slice
+     - pick in register; address pop, booking queued, write-bus select recorded
+   * - 16 + i
+     - slice
+     - ``spine_addr*`` out register
+   * - 17 + i
+     - top
+     - addresses in register, merged
+   * - 18 + i
+     - top
+     - ``spine_desc_*`` out register
+   * - 19 + i
+     - slice
+     - descriptor in register; appended to the descriptor queue
+   * - 15 + k
+     - slice ingress
+     - staging read address for beat k (k = 0 to 3)
+   * - 17 + k
+     - slice ingress
+     - ``spine_wbus`` out register holds beat k
+   * - 18 + k
+     - bank's slice
+     - write bus in register holds beat k
+   * - 19 + k
+     - bank's slice
+     - bank write register holds beat k; the macro captures it at the end of the cycle
+
+The first payload write is captured at the end of cycle 19.
+With the worst alignment (first beat in cycle 0) the latency from the ingress port register to the first payload write is 20 cycles, inside the specification's 24.
+At most one added stage fits on this path.
+
+For a read at slot D, counted from 4D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - step
+   * - -1
+     - output's slice
+     - ``spine_rreq_*`` out register
+   * - 0
+     - bank's slice
+     - read request in register
+   * - 1 + k
+     - bank's slice
+     - read address for beat k presented to the macro (A for beats 0 and 1, B for 2 and 3)
+   * - 3 + k
+     - bank's slice
+     - ``spine_lane`` out register holds beat k on lane ``out``
+   * - 4 + k
+     - output's slice
+     - ``spine_lane_in`` register holds beat k
+   * - 5 + k
+     - output's slice
+     - egress port register, when a credit is held
+
+Each bank has two payload macros.
+Macro A holds beats 0 and 1 and macro B beats 2 and 3 of each of 128 cells, at address {cell, beat bit 0}.
+Writes reach A in phases 3 and 0 and B in phases 1 and 2; reads reach A in phases 1 and 2 and B in phases 3 and 0.
+One read and one write per slot therefore never meet on one macro.
+The address of a read is freed in the cycle of its last macro access, so a later pick can never overwrite a cell that is still being read.
+
+Latency L of 8 slots leaves the descriptor of the last pair of a batch at least 8 cycles between its append and the read request of its departure slot.
+
+Placement bound
+---------------
+
+For one pair the merged map excludes at most 7 banks booked at the even departure slot, 7 at the odd one, and 6 already picked in this batch, so 20.
+Both picks then succeed with 22 banks.
+BANKS of 3 or 4 gives 24 or 32 banks and keeps 2 or 10 spare.
+The stamper's admission check keeps at least 22 banks with free addresses, and the rotating start keeps banks evenly filled.
+This is the scheme of Li and Elhanany, "A Pipelined Memory Management Algorithm for Distributed Shared Memory Switches", section V, with N = 8 and processing speedup s = 4, whose bound N(N+3s)/(2s) is 20. Merging both departure maps costs two more banks.
+
+A partition reports a bank free (``spine_free``) while it holds at least 4 free addresses.
+Between the report and the pop at most two picks of the bank can be in flight (one per batch), so a reported bank always has an address for its pick.
+
+Reservation map and in-flight compare
+-------------------------------------
+
+Each partition keeps two equal copies of its reservation map, one per query port, in 64x64 two-port register files.
+Word D div 16 holds slots 16(D div 16) to 16(D div 16)+15, 4 bits each, bit 4(D mod 16) + b for local bank b.
+Bookings enter a write queue of four and are written one a cycle into both copies, with the write mask.
+One stale flag per slot (1,024 flip-flops) is set in the first cycle of slot x + 1 for slot x, and masks that slot out of query answers.
+The first booking into a stale slot writes all four bits of the slot, its own set and the others cleared, and clears the flag.
+Departure slots therefore may lie up to 1,023 slots ahead, and the 1,024-cell output cap is the limit that binds.
+
+A booking picked in cycle P (pick out register) is in the partition's write queue from P + 2 and written at the latest by the end of P + 5.
+A query whose map read is captured at the end of cycle Q + 1 sees bookings with P + 6 <= Q + 1.
+The top therefore keeps the picks of the last 12 cycles (24 entries of bank and slot) and ORs every entry whose slot equals either departure slot of the pair into the exclusion map.
+Picks of the same batch are covered by the bank-reservation register as well.
+
+Stamper
+-------
+
+held[o] counts the cells admitted for output o that have not yet been requested for reading (the output's ``spine_rreq_valid`` decrements it).
+next[o] is the first departure slot not yet given to output o.
+For the cells of a batch in port order, rank is the number of earlier cells of the batch with the same destination.
+A cell is admitted when held[o] + rank < 1024 and at least 22 banks report free addresses; its slot is max(s + 8, next[o]) + rank.
+The top keeps slots with one more bit internally, so that max() is exact.
+
+Egress
+------
+
+The egress keeps the head of its descriptor queue in a register and sends its read request in the last cycle of slot D - 1.
+A cell arriving on the lane is sent at once when the egress holds a credit and the holding buffer is empty.
+Otherwise it enters the holding buffer of two cells, which sends its oldest cell whenever a credit is held.
+A cell that finds the buffer full is dropped and counted in the egress drop register.
+
+Descriptor queue
+----------------
+
+1,024 entries of 22 bits (bank, address, departure slot) in four 256x32 macros, entry n in macro n mod 4.
+Up to two appends a cycle and one head read a slot.
+An append that meets the head read on one macro waits in a short buffer.
+
+Ingress and staging
+-------------------
+
+Staging holds 16 cells, 64 beats of 128 bits, in two 64x64 two-port register files (the low and high 64 bits).
+Cells leave staging in arrival order on the batch schedule, so staging is a ring of 16 cells.
+After a core reset the ingress gives 16 credits, one a cycle, and then one credit for each cell read from staging.
+
+Register ring
+-------------
+
+The ring master in the top sends one access at a time round the ring: top, ``u_slice0`` to ``u_slice7``, and back.
+Each node registers the ring in one cycle.
+The node whose number matches performs the access, puts the read data in place, and sets ``done``.
+The front end on ``ring_clk`` passes each access to the core side by a four-phase request and acknowledge handshake through two-stage synchronizers.
+
+Resets
+------
+
+A core reset alone empties the buffer: staging, banks, maps, queues, counters and credits.
+Both neighbours must treat credits as void and start again from zero.
+During a core reset no ingress credit is given and no egress cell is sent.
+An access on the ring that was pending when the core reset came is performed after the core reset ends.
+A ring reset alone leaves traffic running.
+It does not abort a core access that has started, and the front end raises its next request only when the synchronized core busy flag and the acknowledge are both low.
+``ring_out_ready`` is low during either reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per partition
+     - use
+   * - payload
+     - fakeram_256x128
+     - 2 x BANKS
+     - beats 0 and 1 in A, 2 and 3 in B, 128 cells per bank
+   * - descriptor queue
+     - fakeram7_256x32
+     - 4
+     - 1,024 entries, interleaved by entry
+   * - reservation map
+     - fakeregfile_64x64
+     - 2
+     - 1,024 slots by 4 banks, one copy per query port
+   * - staging
+     - fakeregfile_64x64
+     - 2
+     - 64 beats of 128 bits
+
+Every macro sits behind a wrapper module.
+The views of these macros have a typical corner only, so timing figures that rest on them are estimates.
