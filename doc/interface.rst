@@ -150,7 +150,9 @@ Egress cell bus
 A cell leaves as four beats on consecutive cycles with ``egress<p>_valid`` high and ``egress<p>_first`` on the first beat.
 The buffer starts a cell only while it holds a credit, and uses one credit a cell.
 After a core reset it holds none, and the neighbour gives its credits again, one pulse of ``egress<p>_credit`` each, at most 8 outstanding.
-The neighbour must return one credit for each cell within 8 slots of the cell's first beat while it runs at line rate.
+The neighbour gives 8 credits after a core reset.
+While it runs at line rate it must return the credit of each cell within 6 slots of the cell's first beat, which leaves the buffer 8 cycles for its own credit path.
+A later credit is a credit gap, which the holding buffer absorbs up to two cells.
 A cell whose departure slot comes while no credit is held waits in a holding buffer of two cells.
 A cell that finds the holding buffer full is dropped and counted in the output's egress drop register.
 Cells of one output leave in the order of their departure slots, which is the order of their arrival slots and, within one arrival slot, of their ingress ports.
@@ -160,9 +162,24 @@ Admission and drops
 
 Cells of one arrival slot are stamped in ingress port order.
 A cell is dropped at admission, and counted by cause, when its output already holds 1,024 cells (cap drop, counted per output), or when fewer than 22 banks report free addresses (bank drop, counted per ingress port).
+When a batch fails the bank check, every cell of it is counted as a bank drop, also a cell whose output is full.
 A cell is held from admission until the read request of its departure slot.
 An admitted cell always leaves, unless its output's holding buffer is full.
-It leaves at 4(D + 1) + 1 core cycles after the reset or later, where D is its departure slot, and no earlier than 37 cycles after its first beat entered the ingress port register.
+It leaves at 4(D + 1) + 1 core cycles after the reset or later, where D is its departure slot, and no earlier than 37 cycles after its first beat entered the ingress port register when that beat came in phase 0 of its slot (36, 35 and 34 cycles for phases 1, 2 and 3).
+
+Resets
+------
+
+Both reset inputs are synchronized.
+The logic enters reset three ``ring_clk`` or four ``core_clk`` cycles after the input falls, and leaves it as many cycles after the input rises.
+Each reset input must be held low for at least eight cycles of its clock.
+A ring access accepted before a ring reset takes effect is dropped without ``ring_out_valid``.
+``ring_out_ready`` falls within four ``ring_clk`` cycles after ``core_rst_n`` falls.
+An access accepted before then is answered once.
+An access still on its way round the ring when the core reset takes effect is sent again after the reset ends.
+A write can therefore be performed before the reset, cleared by it, and performed again, and whether a written scratch register holds the value after the reset depends on that.
+Reads have no side effects.
+A ring reset alone leaves cell traffic running, and a core reset alone leaves the ring front end running.
 
 Resources where requests meet
 -----------------------------
@@ -226,7 +243,7 @@ Partition registers (node p):
      - free addresses of local banks 0 to 3, 8 bits each, bank 0 in bits 7 to 0
    * - 0x005
      - RO
-     - descriptor queue depth
+     - descriptors appended whose read request has not yet been sent
    * - 0x006
      - RO
      - egress credits held

@@ -206,21 +206,30 @@ The stamper's admission check keeps at least 22 banks with free addresses, and t
 This is the scheme of Li and Elhanany, "A Pipelined Memory Management Algorithm for Distributed Shared Memory Switches", section V, with N = 8 and processing speedup s = 4, whose bound N(N+3s)/(2s) is 20. Merging both departure maps costs two more banks.
 
 A partition reports a bank free (``spine_free``) while it holds at least 4 free addresses.
-Between the report and the pop at most two picks of the bank can be in flight (one per batch), so a reported bank always has an address for its pick.
+The placement unit uses the free bits that the admission check counted (the top's register in cycle 4s + 7) for all four pairs of batch s, so the bound of 22 banks holds for every pair.
+Between that report and the batch's own pop a bank can be popped at most once by each of the batches s - 3 to s, so a bank reported free always has an address for its pick.
+One more register stage on ``spine_free`` would still be safe, and two would not.
 
 Reservation map and in-flight compare
 -------------------------------------
 
-Each partition keeps two equal copies of its reservation map, one per query port, in 64x64 two-port register files.
-Word D div 16 holds slots 16(D div 16) to 16(D div 16)+15, 4 bits each, bit 4(D mod 16) + b for local bank b.
-Bookings enter a write queue of four and are written one a cycle into both copies, with the write mask.
+Each partition keeps two equal copies of its reservation map in 64x64 two-port register files.
+Word D mod 64 holds slots D mod 64, D mod 64 + 64, ... D mod 64 + 960, 4 bits each, bit 4(D div 64) + b for local bank b, so that bookings of neighbouring slots fall in different words.
+Bookings enter a booking queue of eight, and each copy writes them in order, one a cycle at its own head, with the write mask.
+A read and a write of one word of one copy in the same cycle would return undefined data, and either copy can serve either query port, so a query is read from a copy that does not write its word in that cycle.
+Only when both heads would write the word that a query reads does one copy wait a cycle (the one ahead, or copy 1 when both are level).
+A booking stays in the queue until both copies hold it, and a query answer ORs in the queued bookings of its slot.
+A queued first booking of a stale slot also masks that slot's bits in the map.
+The worst case is eight bookings in four cycles, which leaves five in the queue.
 One stale flag per slot (1,024 flip-flops) is set in the first cycle of slot x + 1 for slot x, and masks that slot out of query answers.
 The first booking into a stale slot writes all four bits of the slot, its own set and the others cleared, and clears the flag.
 Departure slots therefore may lie up to 1,023 slots ahead, and the 1,024-cell output cap is the limit that binds.
+Counted from its batch slot s a departure slot lies at most 1,025 slots ahead, but its query reads the map in slot s + 2 and its booking is written in slot s + 4 or later, so slot D - 1,024 has always passed by then.
 
-A booking picked in cycle P (pick out register) is in the partition's write queue from P + 2 and written at the latest by the end of P + 5.
-A query whose map read is captured at the end of cycle Q + 1 sees bookings with P + 6 <= Q + 1.
-The top therefore keeps the picks of the last 12 cycles (24 entries of bank and slot) and ORs every entry whose slot equals either departure slot of the pair into the exclusion map.
+A booking picked in cycle P (pick out register) is in the partition's booking queue from P + 2.
+A query whose map read is captured at the end of cycle Q + 1 sees every booking with P + 2 <= Q + 1, from the map or from the queue.
+The top keeps the picks of the last 12 cycles (24 entries of bank and slot) and ORs every entry whose slot equals either departure slot of the pair into the exclusion map.
+Twelve cycles are more than the partitions' queues need, and they also cover a partition that would show a booking only once it is written (P + 6 <= Q + 1), which needs nine.
 Picks of the same batch are covered by the bank-reservation register as well.
 
 Stamper
@@ -230,22 +239,25 @@ held[o] counts the cells admitted for output o that have not yet been requested 
 next[o] is the first departure slot not yet given to output o.
 For the cells of a batch in port order, rank is the number of earlier cells of the batch with the same destination.
 A cell is admitted when held[o] + rank < 1024 and at least 22 banks report free addresses; its slot is max(s + 8, next[o]) + rank.
-The top keeps slots with one more bit internally, so that max() is exact.
+The top keeps next[o] as its lead over s + 8, floored at zero and lowered by one every slot, so max() stays exact however long an output is idle.
 
 Egress
 ------
 
 The egress keeps the head of its descriptor queue in a register and sends its read request in the last cycle of slot D - 1.
+Cells start on slot boundaries, beat k in the egress port register in phase k + 1.
 A cell arriving on the lane is sent at once when the egress holds a credit and the holding buffer is empty.
-Otherwise it enters the holding buffer of two cells, which sends its oldest cell whenever a credit is held.
-A cell that finds the buffer full is dropped and counted in the egress drop register.
+Otherwise it enters the holding buffer of two cells, which sends its oldest cell in the first slot that starts with a credit held.
+A cell that arrives while the buffer is full and its oldest cell leaves takes that cell's place.
+A cell that finds the buffer full otherwise is dropped and counted in the egress drop register.
 
 Descriptor queue
 ----------------
 
 1,024 entries of 22 bits (bank, address, departure slot) in four 256x32 macros, entry n in macro n mod 4.
 Up to two appends a cycle and one head read a slot.
-An append that meets the head read on one macro waits in a short buffer.
+Appends are written in the cycle of the descriptor register.
+A head read that meets an append on its macro waits one cycle, and the next cycle's appends, at most two entries further on, cannot meet it again.
 
 Ingress and staging
 -------------------
@@ -294,7 +306,7 @@ Memories
    * - reservation map
      - fakeregfile_64x64
      - 2
-     - 1,024 slots by 4 banks, one copy per query port
+     - 1,024 slots by 4 banks, two copies, either serving either query port
    * - staging
      - fakeregfile_64x64
      - 2

@@ -1,0 +1,99 @@
+// Address merge: joins the popped addresses to their picks and broadcasts the descriptors.
+module sbuf_addr_merge
+  import sbuf_pkg::*;
+(
+  input  logic                           core_clk,
+  input  logic                           core_rst,
+
+  // PICK OUT REGISTER
+  input  logic [1:0]                     pick_valid,
+  input  logic [1:0][BANK_W-1:0]         pick_bank,
+  input  logic [1:0][SLOT_W-1:0]         pick_slot,
+  input  logic [1:0][PORT_W-1:0]         pick_dest,
+
+  // SPINE, FROM EACH PARTITION
+  input  logic [PORTS-1:0][1:0]          addr_valid,
+  input  logic [PORTS-1:0][ADDR_W-1:0]   addr0,
+  input  logic [PORTS-1:0][ADDR_W-1:0]   addr1,
+
+  // DESCRIPTOR OUT REGISTER
+  output logic [1:0]                     desc_valid,
+  output logic [1:0][PORT_W-1:0]         desc_dest,
+  output logic [1:0][BANK_W-1:0]         desc_bank,
+  output logic [1:0][ADDR_W-1:0]         desc_addr,
+  output logic [1:0][SLOT_W-1:0]         desc_slot
+);
+
+  // PICK PIPELINE
+  // Stage k holds the pick in cycle 4s + k + i, until the addresses arrive in stage 17.
+  logic [17:15][1:0]              stage_valid;
+  logic [17:15][1:0][BANK_W-1:0]  stage_bank;
+  logic [17:15][1:0][SLOT_W-1:0]  stage_slot;
+  logic [17:15][1:0][PORT_W-1:0]  stage_dest;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[16:15], pick_valid};
+    end
+    stage_bank <= {stage_bank[16:15], pick_bank};
+    stage_slot <= {stage_slot[16:15], pick_slot};
+    stage_dest <= {stage_dest[16:15], pick_dest};
+  end
+
+  // SPINE REGISTERS
+  logic [PORTS-1:0][1:0]         addr_valid_q;
+  logic [PORTS-1:0][ADDR_W-1:0]  addr0_q;
+  logic [PORTS-1:0][ADDR_W-1:0]  addr1_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      addr_valid_q <= '0;
+    end else begin
+      addr_valid_q <= addr_valid;
+    end
+    addr0_q <= addr0;
+    addr1_q <= addr1;
+  end
+
+  // MERGE
+  // Only the partition of the picked bank drives an address, the others drive zero.
+  logic [1:0]              merged_valid;
+  logic [1:0][ADDR_W-1:0]  merged_addr;
+  logic [1:0]              second_owner;
+
+  always_comb begin
+    merged_valid = '0;
+    merged_addr = '0;
+    second_owner = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      second_owner = second_owner | (merged_valid & addr_valid_q[p]);
+      merged_valid = merged_valid | addr_valid_q[p];
+      merged_addr[0] = merged_addr[0] | addr0_q[p];
+      merged_addr[1] = merged_addr[1] | addr1_q[p];
+    end
+  end
+
+  // DESCRIPTOR OUT REGISTER
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      desc_valid <= '0;
+    end else begin
+      desc_valid <= stage_valid[17];
+    end
+    desc_dest <= stage_dest[17];
+    desc_bank <= stage_bank[17];
+    desc_addr <= merged_addr;
+    desc_slot <= stage_slot[17];
+  end
+
+  // ASSERTIONS
+  // Every pick gets exactly one address, from the partition that owns the bank.
+  address_per_pick: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    merged_valid == stage_valid[17]);
+
+  single_owner: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    second_owner == '0);
+
+endmodule

@@ -1,0 +1,366 @@
+package sbuf_model_pkg;
+  import sbuf_tb_pkg::*;
+
+  class sbuf_model;
+
+    // CELLS, INDEXED BY CELL NUMBER
+    int cell_port[$];
+    int cell_dest[$];
+    int cell_epoch[$];
+    longint cell_in[$];                  // cycle with the first beat in the ingress port register
+    longint cell_out[$];                 // cycle with the first beat on the egress bus, -1 if none
+    longint cell_slot[$];                // arrival slot
+    longint cell_depart[$];              // departure slot D, -1 unless admitted
+    cause_t cell_cause[$];
+
+    // EPOCHS, ONE PER CORE RESET
+    longint epoch_start[$];              // first cycle with the reset pin released
+    longint epoch_zero[$];               // cycle 0 of the time base, modulo 4
+    longint epoch_end[$];                // cycle of the next reset, or the largest value
+
+    // EGRESS SIDE
+    int out_order[PORTS][$];
+    longint credit_at[PORTS][$];
+
+    // COUNTS OF THE LAST EPOCH RESOLVED
+    int received[PORTS];
+    int sent[PORTS];
+    int cap_drops[PORTS];
+    int bank_drops[PORTS];
+    int either_output[PORTS];
+    int either_port[PORTS];
+    int egress_drops[PORTS];
+    int admitted;
+    int exact_departures;
+    int late_departures;
+
+    // FIRST DROPS OF THE LAST EPOCH RESOLVED
+    longint first_cap_slot;
+    int first_cap_output;
+    int first_cap_held;
+    longint first_bank_slot;
+    longint last_bank_slot;
+    int first_bank_stored;
+    int first_bank_held;
+    int bank_batches;
+    int peak_held[PORTS];
+
+    // STAMPER STATE DURING RESOLUTION
+    longint departs[PORTS][$];
+    int kept[PORTS][$];
+    int held_from[PORTS];
+    int stored_from[PORTS];
+    longint next_slot[PORTS];
+
+    int errors;
+    int shown;
+
+    function new();
+      errors = 0;
+      shown = 0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (shown < 40)
+        $display("ERROR: %s", text);
+      else if (shown == 40)
+        $display("ERROR: further errors are not shown");
+      shown++;
+    endfunction
+
+    // RECORDING
+
+    function void start_epoch(longint start, longint zero);
+      epoch_start.push_back(start);
+      epoch_zero.push_back(zero);
+      epoch_end.push_back(64'h3FFF_FFFF_FFFF_FFFF);
+    endfunction
+
+    function void end_epoch(longint cycle);
+      epoch_end[epoch_end.size() - 1] = cycle;
+    endfunction
+
+    function int epoch();
+      return epoch_zero.size() - 1;
+    endfunction
+
+    function int add_cell(int port, int dest, longint in_cycle);
+      cell_port.push_back(port);
+      cell_dest.push_back(dest);
+      cell_epoch.push_back(epoch());
+      cell_in.push_back(in_cycle);
+      cell_out.push_back(-1);
+      cell_slot.push_back(-1);
+      cell_depart.push_back(-1);
+      cell_cause.push_back(VOID);
+      return cell_port.size() - 1;
+    endfunction
+
+    function int cells();
+      return cell_port.size();
+    endfunction
+
+    function void note_delivery(int port, int id, longint cycle);
+      cell_out[id] = cycle;
+      out_order[port].push_back(id);
+    endfunction
+
+    function void note_credit(int port, longint cycle);
+      credit_at[port].push_back(cycle);
+    endfunction
+
+    function longint slot_of(int ep, longint cycle);
+      return (cycle - epoch_zero[ep]) >>> 2;
+    endfunction
+
+    // RESOLUTION
+    // Cells are stamped batch by batch in port order. Where the bank rule cannot be decided from the cells stored,
+    // the batch's fate is read from the egress: a batch with a delivered cell was not dropped for banks.
+
+    function void resolve(int ep);
+      longint zero = epoch_zero[ep];
+      longint stop = epoch_end[ep];
+      int by_key[longint];
+      longint key;
+      int batch[$];
+      longint batch_slot;
+
+      foreach (received[o]) begin
+        received[o] = 0;
+        sent[o] = 0;
+        cap_drops[o] = 0;
+        bank_drops[o] = 0;
+        either_output[o] = 0;
+        either_port[o] = 0;
+        egress_drops[o] = 0;
+        held_from[o] = 0;
+        stored_from[o] = 0;
+        next_slot[o] = 0;
+        peak_held[o] = 0;
+        departs[o].delete();
+        kept[o].delete();
+      end
+      admitted = 0;
+      exact_departures = 0;
+      late_departures = 0;
+      first_cap_slot = -1;
+      first_cap_output = -1;
+      first_cap_held = -1;
+      first_bank_slot = -1;
+      last_bank_slot = -1;
+      first_bank_stored = -1;
+      first_bank_held = -1;
+      bank_batches = 0;
+
+      // batches
+      for (int id = 0; id < cells(); id++) begin
+        if (cell_epoch[id] != ep)
+          continue;
+        received[cell_port[id]]++;
+        cell_slot[id] = slot_of(ep, cell_in[id]);
+        key = cell_slot[id] * PORTS + cell_port[id];
+        if (by_key.exists(key))
+          fail($sformatf("bench fault: port %0d has two first beats in slot %0d", cell_port[id], cell_slot[id]));
+        by_key[key] = id;
+      end
+
+      if (by_key.first(key)) begin
+        batch_slot = key / PORTS;
+        do begin
+          if (key / PORTS != batch_slot) begin
+            stamp(batch, batch_slot);
+            batch.delete();
+            batch_slot = key / PORTS;
+          end
+          batch.push_back(by_key[key]);
+        end while (by_key.next(key));
+        stamp(batch, batch_slot);
+      end
+
+      for (int o = 0; o < PORTS; o++)
+        walk(ep, o, kept[o]);
+    endfunction
+
+    function void stamp(int batch[$], longint s);
+      int held[PORTS];
+      int rank[PORTS];
+      longint base[PORTS];
+      int count[PORTS];
+      int stored = 0;
+      int held_total = 0;
+      bit cap_ok[$];
+      bit any_out = 0;
+      bit any_cap_ok = 0;
+      bit decidable;
+      bit bank_ok;
+      bit known = 1;
+
+      // held at stamping: admitted cells whose read request has not reached the top
+      for (int o = 0; o < PORTS; o++) begin
+        while (held_from[o] < departs[o].size() && departs[o][held_from[o]] < s + 2)
+          held_from[o]++;
+        while (stored_from[o] < departs[o].size() && departs[o][stored_from[o]] < s - FREE_LAG_SLOTS)
+          stored_from[o]++;
+        held[o] = departs[o].size() - held_from[o];
+        stored += departs[o].size() - stored_from[o];
+        held_total += held[o];
+        rank[o] = 0;
+        count[o] = 0;
+        base[o] = (s + LATENCY_SLOTS > next_slot[o]) ? s + LATENCY_SLOTS : next_slot[o];
+      end
+
+      foreach (batch[i]) begin
+        int o = cell_dest[batch[i]];
+        cap_ok.push_back(held[o] + rank[o] < OUTPUT_CAP);
+        any_cap_ok |= cap_ok[i];
+        any_out |= cell_out[batch[i]] >= 0;
+        rank[o]++;
+      end
+
+      decidable = stored < BANK_DROP_CELLS;
+      if (decidable || any_out)
+        bank_ok = 1;
+      else if (any_cap_ok)
+        bank_ok = 0;
+      else begin
+        bank_ok = 0;
+        known = 0;
+      end
+
+      if (!bank_ok && known) begin
+        if (first_bank_slot < 0) begin
+          first_bank_slot = s;
+          first_bank_stored = stored;
+          first_bank_held = held_total;
+        end
+        last_bank_slot = s;
+        bank_batches++;
+      end
+
+      foreach (rank[o])
+        rank[o] = 0;
+      foreach (batch[i]) begin
+        int id = batch[i];
+        int o = cell_dest[id];
+        int p = cell_port[id];
+        if (!bank_ok && !known) begin
+          cell_cause[id] = EITHER_DROP;
+          either_output[o]++;
+          either_port[p]++;
+        end else if (!bank_ok) begin
+          cell_cause[id] = BANK_DROP;
+          bank_drops[p]++;
+        end else if (!cap_ok[i]) begin
+          cell_cause[id] = CAP_DROP;
+          cap_drops[o]++;
+          if (first_cap_slot < 0) begin
+            first_cap_slot = s;
+            first_cap_output = o;
+            first_cap_held = held[o] + rank[o];
+          end
+        end else begin
+          cell_cause[id] = KEPT;
+          cell_depart[id] = base[o] + rank[o];
+          departs[o].push_back(cell_depart[id]);
+          kept[o].push_back(id);
+          count[o]++;
+          admitted++;
+        end
+        rank[o]++;
+      end
+
+      for (int o = 0; o < PORTS; o++) begin
+        if (count[o] > 0)
+          next_slot[o] = base[o] + count[o];
+        if (held[o] + count[o] > peak_held[o])
+          peak_held[o] = held[o] + count[o];
+      end
+    endfunction
+
+    // Compares one output's deliveries with its admitted cells. A cell leaves exactly at 4D+5 when a credit is
+    // surely held and the bus is free, and otherwise later. A missing cell must have found two cells still waiting.
+    function void walk(int ep, int o, int kept[$]);
+      longint zero = epoch_zero[ep];
+      longint stop = epoch_end[ep];
+      int list[$];
+      int j = 0;
+      int pulse = 0;
+      int pulse_first;
+      longint prev1 = -1;
+      longint prev2 = -1;
+
+      for (int i = 0; i < out_order[o].size(); i++)
+        if (cell_epoch[out_order[o][i]] == ep)
+          list.push_back(out_order[o][i]);
+      sent[o] = list.size();
+      while (pulse < credit_at[o].size() && credit_at[o][pulse] < epoch_start[ep])
+        pulse++;
+      pulse_first = pulse;
+
+      foreach (kept[k]) begin
+        int x = kept[k];
+        longint due = zero + 4 * cell_depart[x] + 5;
+        bit near_reset = due >= stop - 40;
+        if (cell_out[x] >= 0) begin
+          bit exact;
+          int credits;
+          if (j >= list.size() || list[j] != x) begin
+            fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left out of order, %0d came instead",
+                           o, x, cell_slot[x], cell_port[x], cell_depart[x], j < list.size() ? list[j] : -1));
+            return;
+          end
+          j++;
+          while (pulse < credit_at[o].size() && credit_at[o][pulse] <= due - 1 - CREDIT_LAG)
+            pulse++;
+          credits = pulse - pulse_first - (j - 1);
+          exact = credits >= 1 && (prev1 < 0 || prev1 + 3 <= due - 1) && !near_reset;
+          if (cell_out[x] < due)
+            fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, before its slot at %0d",
+                           o, x, cell_slot[x], cell_port[x], cell_depart[x], cell_out[x], due));
+          else if (exact && cell_out[x] != due)
+            fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, expected %0d",
+                           o, x, cell_slot[x], cell_port[x], cell_depart[x], cell_out[x], due));
+          if (exact)
+            exact_departures++;
+          else
+            late_departures++;
+          prev2 = prev1;
+          prev1 = cell_out[x];
+        end else if (near_reset) begin
+          cell_cause[x] = VOID;
+        end else begin
+          // the holding buffer was full: two earlier cells not yet sent when this one came off the lane
+          if (prev2 < 0 || prev2 < due - 4)
+            fail($sformatf("output %0d: admitted cell %0d (slot %0d, port %0d, D %0d) never left, and the holding buffer was not full",
+                           o, x, cell_slot[x], cell_port[x], cell_depart[x]));
+          cell_cause[x] = EGRESS_DROP;
+          egress_drops[o]++;
+        end
+      end
+
+      if (j < list.size())
+        fail($sformatf("output %0d: cell %0d (slot %0d, port %0d) was delivered, but the stamper drops it (%s)",
+                       o, list[j], cell_slot[list[j]], cell_port[list[j]], cell_cause[list[j]].name()));
+    endfunction
+
+    // QUERIES
+
+    function int delivered_between(int o, longint from, longint to);
+      int n = 0;
+      for (int i = 0; i < out_order[o].size(); i++)
+        if (cell_out[out_order[o][i]] >= from && cell_out[out_order[o][i]] < to)
+          n++;
+      return n;
+    endfunction
+
+    function int total_either();
+      int n = 0;
+      foreach (either_output[o])
+        n += either_output[o];
+      return n;
+    endfunction
+
+  endclass
+
+endpackage

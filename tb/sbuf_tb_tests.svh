@@ -1,0 +1,500 @@
+  // RESULTS KEPT FOR THE CHECKS AT THE END
+  longint window_from;
+  longint window_to;
+  int cap_output;
+  int single_ids[$];
+  int single_phases[$];
+  int batch_ids[$];
+  bit short_gap [PORTS] = '{default: 0};
+  bit long_gap [PORTS] = '{default: 0};
+
+  // REGISTER ADDRESSES FOR THE REGISTER RUN
+  localparam logic [31:0] scratch_patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+  localparam int slice_unused_addresses [3] = '{'h008, 'h00F, 'h3FF};
+  localparam int top_unused_addresses [9] = '{'h001, 'h00F, 'h018, 'h01F, 'h028, 'h038, 'h03F, 'h043, 'h3FF};
+  localparam int top_read_only_addresses [27] = '{'h000,
+                                        'h010, 'h011, 'h012, 'h013, 'h014, 'h015, 'h016, 'h017,
+                                        'h020, 'h021, 'h022, 'h023, 'h024, 'h025, 'h026, 'h027,
+                                        'h030, 'h031, 'h032, 'h033, 'h034, 'h035, 'h036, 'h037,
+                                        'h040, 'h042};
+
+  function automatic longint due_cycle(int id);
+    return model.epoch_zero[model.cell_epoch[id]] + 4 * model.cell_depart[id] + 5;
+  endfunction
+
+  // WORKLOAD
+  // Every port sends a cell every slot at a fixed phase, and the destinations of each slot are a permutation of the
+  // outputs, so that every output is offered exactly one cell a slot.
+  task automatic run_workload();
+    longint first_slot;
+    longint last_slot;
+    watchdog_cycles = cycle + 40000;
+    return_min = '{4, 4, 4, 4, 4, 4, 4, 4};
+    return_max = '{12, 12, 12, 12, 12, 12, 12, 12};
+    foreach (port_phase[p])
+      port_phase[p] = rng.below(4);
+    first_slot = drive_slot() + 1;
+    traffic = TRAFFIC_PERMUTATION;
+    wait_slots(1500);
+    last_slot = drive_slot() - 1;
+    stop_traffic();
+    // steady window: departures of the batches from the 100th on
+    window_from = model.epoch_zero[model.epoch()] + 4 * (first_slot + 100 + LATENCY_SLOTS) + 5;
+    window_to = model.epoch_zero[model.epoch()] + 4 * (last_slot - 10 + LATENCY_SLOTS) + 5;
+    drain(200);
+  endtask
+
+  function automatic void check_workload();
+    int fewest = -1;
+    real cycles_per_cell;
+    for (int o = 0; o < PORTS; o++) begin
+      int count = model.delivered_between(o, window_from, window_to);
+      $display("output %0d: %0d cells in %0d cycles", o, count, window_to - window_from);
+      if (fewest < 0 || count < fewest)
+        fewest = count;
+    end
+    cycles_per_cell = fewest > 0 ? real'(window_to - window_from) / real'(fewest) : 999.0;
+    $display("FIGURE cycles_per_cell %0.3f", cycles_per_cell);
+  endfunction
+
+  // SINGLE CELLS
+  task automatic run_single();
+    watchdog_cycles = cycle + 20000;
+    traffic = TRAFFIC_SCRIPT;
+    for (int p = 0; p < PORTS; p++)
+      for (int phase = 0; phase < 4; phase++) begin
+        script_cell(p, drive_slot() + 2, phase, (p + 3 * phase + 1) % PORTS);
+        wait_script();
+        single_ids.push_back(last_id[p]);
+        single_phases.push_back(phase);
+        wait_slots(LATENCY_SLOTS + 3);
+      end
+    drain(50);
+  endtask
+
+  function automatic void check_single();
+    int shortest [4];
+    int longest [4];
+    foreach (shortest[phase]) begin
+      shortest[phase] = 1000;
+      longest[phase] = 0;
+    end
+    foreach (single_ids[i]) begin
+      int id = single_ids[i];
+      int phase = single_phases[i];
+      int latency = int'(model.cell_out[id] - model.cell_in[id]);
+      if (model.cell_out[id] < 0)
+        fail($sformatf("lone cell %0d never left", id));
+      else if (latency != 4 * LATENCY_SLOTS + 5 - phase)
+        fail($sformatf("lone cell %0d with its first beat in phase %0d took %0d cycles, expected %0d",
+                       id, phase, latency, 4 * LATENCY_SLOTS + 5 - phase));
+      if (latency < shortest[phase])
+        shortest[phase] = latency;
+      if (latency > longest[phase])
+        longest[phase] = latency;
+    end
+    foreach (shortest[phase])
+      $display("latency, first beat in phase %0d: %0d to %0d cycles from the ingress port register to the egress first beat",
+               phase, shortest[phase], longest[phase]);
+  endfunction
+
+  // EIGHT CELLS TO ONE OUTPUT IN ONE SLOT
+  task automatic run_same_slot();
+    longint slot;
+    watchdog_cycles = cycle + 20000;
+    traffic = TRAFFIC_SCRIPT;
+
+    // every output in turn, phases drawn per port
+    for (int o = 0; o < PORTS; o++) begin
+      slot = drive_slot() + 2;
+      for (int p = 0; p < PORTS; p++)
+        script_cell(p, slot, rng.below(4), o);
+      wait_script();
+      for (int p = 0; p < PORTS; p++)
+        batch_ids.push_back(last_id[p]);
+      wait_slots(2 * PORTS + LATENCY_SLOTS);
+    end
+
+    // two full batches back to back: the second waits behind the first
+    slot = drive_slot() + 2;
+    for (int p = 0; p < PORTS; p++) begin
+      script_cell(p, slot, 3, 2);
+      script_cell(p, slot + 1, 3, 2);
+    end
+    wait_script();
+    wait_slots(3 * PORTS + LATENCY_SLOTS);
+
+    // two outputs interleaved in one batch, and the even ports in phase 0 with the odd ports in phase 3
+    slot = drive_slot() + 2;
+    for (int p = 0; p < PORTS; p++)
+      script_cell(p, slot, (p % 2) * 3, p % 2 == 0 ? 4 : 6);
+    wait_script();
+    wait_slots(PORTS + LATENCY_SLOTS + 4);
+    drain(60);
+  endtask
+
+  function automatic void check_same_slot();
+    for (int b = 0; b < batch_ids.size() / PORTS; b++) begin
+      string order = "";
+      for (int p = 0; p < PORTS; p++) begin
+        int id = batch_ids[b * PORTS + p];
+        longint first = model.cell_out[batch_ids[b * PORTS]];
+        if (model.cell_depart[id] != model.cell_slot[id] + LATENCY_SLOTS + p)
+          fail($sformatf("cell of port %0d in a full batch to output %0d got slot %0d, expected %0d", p,
+                         model.cell_dest[id], model.cell_depart[id], model.cell_slot[id] + LATENCY_SLOTS + p));
+        if (model.cell_out[id] != first + 4 * p)
+          fail($sformatf("cell of port %0d in a full batch to output %0d left at cycle %0d, expected %0d", p,
+                         model.cell_dest[id], model.cell_out[id], first + 4 * p));
+        order = {order, $sformatf(" %0d", model.cell_port[id])};
+      end
+      if (b == 0)
+        $display("eight cells to output 0 in slot %0d leave in port order%s", model.cell_slot[batch_ids[0]], order);
+    end
+  endfunction
+
+  // RANDOM TRAFFIC WITH A BUILDING AND DRAINING HOT SPOT
+  task automatic run_random();
+    watchdog_cycles = cycle + 40000;
+    foreach (return_min[p]) begin
+      return_min[p] = rng.range(1, 6);
+      return_max[p] = return_min[p] + rng.range(0, 16);
+    end
+    traffic = TRAFFIC_RANDOM;
+    load_percent = 97;
+    hot_outputs = 1;
+    hot_percent = 16;
+    wait_slots(500);
+    hot_outputs = 0;
+    load_percent = 90;
+    wait_slots(700);
+    drain(400);
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC
+  // Three core resets cut running traffic. Before the first two a ring write is taken just ahead of the reset,
+  // once for the last slice on the ring and once for the top, which is the first node. During the third an
+  // access is offered. Each must be performed after its reset ends.
+  task automatic run_core_reset();
+    watchdog_cycles = cycle + 40000;
+    traffic = TRAFFIC_RANDOM;
+    load_percent = 90;
+    eager_after_reset = 1;
+    wait_slots(150);
+    ring_write(3, REG_SCRATCH, 32'h1234_5678);
+    reset_with_pending_write(7, REG_SCRATCH, 32'hC0DE_0007);
+    expect_register(3, REG_SCRATCH, 32'h0, "scratch after the core reset");
+    wait_slots(150);
+    reset_with_pending_write(TOP_NODE, REG_TOP_SCRATCH, 32'hC0DE_0041);
+    wait_slots(150);
+    reset_with_offered_read();
+    wait_slots(150);
+    drain(400);
+  endtask
+
+  task automatic reset_with_pending_write(int node, int register, logic [31:0] value);
+    logic [31:0] data;
+    real released;
+    ring_offer(1, node, register, value);
+    #(0.3);
+    core_rst_n = 0;
+    core_reset_fall = $realtime;
+    #(37.77);
+    if (ring_responses != ring_accept_count)
+      fail($sformatf("the ring write to node %0d pending at the core reset was answered during the reset", node));
+    core_rst_n = 1;
+    released = $realtime;
+    ring_wait(1, node, register, data);
+    expect_register(node, register, value, "scratch written across the core reset");
+  endtask
+
+  task automatic reset_with_offered_read();
+    logic [31:0] data;
+    real released;
+    bit done = 0;
+    #(0.61);
+    core_rst_n = 0;
+    core_reset_fall = $realtime;
+    #(READY_FALL_NS);
+    fork
+      begin
+        ring_read(TOP_NODE, REG_IDENTITY, data);
+        done = 1;
+      end
+    join_none
+    #(44.4);
+    core_rst_n = 1;
+    released = $realtime;
+    while (!done)
+      @(negedge ring_clk);
+    if (ring_accept_time < released)
+      fail($sformatf("a ring access offered during the core reset was taken at %0.3f ns, before the release at %0.3f ns",
+                     ring_accept_time, released));
+    if (data !== TOP_IDENTITY)
+      fail($sformatf("the access offered during the core reset read 0x%08x", data));
+  endtask
+
+  // RING RESET IN MID-TRAFFIC
+  // A ring write is cut by a ring reset at several points of its way, and a second write is offered in the first
+  // ring cycle after the reset. The second must be performed, and the first too once its core access has started.
+  task automatic run_ring_reset();
+    logic [31:0] data;
+    watchdog_cycles = cycle + 40000;
+    foreach (port_phase[p])
+      port_phase[p] = rng.below(4);
+    traffic = TRAFFIC_PERMUTATION;
+    wait_slots(20);
+    for (int round = 0; round < 8; round++) begin
+      int node = (round * 3 + 1) % PORTS;
+      int delay = round % 4;
+      int length = RING_RESET_MIN + round % 3;
+      logic [31:0] first = 32'hD500_0000 + round;
+      logic [31:0] second = 32'h5D00_0000 + round;
+      ring_write(node, REG_SCRATCH, 32'h0);
+      ring_offer(1, node, REG_SCRATCH, first);
+      repeat (delay) @(negedge ring_clk);
+      #(1.1);
+      ring_rst_n = 0;
+      ring_reset_fall = $realtime;
+      ring_busy = 0;
+      repeat (length) @(negedge ring_clk);
+      #(0.7);
+      ring_rst_n = 1;
+      ring_release_time = $realtime;
+      ring_write(TOP_NODE, REG_TOP_SCRATCH, second);
+      ring_read(node, REG_SCRATCH, data);
+      if (delay >= 2 && data !== first)
+        fail($sformatf("ring write to node %0d cut by a ring reset %0d ring cycles after it was taken was lost (0x%08x)",
+                       node, delay, data));
+      else if (data !== first && data !== 32'h0)
+        fail($sformatf("scratch of node %0d reads 0x%08x after a cut write", node, data));
+      expect_register(TOP_NODE, REG_TOP_SCRATCH, second, "write in the first ring cycle after the ring reset");
+      wait_slots(10);
+    end
+
+    // a ring reset with the ring idle
+    #(2.2);
+    ring_rst_n = 0;
+    ring_reset_fall = $realtime;
+    #(5.0 * RING_RESET_MIN + 2.9);
+    ring_rst_n = 1;
+    ring_release_time = $realtime;
+    expect_register(TOP_NODE, REG_IDENTITY, TOP_IDENTITY, "identity after an idle ring reset");
+    wait_slots(50);
+    drain(200);
+  endtask
+
+  // OUTPUT CAP
+  // Three ports send every cell to one output, which leaves one a slot, so its held count grows by two a slot
+  // until the cap binds. The other ports keep light traffic on the other outputs.
+  task automatic run_cap();
+    logic [31:0] held;
+    watchdog_cycles = cycle + 50000;
+    cap_output = 5;
+    traffic = TRAFFIC_RANDOM;
+    for (int p = 0; p < 3; p++) begin
+      fixed_dest[p] = cap_output;
+      port_phase[p] = p;
+      port_load[p] = 100;
+    end
+    avoid_output = cap_output;
+    load_percent = 40;
+    wait_slots(560);
+    repeat (6) begin
+      ring_read(TOP_NODE, REG_HELD + cap_output, held);
+      if (held > OUTPUT_CAP || held < OUTPUT_CAP - 8)
+        fail($sformatf("output %0d holds %0d cells at the cap", cap_output, held));
+      wait_slots(10);
+    end
+    stop_traffic();
+    drain(1200);
+  endtask
+
+  function automatic void check_cap();
+    if (model.first_cap_slot < 0)
+      fail("the output cap never bound");
+    else begin
+      $display("first admission drop: cap drop of output %0d in slot %0d with %0d cells held",
+               model.first_cap_output, model.first_cap_slot, model.first_cap_held);
+      if (model.first_cap_output != cap_output || model.first_cap_held != OUTPUT_CAP)
+        fail("the first drop is not a cap drop of the loaded output at 1,024 held cells");
+    end
+    if (model.first_bank_slot >= 0)
+      fail("bank drops in the cap run");
+    $display("output %0d: %0d cap drops, %0d cells delivered, peak %0d held", cap_output,
+             model.cap_drops[cap_output], model.sent[cap_output], model.peak_held[cap_output]);
+  endfunction
+
+  // CREDIT GAPS
+  // Ports 0 and 1 send to one of outputs 0 to 3 at a time, 20 slots each, so that every one of these outputs sends
+  // in bursts of about 40 back-to-back cells and then idles. Ports 2 to 7 load outputs 4 to 7 at 90%.
+  // Short gaps: the neighbours of outputs 0 to 3 keep six credits, return each 20 cycles after its first beat,
+  // which just covers a burst, and pause for one slot every 80 slots, within a burst. The cells after a pause wait
+  // in the holding buffer until the burst ends, and none may be lost.
+  // Long gaps: the neighbours of outputs 4 to 7 each pause once for 100 slots.
+  task automatic run_credit_gap(bit short_gaps, bit long_gaps);
+    longint start;
+    watchdog_cycles = cycle + 40000;
+    traffic = TRAFFIC_RANDOM;
+    load_percent = 60;
+    hot_outputs = 4;
+    hot_percent = 0;
+    port_load[0] = 100;
+    port_load[1] = 100;
+    start = cycle;
+    for (int o = 0; o < 4 && short_gaps; o++) begin
+      short_gap[o] = 1;
+      withhold[o] = 2;
+      return_min[o] = 20;
+      return_max[o] = 20;
+      for (longint at = start + 4 * (30 + 20 * o); at < start + 4 * 800; at += 4 * 80) begin
+        gap_from[o].push_back(at);
+        gap_to[o].push_back(at + 4);
+      end
+    end
+    for (int o = 4; o < PORTS && long_gaps; o++) begin
+      long_gap[o] = 1;
+      gap_from[o].push_back(start + 4 * (150 * (o - 3)));
+      gap_to[o].push_back(start + 4 * (150 * (o - 3) + 100));
+    end
+    for (int burst = 0; burst < 40; burst++) begin
+      fixed_dest[0] = burst % 4;
+      fixed_dest[1] = burst % 4;
+      wait_slots(20);
+    end
+    drain(200);
+  endtask
+
+  function automatic void check_credit_gap();
+    int waited [PORTS];
+    int short_waits = 0;
+    foreach (waited[o])
+      waited[o] = 0;
+    for (int id = 0; id < model.cells(); id++)
+      if (model.cell_out[id] >= 0 && model.cell_depart[id] >= 0 && model.cell_out[id] > due_cycle(id))
+        waited[model.cell_dest[id]]++;
+    for (int o = 0; o < PORTS; o++) begin
+      $display("output %0d: %0d cells waited for a credit, %0d dropped from the holding buffer", o, waited[o],
+               model.egress_drops[o]);
+      if (short_gap[o] && model.egress_drops[o] != 0)
+        fail($sformatf("output %0d lost %0d cells to gaps of one slot", o, model.egress_drops[o]));
+      if (short_gap[o])
+        short_waits += waited[o];
+      if (long_gap[o] && model.egress_drops[o] == 0)
+        fail($sformatf("output %0d: a gap of 100 slots dropped nothing", o));
+    end
+    if (test == "credit_gap_short" && short_waits == 0)
+      fail("the gaps of one slot never made a cell wait");
+  endfunction
+
+  // OVERLOAD
+  // Five outputs take 95% of a full load, so the buffer fills until the bank rule drops whole batches.
+  task automatic run_overload();
+    logic [31:0] data;
+    int drops = 0;
+    longint limit;
+    watchdog_cycles = cycle + 60000;
+    traffic = TRAFFIC_RANDOM;
+    load_percent = 100;
+    hot_outputs = 5;
+    hot_percent = 95;
+    limit = cycle + 4 * 2500;
+    while (drops == 0 && cycle < limit) begin
+      wait_slots(20);
+      for (int p = 0; p < PORTS; p++) begin
+        ring_read(TOP_NODE, REG_BANK_DROPS + p, data);
+        drops += data;
+      end
+    end
+    if (drops == 0)
+      fail("no bank drop after 2,500 slots of overload");
+    wait_slots(300);
+    drain(1100);
+  endtask
+
+  function automatic void check_overload();
+    longint from;
+    longint to;
+    if (model.first_bank_slot < 0) begin
+      fail("the model found no bank drop");
+      return;
+    end
+    $display("first admission drop: bank drop in slot %0d with %0d cells held (%0.1f%% of %0d), at most %0d stored",
+             model.first_bank_slot, model.first_bank_held, 100.0 * model.first_bank_held / BUFFER_CELLS, BUFFER_CELLS,
+             model.first_bank_stored);
+    if (model.first_cap_slot >= 0 && model.first_cap_slot <= model.first_bank_slot)
+      fail("a cap drop came before the first bank drop");
+    if (model.first_bank_held * 10 < BUFFER_CELLS * 9)
+      fail($sformatf("the first bank drop came at %0d held cells, below 90%% of the buffer", model.first_bank_held));
+    from = model.epoch_zero[model.epoch()] + 4 * model.first_bank_slot;
+    to = model.epoch_zero[model.epoch()] + 4 * model.last_bank_slot;
+    $display("%0d batches dropped for banks in slots %0d to %0d", model.bank_batches, model.first_bank_slot,
+             model.last_bank_slot);
+    for (int o = 0; o < PORTS; o++) begin
+      int count = model.delivered_between(o, from, to);
+      int offered = 0;
+      real rate = to > from ? 400.0 * count / real'(to - from) : 0.0;
+      for (int id = 0; id < model.cells(); id++)
+        if (model.cell_dest[id] == o && model.cell_in[id] >= from && model.cell_in[id] < to)
+          offered++;
+      $display("output %0d: %0.1f cells per 100 slots while the buffer is full, %0.1f offered", o, rate,
+               to > from ? 400.0 * offered / real'(to - from) : 0.0);
+      if (o < hot_outputs && rate < 98.0)
+        fail($sformatf("output %0d sent only %0.1f cells per 100 slots with a full queue", o, rate));
+    end
+  endfunction
+
+  // REGISTERS
+  task automatic run_registers();
+    logic [31:0] data;
+    watchdog_cycles = cycle + 60000;
+    traffic = TRAFFIC_RANDOM;
+    load_percent = 50;
+    wait_slots(100);
+    drain(100);
+
+    // identities and scratch reset values
+    for (int node = 0; node <= TOP_NODE; node++) begin
+      expect_register(node, REG_IDENTITY, node == TOP_NODE ? TOP_IDENTITY : SLICE_IDENTITY + node, "identity");
+      expect_register(node, scratch_of(node), 32'h0, "scratch after reset");
+    end
+
+    // scratch registers hold their own values
+    for (int node = 0; node <= TOP_NODE; node++)
+      ring_write(node, scratch_of(node), 32'h3C00_0000 + node * 32'h0101_0101);
+    for (int node = 0; node <= TOP_NODE; node++)
+      expect_register(node, scratch_of(node), 32'h3C00_0000 + node * 32'h0101_0101, "scratch");
+    foreach (scratch_patterns[i]) begin
+      ring_write(0, REG_SCRATCH, scratch_patterns[i]);
+      ring_write(7, REG_SCRATCH, ~scratch_patterns[i]);
+      ring_write(TOP_NODE, REG_TOP_SCRATCH, scratch_patterns[i] ^ 32'h0F0F_0F0F);
+      expect_register(0, REG_SCRATCH, scratch_patterns[i], "scratch pattern");
+      expect_register(7, REG_SCRATCH, ~scratch_patterns[i], "scratch pattern");
+      expect_register(TOP_NODE, REG_TOP_SCRATCH, scratch_patterns[i] ^ 32'h0F0F_0F0F, "scratch pattern");
+    end
+
+    // writes to read-only registers are ignored, and the closing counter check reads them back
+    for (int node = 0; node < PORTS; node++)
+      for (int register = REG_IDENTITY; register <= REG_CREDITS; register++)
+        ring_write(node, register, 32'hFFFF_FFFF);
+    foreach (top_read_only_addresses[i])
+      ring_write(TOP_NODE, top_read_only_addresses[i], 32'hFFFF_FFFF);
+    expect_register(0, REG_IDENTITY, SLICE_IDENTITY, "identity after a write");
+    expect_register(TOP_NODE, REG_IDENTITY, TOP_IDENTITY, "identity after a write");
+    for (int o = 0; o < PORTS; o++)
+      expect_register(TOP_NODE, REG_HELD + o, 32'h0, "cells held after a write");
+
+    // unused addresses read 0, before and after a write
+    for (int node = 0; node < PORTS; node++)
+      foreach (slice_unused_addresses[i]) begin
+        ring_write(node, slice_unused_addresses[i], 32'hFFFF_FFFF);
+        expect_register(node, slice_unused_addresses[i], 32'h0, "unused address");
+      end
+    foreach (top_unused_addresses[i]) begin
+      ring_write(TOP_NODE, top_unused_addresses[i], 32'hFFFF_FFFF);
+      expect_register(TOP_NODE, top_unused_addresses[i], 32'h0, "unused address");
+    end
+  endtask
+
+  function automatic int scratch_of(int node);
+    return node == TOP_NODE ? REG_TOP_SCRATCH : REG_SCRATCH;
+  endfunction
