@@ -41,12 +41,12 @@ Each finding below gives the failing case, its severity, the fix taken into the 
    * - DR6
      - At five banks a partition takes five bookings a slot against four map write cycles, so the write queue grows until a booking outlives the in-flight compare and two reads meet on one bank. The map also needs 5,120 bits against 4,096.
      - medium
-     - The trial synthesis chooses between 3 and 4 banks. Five would need four map macros per partition and a new review.
-     - Trial synthesis record in runs/. RTL assertions that no bank takes two reads in one slot or two writes in one batch, active in every bench run.
+     - The trial synthesis chooses between 3 and 4 banks, whichever is nearer 24,000 cells. It gave 27,198 cells at 4 and 25,055 at 3, so BANKS is 3. Five would need four map macros per partition and a new review.
+     - Trial synthesis record ``runs/trial_synthesis.rst``. RTL assertions that no bank takes two reads in one slot or two writes in one batch, active in every bench run.
    * - DR7
      - A 140 um partition with a 30 um spine band and 84 um payload macros leaves 26 um for the outer band, where the 42 um descriptor macros and 28 um register files were placed.
      - high
-     - All sixteen macros stand in the middle band: four payload pairs in 182 um, then the map pair, the staging pair and two stacks of descriptor macros in the remaining 98 um.
+     - All macros stand in the middle band: the payload pairs from the west (three at BANKS = 3), then the map pair, the staging pair and two stacks of descriptor macros.
      - Partition floorplan run, its picture, and the floorplan check of macro positions, orientations and utilization.
    * - DR8
      - A read lane from a west-column to an east-column partition is about 1.05 mm with three OR merges. It misses by 100 ps on M6 with RVT repeaters and by 36 ps on M4 with LVT. Write buses on M4 with RVT miss by 74 ps.

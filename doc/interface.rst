@@ -240,7 +240,7 @@ Partition registers (node p):
      - egress holding-buffer drops
    * - 0x004
      - RO
-     - free addresses of local banks 0 to 3, 8 bits each, bank 0 in bits 7 to 0
+     - free addresses of local banks 0 to 2, 8 bits each, bank 0 in bits 7 to 0 (bits 31 to 24 read 0)
    * - 0x005
      - RO
      - descriptors appended whose read request has not yet been sent

@@ -2,7 +2,7 @@ mitre-sbuf specification
 ========================
 
 mitre-sbuf is the cell buffer of one group of eight 100G ports in a 25.6 Tb/s switch.
-A 64-byte cell arrives as four 128-bit beats on a credit-based cell bus, is stored in one of 32 payload banks, and leaves on its destination port in the slot that an output-queued switch would have used.
+A 64-byte cell arrives as four 128-bit beats on a credit-based cell bus, is stored in one of 24 payload banks, and leaves on its destination port in the slot that an output-queued switch would have used.
 The design is built in ASAP7 at 1.125 GHz (888 ps) as a top level, ``sbuf_top``, with eight copies of one hardened partition, ``sbuf_slice``.
 Instance ``u_slice<p>`` serves port p.
 
@@ -39,7 +39,16 @@ Levels, clocks and resets
      - shift runs every clock at 10 ns with ``scan_en`` high
    * - sizing parameter
      - ``BANKS``
-     - payload banks per partition, 4 (3 is supported)
+     - payload banks per partition, 3 (4 is supported)
+
+Sizing
+------
+
+The number of banks per partition sets the partition's size more than anything else, and the plan allowed 3 to 5.
+Five would overrun the reservation map (five bookings a slot against four write cycles, and 5,120 bits against 4,096), so the trial synthesis chose between 3 and 4, whichever came nearer the estimate of 24,000 cells per partition.
+Synthesis gave 27,198 cells at 4 banks and 25,055 at 3, so BANKS is 3.
+Most of the rest is the partition's spine registers (about 2,400 flip-flops), which do not depend on BANKS.
+The buffer then has 24 banks of 128 cells (3,072 cells), keeps 2 banks above the placement bound of 22, and holds 112 macros, 14 in each partition.
 
 Time base
 ---------
@@ -297,7 +306,7 @@ Memories
      - use
    * - payload
      - fakeram_256x128
-     - 2 x BANKS
+     - 2 x BANKS (6)
      - beats 0 and 1 in A, 2 and 3 in B, 128 cells per bank
    * - descriptor queue
      - fakeram7_256x32

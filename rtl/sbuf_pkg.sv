@@ -4,6 +4,7 @@ package sbuf_pkg;
   // PORTS AND BANKS
   localparam int PORTS = 8;
   localparam int PORT_W = 3;
+  localparam int SLICE_BANKS = 3;       // payload banks per partition, chosen at trial synthesis
   localparam int BANK_W = 5;
   localparam int BEAT_W = 128;
 

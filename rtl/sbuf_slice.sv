@@ -2,7 +2,7 @@
 module sbuf_slice
   import sbuf_pkg::*;
 #(
-  parameter int BANKS = 4
+  parameter int BANKS = SLICE_BANKS
 ) (
   input  logic                      core_clk,
   input  logic                      core_rst_sync,

@@ -2,7 +2,7 @@
 module sbuf_top
   import sbuf_pkg::*;
 #(
-  parameter int BANKS = 4
+  parameter int BANKS = SLICE_BANKS
 ) (
   input  logic                      core_clk,
   input  logic                      ring_clk,
@@ -317,9 +317,7 @@ module sbuf_top
   );
 
   // PARTITIONS
-  sbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice0 (
+  sbuf_slice u_slice0 (
     .core_clk            (core_clk),
     .core_rst_sync       (core_rst_sync),
     .ingress_valid       (ingress0_valid),
@@ -385,9 +383,7 @@ module sbuf_top
     .scan_out            (scan_out[0*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  sbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice1 (
+  sbuf_slice u_slice1 (
     .core_clk            (core_clk),
     .core_rst_sync       (core_rst_sync),
     .ingress_valid       (ingress1_valid),
@@ -453,9 +449,7 @@ module sbuf_top
     .scan_out            (scan_out[1*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  sbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice2 (
+  sbuf_slice u_slice2 (
     .core_clk            (core_clk),
     .core_rst_sync       (core_rst_sync),
     .ingress_valid       (ingress2_valid),
@@ -521,9 +515,7 @@ module sbuf_top
     .scan_out            (scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  sbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice3 (
+  sbuf_slice u_slice3 (
     .core_clk            (core_clk),
     .core_rst_sync       (core_rst_sync),
     .ingress_valid       (ingress3_valid),
@@ -589,9 +581,7 @@ module sbuf_top
     .scan_out            (scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  sbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice4 (
+  sbuf_slice u_slice4 (
     .core_clk            (core_clk),
     .core_rst_sync       (core_rst_sync),
     .ingress_valid       (ingress4_valid),
@@ -657,9 +647,7 @@ module sbuf_top
     .scan_out            (scan_out[4*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  sbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice5 (
+  sbuf_slice u_slice5 (
     .core_clk            (core_clk),
     .core_rst_sync       (core_rst_sync),
     .ingress_valid       (ingress5_valid),
@@ -725,9 +713,7 @@ module sbuf_top
     .scan_out            (scan_out[5*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  sbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice6 (
+  sbuf_slice u_slice6 (
     .core_clk            (core_clk),
     .core_rst_sync       (core_rst_sync),
     .ingress_valid       (ingress6_valid),
@@ -793,9 +779,7 @@ module sbuf_top
     .scan_out            (scan_out[6*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  sbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice7 (
+  sbuf_slice u_slice7 (
     .core_clk            (core_clk),
     .core_rst_sync       (core_rst_sync),
     .ingress_valid       (ingress7_valid),

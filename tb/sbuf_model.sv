@@ -52,6 +52,7 @@ package sbuf_model_pkg;
     int stored_from[PORTS];
     longint next_slot[PORTS];
 
+    longint now;                         // cycle at which the run is resolved
     int errors;
     int shown;
 
@@ -118,7 +119,7 @@ package sbuf_model_pkg;
     // Cells are stamped batch by batch in port order. Where the bank rule cannot be decided from the cells stored,
     // the batch's fate is read from the egress: a batch with a delivered cell was not dropped for banks.
 
-    function void resolve(int ep);
+    function void resolve(int ep, longint at_cycle);
       longint zero = epoch_zero[ep];
       longint stop = epoch_end[ep];
       int by_key[longint];
@@ -126,6 +127,7 @@ package sbuf_model_pkg;
       int batch[$];
       longint batch_slot;
 
+      now = at_cycle;
       foreach (received[o]) begin
         received[o] = 0;
         sent[o] = 0;
@@ -278,17 +280,22 @@ package sbuf_model_pkg;
       end
     endfunction
 
-    // Compares one output's deliveries with its admitted cells. A cell leaves exactly at 4D+5 when a credit is
-    // surely held and the bus is free, and otherwise later. A missing cell must have found two cells still waiting.
+    // Replays one output's slot boundaries against what left it. At each boundary the oldest waiting cell, or else
+    // the cell coming off the lane, must leave when a credit is surely held, and nothing else may leave. A cell that
+    // comes off the lane while two cells wait and none leaves is dropped, and only then.
     function void walk(int ep, int o, int kept[$]);
       longint zero = epoch_zero[ep];
       longint stop = epoch_end[ep];
+      longint limit;
+      longint first_at;
       int list[$];
+      int waiting[$];
+      int rest[$];
       int j = 0;
+      int k = 0;
       int pulse = 0;
       int pulse_first;
-      longint prev1 = -1;
-      longint prev2 = -1;
+      int started = 0;
 
       for (int i = 0; i < out_order[o].size(); i++)
         if (cell_epoch[out_order[o][i]] == ep)
@@ -298,50 +305,106 @@ package sbuf_model_pkg;
         pulse++;
       pulse_first = pulse;
 
-      foreach (kept[k]) begin
-        int x = kept[k];
-        longint due = zero + 4 * cell_depart[x] + 5;
-        bit near_reset = due >= stop - 40;
-        if (cell_out[x] >= 0) begin
-          bit exact;
-          int credits;
-          if (j >= list.size() || list[j] != x) begin
-            fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left out of order, %0d came instead",
-                           o, x, cell_slot[x], cell_port[x], cell_depart[x], j < list.size() ? list[j] : -1));
+      // cells start on slot boundaries, first beat in phase 1
+      foreach (list[i])
+        if (((cell_out[list[i]] - zero) & 3) != 1) begin
+          fail($sformatf("output %0d: cell %0d started at cycle %0d, in phase %0d of its slot", o, list[i],
+                         cell_out[list[i]], (cell_out[list[i]] - zero) & 3));
+          return;
+        end
+
+      // An epoch cut by a core reset is replayed up to a few cycles before it, where cells may still be cut.
+      limit = stop < now ? stop - RESET_GRACE : now;
+      first_at = zero + 4 * LATENCY_SLOTS + 5;
+      for (longint at = first_at; at < limit && (k < kept.size() || j < list.size() || waiting.size() > 0); at += 4) begin
+        int arriving = -1;
+        int leaving = -1;
+        int sure;
+
+        if (k < kept.size() && zero + 4 * cell_depart[kept[k]] + 5 == at) begin
+          arriving = kept[k];
+          k++;
+        end
+        if (j < list.size() && cell_out[list[j]] == at) begin
+          leaving = list[j];
+          j++;
+        end
+        while (pulse < credit_at[o].size() && credit_at[o][pulse] <= at - CREDIT_LAG)
+          pulse++;
+        sure = pulse - pulse_first - started;
+
+        if (leaving >= 0) begin
+          int expected = waiting.size() > 0 ? waiting[0] : arriving;
+          if (leaving != expected) begin
+            if (cell_cause[leaving] != KEPT)
+              fail($sformatf("output %0d: cell %0d (slot %0d, port %0d) left at cycle %0d, but the stamper drops it (%s)",
+                             o, leaving, cell_slot[leaving], cell_port[leaving], at, cell_cause[leaving].name()));
+            else if (expected < 0)
+              fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, before its slot at %0d",
+                             o, leaving, cell_slot[leaving], cell_port[leaving], cell_depart[leaving], at,
+                             zero + 4 * cell_depart[leaving] + 5));
+            else
+              fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, where cell %0d (D %0d) was due",
+                             o, leaving, cell_slot[leaving], cell_port[leaving], cell_depart[leaving], at, expected,
+                             cell_depart[expected]));
             return;
           end
-          j++;
-          while (pulse < credit_at[o].size() && credit_at[o][pulse] <= due - 1 - CREDIT_LAG)
-            pulse++;
-          credits = pulse - pulse_first - (j - 1);
-          exact = credits >= 1 && (prev1 < 0 || prev1 + 3 <= due - 1) && !near_reset;
-          if (cell_out[x] < due)
-            fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, before its slot at %0d",
-                           o, x, cell_slot[x], cell_port[x], cell_depart[x], cell_out[x], due));
-          else if (exact && cell_out[x] != due)
-            fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, expected %0d",
-                           o, x, cell_slot[x], cell_port[x], cell_depart[x], cell_out[x], due));
-          if (exact)
+          started++;
+          if (waiting.size() > 0)
+            void'(waiting.pop_front());
+          if (zero + 4 * cell_depart[leaving] + 5 == at)
             exact_departures++;
           else
             late_departures++;
-          prev2 = prev1;
-          prev1 = cell_out[x];
-        end else if (near_reset) begin
-          cell_cause[x] = VOID;
-        end else begin
-          // the holding buffer was full: two earlier cells not yet sent when this one came off the lane
-          if (prev2 < 0 || prev2 < due - 4)
-            fail($sformatf("output %0d: admitted cell %0d (slot %0d, port %0d, D %0d) never left, and the holding buffer was not full",
-                           o, x, cell_slot[x], cell_port[x], cell_depart[x]));
-          cell_cause[x] = EGRESS_DROP;
-          egress_drops[o]++;
+        end else if ((waiting.size() > 0 || arriving >= 0) && sure > 0) begin
+          int oldest = waiting.size() > 0 ? waiting[0] : arriving;
+          fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) not sent at cycle %0d with %0d credits surely held",
+                         o, oldest, cell_slot[oldest], cell_port[oldest], cell_depart[oldest], at, sure));
+          return;
+        end
+
+        if (arriving >= 0 && arriving != leaving) begin
+          if (waiting.size() < HOLD_CELLS)
+            waiting.push_back(arriving);
+          else begin
+            cell_cause[arriving] = EGRESS_DROP;
+            egress_drops[o]++;
+          end
         end
       end
 
+      // what was left when the replay stopped
+      rest = waiting;
+      for (; k < kept.size(); k++)
+        rest.push_back(kept[k]);
+      if (stop >= now) begin
+        if (rest.size() > 0)
+          fail($sformatf("output %0d: admitted cell %0d (slot %0d, port %0d, D %0d) never left, and %0d more",
+                         o, rest[0], cell_slot[rest[0]], cell_port[rest[0]], cell_depart[rest[0]], rest.size() - 1));
+        if (j < list.size())
+          fail($sformatf("output %0d: cell %0d (slot %0d, port %0d) left at cycle %0d, after the replay ended", o, list[j],
+                         cell_slot[list[j]], cell_port[list[j]], cell_out[list[j]]));
+        return;
+      end
+
+      // Near the reset a cell may be cut, but whatever left must still leave in order and not early.
+      foreach (rest[i]) begin
+        int x = rest[i];
+        if (j < list.size() && list[j] == x) begin
+          if (cell_out[x] < zero + 4 * cell_depart[x] + 5)
+            fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, before its slot", o, x,
+                           cell_slot[x], cell_port[x], cell_depart[x], cell_out[x]));
+          j++;
+          if (cell_out[x] == zero + 4 * cell_depart[x] + 5)
+            exact_departures++;
+          else
+            late_departures++;
+        end else
+          cell_cause[x] = VOID;
+      end
       if (j < list.size())
-        fail($sformatf("output %0d: cell %0d (slot %0d, port %0d) was delivered, but the stamper drops it (%s)",
-                       o, list[j], cell_slot[list[j]], cell_port[list[j]], cell_cause[list[j]].name()));
+        fail($sformatf("output %0d: cell %0d (slot %0d, port %0d) left out of order before the core reset", o, list[j],
+                       cell_slot[list[j]], cell_port[list[j]]));
     endfunction
 
     // QUERIES

@@ -67,6 +67,7 @@ module sbuf_tb;
   int avoid_output = -1;
   bit eager_after_reset = 0;
   bit eager [PORTS];                     // send at the first credit after a core reset
+  int credit_delay = 0;                  // cycles before the neighbours give their credits after a reset
 
   // SCRIPTED CELLS
   longint script_slot [PORTS][$];
@@ -99,7 +100,6 @@ module sbuf_tb;
   longint gap_to [PORTS][$];
   int return_min [PORTS];
   int return_max [PORTS];
-  int withhold [PORTS];                  // returns the neighbour keeps back for good
   bit credits_started [PORTS];
   longint last_egress = 0;
 
@@ -293,7 +293,7 @@ module sbuf_tb;
             // the neighbour starts its credits once the slice shows it is out of reset
             credits_started[p] = 1;
             for (int k = 1; k <= EGRESS_CREDITS; k++)
-              credit_due[p].push_back(cycle + k);
+              credit_due[p].push_back(cycle + credit_delay + k);
           end
         end
       end
@@ -395,10 +395,6 @@ module sbuf_tb;
 
   function automatic void schedule_return(int p, longint first_beat);
     longint due = first_beat + rng.range(return_min[p], return_max[p]);
-    if (withhold[p] > 0) begin
-      withhold[p]--;
-      return;
-    end
     if (credit_due[p].size() > 0 && credit_due[p][credit_due[p].size() - 1] >= due)
       due = credit_due[p][credit_due[p].size() - 1] + 1;
     credit_due[p].push_back(due);
@@ -415,6 +411,7 @@ module sbuf_tb;
   real ring_release_time = 0;
   real ring_reset_fall = 0;
   real core_reset_fall = 0;
+  bit ready_fell = 1;
 
   always @(negedge ring_clk) begin
     if (ring_rst_n === 1'b1 && $realtime > ring_release_time + 20.0) begin
@@ -436,6 +433,17 @@ module sbuf_tb;
       fail($sformatf("ring_out_ready is high during the ring reset at %0.3f ns", $realtime));
     if (core_rst_n !== 1'b1 && $realtime > core_reset_fall + READY_FALL_NS && ring_out_ready === 1'b1)
       fail($sformatf("ring_out_ready is high during the core reset at %0.3f ns", $realtime));
+    if (ring_out_ready !== 1'b1)
+      ready_fell = 1;
+    else if (!ready_fell && $realtime > core_reset_fall + READY_FALL_NS) begin
+      fail($sformatf("ring_out_ready did not fall within four ring cycles of the core reset at %0.3f ns", core_reset_fall));
+      ready_fell = 1;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall = $realtime;
+    ready_fell = 0;
   end
 
   function automatic logic [13:0] ring_address(int node, int register);
@@ -490,6 +498,9 @@ module sbuf_tb;
     @(negedge ring_clk);
     ring_busy = 0;
     data = ring_response;
+    if (ring_responses > ring_accept_count + 1)
+      fail($sformatf("ring access to node %0d register 0x%03x answered %0d times", node, register,
+                     ring_responses - ring_accept_count));
     if (write && data !== 32'd0)
       fail($sformatf("ring write to node %0d register 0x%03x returned 0x%08x, not 0", node, register, data));
   endtask
@@ -536,7 +547,6 @@ module sbuf_tb;
       port_load[p] = -1;
       return_min[p] = 4;
       return_max[p] = 16;
-      withhold[p] = 0;
     end
   endfunction
 
@@ -600,12 +610,12 @@ module sbuf_tb;
     int bank_total = 0;
     int model_total = 0;
 
-    model.resolve(ep);
+    model.resolve(ep, cycle);
     for (int p = 0; p < PORTS; p++) begin
       expect_register(p, REG_RECEIVED, model.received[p], "cells received");
       expect_register(p, REG_SENT, model.sent[p], "cells sent");
       expect_register(p, REG_EGRESS_DROPS, model.egress_drops[p], "holding-buffer drops");
-      expect_register(p, REG_FREE_ADDRESSES, 32'h80808080, "free addresses");
+      expect_register(p, REG_FREE_ADDRESSES, all_free(), "free addresses");
       expect_register(p, REG_QUEUE_DEPTH, 0, "descriptor queue depth");
       expect_register(p, REG_CREDITS, out_credits_given[p] - out_started[p], "egress credits held");
       if (in_credit_total[p] != STAGE_CREDITS + in_cells[p])
@@ -653,7 +663,7 @@ module sbuf_tb;
 
   task automatic finish_run();
     for (int ep = 0; ep < model.epoch(); ep++)
-      model.resolve(ep);
+      model.resolve(ep, cycle);
     check_counters();
     case (test)
       "workload": check_workload();

@@ -2,7 +2,7 @@ package sbuf_tb_pkg;
 
   // SIZES FROM THE SPECIFICATION
   localparam int PORTS = 8;
-  localparam int BANKS = 4;
+  localparam int BANKS = 3;
   localparam int CELLS_PER_BANK = 128;
   localparam int BUFFER_CELLS = PORTS * BANKS * CELLS_PER_BANK;
   localparam int LATENCY_SLOTS = 8;
@@ -21,13 +21,15 @@ package sbuf_tb_pkg;
 
   // BENCH MARGINS
   localparam int RESET_GRACE = 8;        // cycles a port may still move after the reset pin falls
-  localparam int CREDIT_LAG = 8;         // cycles after which a returned credit is surely usable
+  localparam int CREDIT_LAG = 8;         // cycles from a credit pulse to the first beat it surely allows
+  localparam int RETURN_CYCLES = 24;     // latest credit return after a first beat, at line rate
   localparam int FREE_LAG_SLOTS = 4;     // slots between a read and its address counted as free again
   localparam int FIRST_CREDIT_CYCLES = 8;
   localparam int RESET_CYCLES = 4;       // core_clk cycles from the reset input to the logic
   localparam real RING_RESET_NS = 17.5;  // three ring_clk cycles and the sampling edge
   localparam real READY_FALL_NS = 22.5;  // four ring_clk cycles and the sampling edge
   localparam int RING_RESET_MIN = 8;     // ring_clk cycles a reset input is held low
+  localparam int CORE_RESET_MIN = 8;     // core_clk cycles a reset input is held low
 
   // REGISTERS
   localparam int REG_IDENTITY = 'h000;
@@ -35,6 +37,7 @@ package sbuf_tb_pkg;
   localparam int REG_SENT = 'h002;
   localparam int REG_EGRESS_DROPS = 'h003;
   localparam int REG_FREE_ADDRESSES = 'h004;
+  localparam logic [31:0] EMPTY_FREE_ADDRESSES = 32'h80808080 >> (8 * (4 - BANKS));  // 128 free in every bank, unused fields 0
   localparam int REG_QUEUE_DEPTH = 'h005;
   localparam int REG_CREDITS = 'h006;
   localparam int REG_SCRATCH = 'h007;
@@ -46,6 +49,14 @@ package sbuf_tb_pkg;
   localparam int REG_PLACEMENT_FAILURES = 'h042;
   localparam logic [31:0] SLICE_IDENTITY = 32'h5B0F0000;
   localparam logic [31:0] TOP_IDENTITY = 32'h5B0F0100;
+
+  // free-address register of an empty slice, 8 bits a bank
+  function automatic logic [31:0] all_free();
+    logic [31:0] value = '0;
+    for (int b = 0; b < BANKS; b++)
+      value[8*b +: 8] = 8'(CELLS_PER_BANK);
+    return value;
+  endfunction
 
   // DROP CAUSES
   typedef enum byte {KEPT, CAP_DROP, BANK_DROP, EITHER_DROP, EGRESS_DROP, VOID} cause_t;

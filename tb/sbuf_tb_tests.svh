@@ -171,40 +171,49 @@
   endtask
 
   // CORE RESET IN MID-TRAFFIC
-  // Three core resets cut running traffic. Before the first two a ring write is taken just ahead of the reset,
-  // once for the last slice on the ring and once for the top, which is the first node. During the third an
-  // access is offered. Each must be performed after its reset ends.
+  // Three core resets cut running traffic. Before the first two a ring write is taken just ahead of the reset, once
+  // for the last slice on the ring and once for the top, which is the first node, and the second reset is held low
+  // for the shortest time allowed. During the third an access is offered. Every access is answered once, and a
+  // scratch register written across a reset reads its value or 0. The neighbours give their credits late after
+  // each reset, so that cells wait for the first one.
   task automatic run_core_reset();
     watchdog_cycles = cycle + 40000;
     traffic = TRAFFIC_RANDOM;
     load_percent = 90;
     eager_after_reset = 1;
+    credit_delay = 80;
     wait_slots(150);
     ring_write(3, REG_SCRATCH, 32'h1234_5678);
-    reset_with_pending_write(7, REG_SCRATCH, 32'hC0DE_0007);
+    reset_with_pending_write(7, REG_SCRATCH, 32'hC0DE_0007, 42);
     expect_register(3, REG_SCRATCH, 32'h0, "scratch after the core reset");
     wait_slots(150);
-    reset_with_pending_write(TOP_NODE, REG_TOP_SCRATCH, 32'hC0DE_0041);
+    check_resumed();
+    reset_with_pending_write(TOP_NODE, REG_TOP_SCRATCH, 32'hC0DE_0041, CORE_RESET_MIN);
     wait_slots(150);
+    check_resumed();
     reset_with_offered_read();
     wait_slots(150);
+    check_resumed();
     drain(400);
   endtask
 
-  task automatic reset_with_pending_write(int node, int register, logic [31:0] value);
+  task automatic reset_with_pending_write(int node, int register, logic [31:0] value, int length);
     logic [31:0] data;
-    real released;
     ring_offer(1, node, register, value);
     #(0.3);
     core_rst_n = 0;
-    core_reset_fall = $realtime;
-    #(37.77);
-    if (ring_responses != ring_accept_count)
-      fail($sformatf("the ring write to node %0d pending at the core reset was answered during the reset", node));
+    #(period_ns * length);
     core_rst_n = 1;
-    released = $realtime;
     ring_wait(1, node, register, data);
-    expect_register(node, register, value, "scratch written across the core reset");
+
+    // a second answer would come while the ring is idle, where the monitor fails it
+    repeat (40) @(negedge ring_clk);
+    ring_read(node, register, data);
+    $display("node %0d register 0x%03x reads 0x%08x after a write taken just before a core reset of %0d cycles", node,
+             register, data, length);
+    if (data !== value && data !== 32'h0)
+      fail($sformatf("node %0d register 0x%03x reads 0x%08x after a write of 0x%08x taken before a core reset", node,
+                     register, data, value));
   endtask
 
   task automatic reset_with_offered_read();
@@ -213,7 +222,6 @@
     bit done = 0;
     #(0.61);
     core_rst_n = 0;
-    core_reset_fall = $realtime;
     #(READY_FALL_NS);
     fork
       begin
@@ -232,6 +240,20 @@
     if (data !== TOP_IDENTITY)
       fail($sformatf("the access offered during the core reset read 0x%08x", data));
   endtask
+
+  // Cells of the current epoch were taken in and delivered.
+  function automatic void check_resumed();
+    int taken = 0;
+    int delivered = 0;
+    for (int id = 0; id < model.cells(); id++)
+      if (model.cell_epoch[id] == model.epoch()) begin
+        taken++;
+        delivered += model.cell_out[id] >= 0;
+      end
+    $display("after core reset %0d: %0d cells taken, %0d delivered", model.epoch(), taken, delivered);
+    if (delivered == 0)
+      fail($sformatf("no cell delivered in the 150 slots after core reset %0d", model.epoch()));
+  endfunction
 
   // RING RESET IN MID-TRAFFIC
   // A ring write is cut by a ring reset at several points of its way, and a second write is offered in the first
@@ -327,12 +349,13 @@
   // CREDIT GAPS
   // Ports 0 and 1 send to one of outputs 0 to 3 at a time, 20 slots each, so that every one of these outputs sends
   // in bursts of about 40 back-to-back cells and then idles. Ports 2 to 7 load outputs 4 to 7 at 90%.
-  // Short gaps: the neighbours of outputs 0 to 3 keep six credits, return each 20 cycles after its first beat,
-  // which just covers a burst, and pause for one slot every 80 slots, within a burst. The cells after a pause wait
-  // in the holding buffer until the burst ends, and none may be lost.
+  // Short gaps: the neighbours of outputs 0 to 3 return every credit 6 slots after the first beat, the latest the
+  // contract allows, and once within each burst give no credit for one or two slots. The cells after a gap wait in
+  // the holding buffer until the burst ends, and none may be lost.
   // Long gaps: the neighbours of outputs 4 to 7 each pause once for 100 slots.
   task automatic run_credit_gap(bit short_gaps, bit long_gaps);
     longint start;
+    int count = 0;
     watchdog_cycles = cycle + 40000;
     traffic = TRAFFIC_RANDOM;
     load_percent = 60;
@@ -343,12 +366,12 @@
     start = cycle;
     for (int o = 0; o < 4 && short_gaps; o++) begin
       short_gap[o] = 1;
-      withhold[o] = 2;
-      return_min[o] = 20;
-      return_max[o] = 20;
+      return_min[o] = RETURN_CYCLES;
+      return_max[o] = RETURN_CYCLES;
       for (longint at = start + 4 * (30 + 20 * o); at < start + 4 * 800; at += 4 * 80) begin
         gap_from[o].push_back(at);
-        gap_to[o].push_back(at + 4);
+        gap_to[o].push_back(at + 4 * (1 + count % 2));
+        count++;
       end
     end
     for (int o = 4; o < PORTS && long_gaps; o++) begin
@@ -376,14 +399,14 @@
       $display("output %0d: %0d cells waited for a credit, %0d dropped from the holding buffer", o, waited[o],
                model.egress_drops[o]);
       if (short_gap[o] && model.egress_drops[o] != 0)
-        fail($sformatf("output %0d lost %0d cells to gaps of one slot", o, model.egress_drops[o]));
+        fail($sformatf("output %0d lost %0d cells to credit gaps of one or two slots", o, model.egress_drops[o]));
       if (short_gap[o])
         short_waits += waited[o];
       if (long_gap[o] && model.egress_drops[o] == 0)
         fail($sformatf("output %0d: a gap of 100 slots dropped nothing", o));
     end
     if (test == "credit_gap_short" && short_waits == 0)
-      fail("the gaps of one slot never made a cell wait");
+      fail("the short credit gaps never made a cell wait");
   endfunction
 
   // OVERLOAD
