@@ -1,0 +1,105 @@
+# MODE
+# The layout runs with SIGNOFF_MODE unset, which times the functional clocks
+# with the test inputs left free, so that shift paths get hold repair too.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode layout
+}
+if {$mode ni {func shift layout}} {
+  error "sbuf_top.sdc: unknown mode $mode"
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+  set core_period 10000.0
+  set ring_period 10000.0
+} else {
+  set core_period 888.0
+  set ring_period 5000.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 25.0 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 8.0 [get_clocks {core_clk ring_clk}]
+
+# TEST CONTROL
+# Functional mode holds the scan enable and test mode low.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+# Shift mode holds the scan enable and test mode high.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views exist at the typical corner only, so they carry 10%.
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# PORT ELECTRICALS
+if {![info exists ::PORT_DRIVERS] || $::PORT_DRIVERS} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# CELL BUSES
+# Every port is closed to the B revision's 444 ps, which also meets the
+# base revision's 356 ps.
+set cell_bus_in [get_ports {ingress*_valid ingress*_first ingress*_dest* ingress*_data* egress*_credit}]
+set cell_bus_out [get_ports {egress*_valid egress*_first egress*_data* ingress*_credit}]
+set_input_delay {*}$core_outside -max 444.0 $cell_bus_in
+set_input_delay {*}$core_outside -min 0.0 $cell_bus_in
+set_output_delay {*}$core_outside -max 444.0 $cell_bus_out
+set_output_delay {*}$core_outside -min 0.0 $cell_bus_out
+
+# REGISTER RING
+set_input_delay {*}$ring_outside -max 2000.0 [get_ports ring_in*]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_in*]
+set_output_delay {*}$ring_outside -max 2000.0 [get_ports ring_out*]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out*]
+
+# RING CROSSINGS
+# ring_clk and core_clk are asynchronous in functional mode, and every
+# register access crosses by a request and acknowledge handshake through
+# two-stage synchronizers. The bound keeps each crossing within one core
+# cycle of wire and logic, and a hold check between unrelated edges means
+# nothing.
+if {$mode ne "shift"} {
+  set_max_delay 888.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_max_delay 888.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}
+
+# RESETS
+# Both resets are asynchronous outside and reach only their two-stage
+# synchronizers. The bound keeps the wire to them within one core cycle,
+# and hold at a synchronizer's first stage has no meaning.
+set resets [get_ports {core_rst_n ring_rst_n}]
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+set_max_delay 888.0 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# SCAN
+set test_in [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core_outside -max 400.0 $test_in
+set_input_delay {*}$core_outside -min 0.0 $test_in
+set_output_delay {*}$core_outside -max 400.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]

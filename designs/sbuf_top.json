@@ -1,0 +1,100 @@
+{
+  "top": "sbuf_top",
+  "files": [
+    "rtl/sbuf_pkg.sv",
+    "rtl/sbuf_ram_256x128.sv",
+    "rtl/sbuf_ram_256x32.sv",
+    "rtl/sbuf_rf_64x64.sv",
+    "rtl/sbuf_sync.sv",
+    "rtl/sbuf_ingress.sv",
+    "rtl/sbuf_bank.sv",
+    "rtl/sbuf_resv.sv",
+    "rtl/sbuf_lane_steer.sv",
+    "rtl/sbuf_descq.sv",
+    "rtl/sbuf_egress.sv",
+    "rtl/sbuf_node.sv",
+    "rtl/sbuf_slice.sv",
+    "rtl/sbuf_reset_sync.sv",
+    "rtl/sbuf_stamper.sv",
+    "rtl/sbuf_inflight.sv",
+    "rtl/sbuf_placer.sv",
+    "rtl/sbuf_addr_merge.sv",
+    "rtl/sbuf_lane_merge.sv",
+    "rtl/sbuf_ring_front.sv",
+    "rtl/sbuf_ring_master.sv",
+    "rtl/sbuf_top_regs.sv",
+    "rtl/sbuf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "sbuf_tb",
+    "files": [
+      "tb/sbuf_tb_pkg.sv",
+      "tb/sbuf_model.sv",
+      "tb/sbuf_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=single +seed=1",
+      "+test=same_slot +seed=2",
+      "+test=random +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=cap +seed=6",
+      "+test=credit_gap_short +seed=7",
+      "+test=credit_gap_long +seed=7",
+      "+test=overload +seed=8",
+      "+test=registers +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "sbuf_slice",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sbuf_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}
