@@ -109,3 +109,5 @@ clean:
 	rm -rf $(SLICE) $(TOP)
 
 FORCE:
+
+include checks.mk
