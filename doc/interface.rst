@@ -153,8 +153,9 @@ After a core reset it holds none, and the neighbour gives its credits again, one
 The neighbour gives 8 credits after a core reset.
 While it runs at line rate it must return the credit of each cell within 6 slots of the cell's first beat, which leaves the buffer 8 cycles for its own credit path.
 A later credit is a credit gap, which the holding buffer absorbs up to two cells.
+A credit pulse in cycle c lets the buffer start a cell whose first beat is in the egress port register in cycle c + 8 or later.
 A cell whose departure slot comes while no credit is held waits in a holding buffer of two cells.
-A cell that finds the holding buffer full is dropped and counted in the output's egress drop register.
+A cell that finds the holding buffer full, with no cell leaving it at that slot boundary, is dropped and counted in the output's egress drop register.
 Cells of one output leave in the order of their departure slots, which is the order of their arrival slots and, within one arrival slot, of their ingress ports.
 
 Admission and drops
@@ -204,7 +205,7 @@ Resources where requests meet
    * - an egress cell without a credit
      - held in the holding buffer; dropped and counted when the buffer is full
    * - a ring access during a core reset
-     - accepted only if offered before the reset; performed after the reset ends
+     - accepted only if offered before ``ring_out_ready`` falls; answered once, and sent again after the reset if it was still on its way round the ring
    * - a ring access during a ring reset
      - not accepted (``ring_out_ready`` low); a started core access completes
    * - the first ring access after a ring reset

@@ -289,7 +289,8 @@ Resets
 A core reset alone empties the buffer: staging, banks, maps, queues, counters and credits.
 Both neighbours must treat credits as void and start again from zero.
 During a core reset no ingress credit is given and no egress cell is sent.
-An access on the ring that was pending when the core reset came is performed after the core reset ends.
+An access accepted before ``ring_out_ready`` falls is answered once.
+One still on its way round the ring when the reset takes effect is sent again after it, so a write may be performed, cleared by the reset and performed again.
 A ring reset alone leaves traffic running.
 It does not abort a core access that has started, and the front end raises its next request only when the synchronized core busy flag and the acknowledge are both low.
 ``ring_out_ready`` is low during either reset.

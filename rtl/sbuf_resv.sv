@@ -194,12 +194,12 @@ module sbuf_resv
   always_comb begin
     write_data0 = '0;
     write_data1 = '0;
-    write_mask0 = '0;
-    write_mask1 = '0;
     write_data0[{entry_slot[head0][SLOT_W-1:WORD_W], entry_bank[head0]}] = 1'b1;
     write_data1[{entry_slot[head1][SLOT_W-1:WORD_W], entry_bank[head1]}] = 1'b1;
-    write_mask0[{entry_slot[head0][SLOT_W-1:WORD_W], 2'd0} +: 4] = entry_first[head0] ? 4'hf : 4'h0;
-    write_mask1[{entry_slot[head1][SLOT_W-1:WORD_W], 2'd0} +: 4] = entry_first[head1] ? 4'hf : 4'h0;
+    // A shift rather than an indexed part-select: a netlist written from the part-select
+    // was seen to clear no bits in one simulator.
+    write_mask0 = (entry_first[head0] ? MAP_W'(4'hf) : MAP_W'(0)) << {entry_slot[head0][SLOT_W-1:WORD_W], 2'd0};
+    write_mask1 = (entry_first[head1] ? MAP_W'(4'hf) : MAP_W'(0)) << {entry_slot[head1][SLOT_W-1:WORD_W], 2'd0};
     write_mask0 = write_mask0 | write_data0;
     write_mask1 = write_mask1 | write_data1;
   end

@@ -11,7 +11,9 @@ module sbuf_latency_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.888;
+    // verilator lint_off ZERODLY
     forever #(period_ns / 2.0) core_clk = ~core_clk;
+    // verilator lint_on ZERODLY
   end
 
   initial begin
@@ -68,8 +70,9 @@ module sbuf_latency_tb;
 
   initial begin
     int phase;
-    int worst = 0;
+    int worst;
     longint start;
+    worst = 0;
     core_rst_n = 0;
     ring_rst_n = 0;
     ring_in_valid = 0;
@@ -123,7 +126,7 @@ module sbuf_latency_tb;
     end
 
     // worst alignment: port 0 in the first cycle of a slot, ports 1 to 7 in its last cycle
-    wait_cycles(8 - (int'(cycle + 1 - start + phase) & 3));
+    wait_cycles(8 - (int'(cycle + 1 - start + longint'(phase)) & 3));
     pick_seen.delete();
     tracking = 1;
     fork

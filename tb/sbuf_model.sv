@@ -38,6 +38,7 @@ package sbuf_model_pkg;
     longint first_cap_slot;
     int first_cap_output;
     int first_cap_held;
+    int cap_held [PORTS];                // cells held at each output's first cap drop, -1 if none
     longint first_bank_slot;
     longint last_bank_slot;
     int first_bank_stored;
@@ -140,6 +141,7 @@ package sbuf_model_pkg;
         stored_from[o] = 0;
         next_slot[o] = 0;
         peak_held[o] = 0;
+        cap_held[o] = -1;
         departs[o].delete();
         kept[o].delete();
       end
@@ -161,22 +163,22 @@ package sbuf_model_pkg;
           continue;
         received[cell_port[id]]++;
         cell_slot[id] = slot_of(ep, cell_in[id]);
-        key = cell_slot[id] * PORTS + cell_port[id];
+        key = cell_slot[id] * PORTS + longint'(cell_port[id]);
         if (by_key.exists(key))
           fail($sformatf("bench fault: port %0d has two first beats in slot %0d", cell_port[id], cell_slot[id]));
         by_key[key] = id;
       end
 
-      if (by_key.first(key)) begin
-        batch_slot = key / PORTS;
+      if (by_key.first(key) != 0) begin
+        batch_slot = key / longint'(PORTS);
         do begin
-          if (key / PORTS != batch_slot) begin
+          if (key / longint'(PORTS) != batch_slot) begin
             stamp(batch, batch_slot);
             batch.delete();
-            batch_slot = key / PORTS;
+            batch_slot = key / longint'(PORTS);
           end
           batch.push_back(by_key[key]);
-        end while (by_key.next(key));
+        end while (by_key.next(key) != 0);
         stamp(batch, batch_slot);
       end
 
@@ -209,7 +211,7 @@ package sbuf_model_pkg;
         held_total += held[o];
         rank[o] = 0;
         count[o] = 0;
-        base[o] = (s + LATENCY_SLOTS > next_slot[o]) ? s + LATENCY_SLOTS : next_slot[o];
+        base[o] = (s + longint'(LATENCY_SLOTS) > next_slot[o]) ? s + longint'(LATENCY_SLOTS) : next_slot[o];
       end
 
       foreach (batch[i]) begin
@@ -256,6 +258,8 @@ package sbuf_model_pkg;
         end else if (!cap_ok[i]) begin
           cell_cause[id] = CAP_DROP;
           cap_drops[o]++;
+          if (cap_held[o] < 0)
+            cap_held[o] = held[o] + rank[o];
           if (first_cap_slot < 0) begin
             first_cap_slot = s;
             first_cap_output = o;
@@ -263,7 +267,7 @@ package sbuf_model_pkg;
           end
         end else begin
           cell_cause[id] = KEPT;
-          cell_depart[id] = base[o] + rank[o];
+          cell_depart[id] = base[o] + longint'(rank[o]);
           departs[o].push_back(cell_depart[id]);
           kept[o].push_back(id);
           count[o]++;
@@ -274,7 +278,7 @@ package sbuf_model_pkg;
 
       for (int o = 0; o < PORTS; o++) begin
         if (count[o] > 0)
-          next_slot[o] = base[o] + count[o];
+          next_slot[o] = base[o] + longint'(count[o]);
         if (held[o] + count[o] > peak_held[o])
           peak_held[o] = held[o] + count[o];
       end
@@ -315,7 +319,7 @@ package sbuf_model_pkg;
 
       // An epoch cut by a core reset is replayed up to a few cycles before it, where cells may still be cut.
       limit = stop < now ? stop - RESET_GRACE : now;
-      first_at = zero + 4 * LATENCY_SLOTS + 5;
+      first_at = zero + longint'(4 * LATENCY_SLOTS + 5);
       for (longint at = first_at; at < limit && (k < kept.size() || j < list.size() || waiting.size() > 0); at += 4) begin
         int arriving = -1;
         int leaving = -1;

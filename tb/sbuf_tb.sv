@@ -11,7 +11,9 @@ module sbuf_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.888;
+    // verilator lint_off ZERODLY
     forever #(period_ns / 2.0) core_clk = ~core_clk;
+    // verilator lint_on ZERODLY
   end
 
   // The ring clock starts at an offset unrelated to the core period, so its edges walk over the core cycle.
@@ -50,7 +52,7 @@ module sbuf_tb;
       core_held = 0;
       release_cycle = cycle;
       first_release_seen = 1;
-      model.start_epoch(cycle, zero_offset < 0 ? -1 : cycle + zero_offset);
+      model.start_epoch(cycle, zero_offset < 0 ? -1 : cycle + longint'(zero_offset));
       start_ports();
     end
   end
@@ -64,7 +66,7 @@ module sbuf_tb;
   int fixed_dest [PORTS];
   int port_phase [PORTS];                // fixed phase of each cell in its slot, or -1 for any
   int port_load [PORTS];                 // per port load, -1 for load_percent
-  int avoid_output = -1;
+  bit avoid [PORTS] = '{default: 0};    // outputs that random traffic leaves out
   bit eager_after_reset = 0;
   bit eager [PORTS];                     // send at the first credit after a core reset
   int credit_delay = 0;                  // cycles before the neighbours give their credits after a reset
@@ -170,9 +172,12 @@ module sbuf_tb;
         return rng.below(hot_outputs);
       return hot_outputs + rng.below(PORTS - hot_outputs);
     end
-    if (avoid_output >= 0) begin
-      int dest = rng.below(PORTS - 1);
-      return dest >= avoid_output ? dest + 1 : dest;
+    if (avoid.or() != 0) begin
+      int dest;
+      do
+        dest = rng.below(PORTS);
+      while (avoid[dest]);
+      return dest;
     end
     return rng.below(PORTS);
   endfunction
@@ -283,7 +288,7 @@ module sbuf_tb;
             if (cycle - release_cycle > FIRST_CREDIT_CYCLES)
               fail($sformatf("port %0d: first ingress credit %0d cycles after the reset", p, cycle - release_cycle));
           end
-          if (in_credit_total[p] < STAGE_CREDITS && cycle != in_first_credit[p] + in_credit_total[p])
+          if (in_credit_total[p] < STAGE_CREDITS && cycle != in_first_credit[p] + longint'(in_credit_total[p]))
             fail($sformatf("port %0d: initial ingress credit %0d at cycle %0d, not in a row", p, in_credit_total[p], cycle));
           in_credit_total[p]++;
           in_credits[p]++;
@@ -293,7 +298,7 @@ module sbuf_tb;
             // the neighbour starts its credits once the slice shows it is out of reset
             credits_started[p] = 1;
             for (int k = 1; k <= EGRESS_CREDITS; k++)
-              credit_due[p].push_back(cycle + credit_delay + k);
+              credit_due[p].push_back(cycle + longint'(credit_delay) + longint'(k));
           end
         end
       end
@@ -394,7 +399,7 @@ module sbuf_tb;
   end
 
   function automatic void schedule_return(int p, longint first_beat);
-    longint due = first_beat + rng.range(return_min[p], return_max[p]);
+    longint due = first_beat + longint'(rng.range(return_min[p], return_max[p]));
     if (credit_due[p].size() > 0 && credit_due[p][credit_due[p].size() - 1] >= due)
       due = credit_due[p][credit_due[p].size() - 1] + 1;
     credit_due[p].push_back(due);
@@ -615,7 +620,7 @@ module sbuf_tb;
       expect_register(p, REG_RECEIVED, model.received[p], "cells received");
       expect_register(p, REG_SENT, model.sent[p], "cells sent");
       expect_register(p, REG_EGRESS_DROPS, model.egress_drops[p], "holding-buffer drops");
-      expect_register(p, REG_FREE_ADDRESSES, all_free(), "free addresses");
+      expect_register(p, REG_FREE_ADDRESSES, EMPTY_FREE_ADDRESSES, "free addresses");
       expect_register(p, REG_QUEUE_DEPTH, 0, "descriptor queue depth");
       expect_register(p, REG_CREDITS, out_credits_given[p] - out_started[p], "egress credits held");
       if (in_credit_total[p] != STAGE_CREDITS + in_cells[p])
@@ -719,8 +724,8 @@ module sbuf_tb;
     if (latency < 4 * LATENCY_SLOTS + 2 || latency > 4 * LATENCY_SLOTS + 5)
       fail($sformatf("a lone cell took %0d cycles from the ingress port register to the egress, expected 34 to 37", latency));
     // cycle 0 lies within four cycles of the first edge that sees the reset input high
-    zero_offset = 1 + int'((model.cell_in[id] - (4 * LATENCY_SLOTS + 5 - latency) - release_cycle - 1) & 3);
-    model.epoch_zero[model.epoch()] = release_cycle + zero_offset;
+    zero_offset = 1 + int'((model.cell_in[id] + longint'(latency) - release_cycle - longint'(4 * LATENCY_SLOTS + 6)) & 3);
+    model.epoch_zero[model.epoch()] = release_cycle + longint'(zero_offset);
     $display("cycle 0 starts at clock edge %0d after the reset input rises", zero_offset + 1);
     if (zero_offset < RESET_CYCLES - 1)
       fail($sformatf("the logic leaves reset %0d cycles after the reset input rises, expected %0d",

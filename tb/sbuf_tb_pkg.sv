@@ -20,11 +20,11 @@ package sbuf_tb_pkg;
   localparam int BANK_DROP_CELLS = (PORTS * BANKS - ADMIT_BANKS + 1) * (CELLS_PER_BANK - FREE_THRESHOLD + 1);
 
   // BENCH MARGINS
-  localparam int RESET_GRACE = 8;        // cycles a port may still move after the reset pin falls
-  localparam int CREDIT_LAG = 8;         // cycles from a credit pulse to the first beat it surely allows
+  localparam longint RESET_GRACE = 8;    // cycles a port may still move after the reset pin falls
+  localparam longint CREDIT_LAG = 8;     // cycles from a credit pulse to the first beat it surely allows
   localparam int RETURN_CYCLES = 24;     // latest credit return after a first beat, at line rate
-  localparam int FREE_LAG_SLOTS = 4;     // slots between a read and its address counted as free again
-  localparam int FIRST_CREDIT_CYCLES = 8;
+  localparam longint FREE_LAG_SLOTS = 4; // slots between a read and its address counted as free again
+  localparam longint FIRST_CREDIT_CYCLES = 8;
   localparam int RESET_CYCLES = 4;       // core_clk cycles from the reset input to the logic
   localparam real RING_RESET_NS = 17.5;  // three ring_clk cycles and the sampling edge
   localparam real READY_FALL_NS = 22.5;  // four ring_clk cycles and the sampling edge
@@ -49,14 +49,6 @@ package sbuf_tb_pkg;
   localparam int REG_PLACEMENT_FAILURES = 'h042;
   localparam logic [31:0] SLICE_IDENTITY = 32'h5B0F0000;
   localparam logic [31:0] TOP_IDENTITY = 32'h5B0F0100;
-
-  // free-address register of an empty slice, 8 bits a bank
-  function automatic logic [31:0] all_free();
-    logic [31:0] value = '0;
-    for (int b = 0; b < BANKS; b++)
-      value[8*b +: 8] = 8'(CELLS_PER_BANK);
-    return value;
-  endfunction
 
   // DROP CAUSES
   typedef enum byte {KEPT, CAP_DROP, BANK_DROP, EITHER_DROP, EGRESS_DROP, VOID} cause_t;

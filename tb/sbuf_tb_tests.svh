@@ -1,7 +1,7 @@
   // RESULTS KEPT FOR THE CHECKS AT THE END
   longint window_from;
   longint window_to;
-  int cap_output;
+  int cap_outputs [2] = '{5, 2};
   int single_ids[$];
   int single_phases[$];
   int batch_ids[$];
@@ -28,19 +28,33 @@
   task automatic run_workload();
     longint first_slot;
     longint last_slot;
+    longint slot;
     watchdog_cycles = cycle + 40000;
     return_min = '{4, 4, 4, 4, 4, 4, 4, 4};
     return_max = '{12, 12, 12, 12, 12, 12, 12, 12};
     foreach (port_phase[p])
       port_phase[p] = rng.below(4);
+
+    // Every port sends to output k for four slots, for k = 1 to 7, which leaves output k 4k slots behind. The
+    // cells of one departure slot then come from eight batches, and most queries find earlier bookings in the maps.
+    traffic = TRAFFIC_SCRIPT;
+    slot = drive_slot() + 2;
+    for (int k = 1; k < PORTS; k++)
+      repeat (4) begin
+        for (int p = 0; p < PORTS; p++)
+          script_cell(p, slot, port_phase[p], k);
+        slot++;
+      end
+    wait_script();
+
     first_slot = drive_slot() + 1;
     traffic = TRAFFIC_PERMUTATION;
     wait_slots(1500);
     last_slot = drive_slot() - 1;
     stop_traffic();
     // steady window: departures of the batches from the 100th on
-    window_from = model.epoch_zero[model.epoch()] + 4 * (first_slot + 100 + LATENCY_SLOTS) + 5;
-    window_to = model.epoch_zero[model.epoch()] + 4 * (last_slot - 10 + LATENCY_SLOTS) + 5;
+    window_from = model.epoch_zero[model.epoch()] + 4 * (first_slot + 100 + longint'(LATENCY_SLOTS)) + 5;
+    window_to = model.epoch_zero[model.epoch()] + 4 * (last_slot - 10 + longint'(LATENCY_SLOTS)) + 5;
     drain(200);
   endtask
 
@@ -139,9 +153,9 @@
       for (int p = 0; p < PORTS; p++) begin
         int id = batch_ids[b * PORTS + p];
         longint first = model.cell_out[batch_ids[b * PORTS]];
-        if (model.cell_depart[id] != model.cell_slot[id] + LATENCY_SLOTS + p)
+        if (model.cell_depart[id] != model.cell_slot[id] + longint'(LATENCY_SLOTS) + longint'(p))
           fail($sformatf("cell of port %0d in a full batch to output %0d got slot %0d, expected %0d", p,
-                         model.cell_dest[id], model.cell_depart[id], model.cell_slot[id] + LATENCY_SLOTS + p));
+                         model.cell_dest[id], model.cell_depart[id], model.cell_slot[id] + longint'(LATENCY_SLOTS) + longint'(p)));
         if (model.cell_out[id] != first + 4 * p)
           fail($sformatf("cell of port %0d in a full batch to output %0d left at cycle %0d, expected %0d", p,
                          model.cell_dest[id], model.cell_out[id], first + 4 * p));
@@ -171,11 +185,12 @@
   endtask
 
   // CORE RESET IN MID-TRAFFIC
-  // Three core resets cut running traffic. Before the first two a ring write is taken just ahead of the reset, once
+  // Four core resets cut running traffic. Before the first two a ring write is taken just ahead of the reset, once
   // for the last slice on the ring and once for the top, which is the first node, and the second reset is held low
-  // for the shortest time allowed. During the third an access is offered. Every access is answered once, and a
-  // scratch register written across a reset reads its value or 0. The neighbours give their credits late after
-  // each reset, so that cells wait for the first one.
+  // for the shortest time allowed. During the third an access is offered, and before the fourth a read of the last
+  // slice is taken. Every access is answered once, a read with its register's value, and a scratch register
+  // written across a reset reads its value or 0. The neighbours give their credits late after each reset, so that
+  // cells wait for the first one.
   task automatic run_core_reset();
     watchdog_cycles = cycle + 40000;
     traffic = TRAFFIC_RANDOM;
@@ -184,27 +199,38 @@
     credit_delay = 80;
     wait_slots(150);
     ring_write(3, REG_SCRATCH, 32'h1234_5678);
-    reset_with_pending_write(7, REG_SCRATCH, 32'hC0DE_0007, 42);
+    reset_with_pending_access(1, 7, REG_SCRATCH, 32'hC0DE_0007, 42);
     expect_register(3, REG_SCRATCH, 32'h0, "scratch after the core reset");
     wait_slots(150);
     check_resumed();
-    reset_with_pending_write(TOP_NODE, REG_TOP_SCRATCH, 32'hC0DE_0041, CORE_RESET_MIN);
+    reset_with_pending_access(1, TOP_NODE, REG_TOP_SCRATCH, 32'hC0DE_0041, CORE_RESET_MIN);
     wait_slots(150);
     check_resumed();
     reset_with_offered_read();
     wait_slots(150);
     check_resumed();
+    reset_with_pending_access(0, 7, REG_IDENTITY, SLICE_IDENTITY + 7, 42);
+    wait_slots(150);
+    check_resumed();
     drain(400);
   endtask
 
-  task automatic reset_with_pending_write(int node, int register, logic [31:0] value, int length);
+  // A write must leave its register with the value or 0, and a read must return the value.
+  task automatic reset_with_pending_access(bit write, int node, int register, logic [31:0] value, int length);
     logic [31:0] data;
-    ring_offer(1, node, register, value);
+    ring_offer(write, node, register, write ? value : 32'h0);
     #(0.3);
     core_rst_n = 0;
-    #(period_ns * length);
+    @(negedge core_clk);
+    repeat (length) @(negedge core_clk);
     core_rst_n = 1;
-    ring_wait(1, node, register, data);
+    ring_wait(write, node, register, data);
+    if (!write) begin
+      if (data !== value)
+        fail($sformatf("a read of node %0d register 0x%03x taken before a core reset returned 0x%08x, expected 0x%08x",
+                       node, register, data, value));
+      return;
+    end
 
     // a second answer would come while the ring is idle, where the monitor fails it
     repeat (40) @(negedge ring_clk);
@@ -306,25 +332,28 @@
   endtask
 
   // OUTPUT CAP
-  // Three ports send every cell to one output, which leaves one a slot, so its held count grows by two a slot
-  // until the cap binds. The other ports keep light traffic on the other outputs.
+  // Ports 0 to 2 send every cell to output 5 and ports 3 to 5 every cell to output 2. Each of these outputs leaves
+  // one cell a slot, so its held count grows by two a slot until the cap binds. Ports 6 and 7 keep light traffic
+  // on the other outputs. Two outputs at the cap, with their neighbours below it, tell the counters apart.
   task automatic run_cap();
     logic [31:0] held;
     watchdog_cycles = cycle + 50000;
-    cap_output = 5;
     traffic = TRAFFIC_RANDOM;
-    for (int p = 0; p < 3; p++) begin
-      fixed_dest[p] = cap_output;
-      port_phase[p] = p;
+    for (int p = 0; p < 6; p++) begin
+      fixed_dest[p] = cap_outputs[p / 3];
+      port_phase[p] = p % 4;
       port_load[p] = 100;
     end
-    avoid_output = cap_output;
+    foreach (cap_outputs[i])
+      avoid[cap_outputs[i]] = 1;
     load_percent = 40;
     wait_slots(560);
     repeat (6) begin
-      ring_read(TOP_NODE, REG_HELD + cap_output, held);
-      if (held > OUTPUT_CAP || held < OUTPUT_CAP - 8)
-        fail($sformatf("output %0d holds %0d cells at the cap", cap_output, held));
+      foreach (cap_outputs[i]) begin
+        ring_read(TOP_NODE, REG_HELD + cap_outputs[i], held);
+        if (held > OUTPUT_CAP || held < OUTPUT_CAP - 8)
+          fail($sformatf("output %0d holds %0d cells at the cap", cap_outputs[i], held));
+      end
       wait_slots(10);
     end
     stop_traffic();
@@ -334,16 +363,21 @@
   function automatic void check_cap();
     if (model.first_cap_slot < 0)
       fail("the output cap never bound");
-    else begin
+    else
       $display("first admission drop: cap drop of output %0d in slot %0d with %0d cells held",
                model.first_cap_output, model.first_cap_slot, model.first_cap_held);
-      if (model.first_cap_output != cap_output || model.first_cap_held != OUTPUT_CAP)
-        fail("the first drop is not a cap drop of the loaded output at 1,024 held cells");
+    for (int o = 0; o < PORTS; o++) begin
+      bit loaded = o == cap_outputs[0] || o == cap_outputs[1];
+      if (loaded && model.cap_held[o] != OUTPUT_CAP)
+        fail($sformatf("the first cap drop of output %0d came at %0d held cells, not 1,024", o, model.cap_held[o]));
+      if (!loaded && model.cap_drops[o] != 0)
+        fail($sformatf("output %0d, never near the cap, has %0d cap drops", o, model.cap_drops[o]));
+      if (loaded)
+        $display("output %0d: %0d cap drops, %0d cells delivered, peak %0d held", o, model.cap_drops[o], model.sent[o],
+                 model.peak_held[o]);
     end
     if (model.first_bank_slot >= 0)
       fail("bank drops in the cap run");
-    $display("output %0d: %0d cap drops, %0d cells delivered, peak %0d held", cap_output,
-             model.cap_drops[cap_output], model.sent[cap_output], model.peak_held[cap_output]);
   endfunction
 
   // CREDIT GAPS
@@ -370,14 +404,14 @@
       return_max[o] = RETURN_CYCLES;
       for (longint at = start + 4 * (30 + 20 * o); at < start + 4 * 800; at += 4 * 80) begin
         gap_from[o].push_back(at);
-        gap_to[o].push_back(at + 4 * (1 + count % 2));
+        gap_to[o].push_back(at + (count % 2 == 0 ? 4 : 8));
         count++;
       end
     end
     for (int o = 4; o < PORTS && long_gaps; o++) begin
       long_gap[o] = 1;
-      gap_from[o].push_back(start + 4 * (150 * (o - 3)));
-      gap_to[o].push_back(start + 4 * (150 * (o - 3) + 100));
+      gap_from[o].push_back(start + 600 * longint'(o) - 1800);
+      gap_to[o].push_back(start + 600 * longint'(o) - 1400);
     end
     for (int burst = 0; burst < 40; burst++) begin
       fixed_dest[0] = burst % 4;
