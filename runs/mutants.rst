@@ -1,0 +1,59 @@
+Mutants of the first bench
+==========================
+
+The sign-off command drew 50 mutants over the RTL of ``sbuf_top`` (30 over all modules, 20 in control logic) and ran the bench on each (``signoff run signoff/sbuf_top.toml --only mutants``, about 16 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+   * - first bench
+     - 26 of 30
+     - 17 of 20
+   * - revised bench, shift-built write mask
+     - 26 of 30
+     - 18 of 20
+
+The bars are 26 of 30 and 14 of 20.
+
+Two survivors got tests.
+Mutant 4 read output 3's cap-drop count at output 2's address, and the cap run now fills outputs 2 and 5 to the cap and checks that no other output counts a cap drop.
+Mutant 99 turned a re-sent read into a write in the ring front end, and the core reset run now reads slice 7 across a reset and expects its identity.
+
+The revised workload staggers the outputs so that queries meet earlier bookings in the maps.
+It showed that the mutant flow's own netlist failed without any mutant.
+An indexed part-select in the reservation agent's write mask was written by the flow's Yosys as a part-select with a negative base, which Verilator evaluated as zero, so stale map bits were never cleared there.
+The RTL now builds the mask by a shift, and the unmutated netlist passes.
+The first row's figures were measured on the faulty netlist, where some catches came from the stale bits.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the bench does not catch it
+   * - 0
+     - the current slot marked stale one slot early
+     - no query reads a slot during the slot itself (queries look at least six slots ahead), so we take it as equivalent, although the tool did not prove it
+   * - 7
+     - (caught before only through the stale bits above)
+     - no run brings a pick near its bound; the fewest free banks seen at a pick was 7
+   * - 11
+     - in-flight compare entry 5 dropped
+     - the partitions' booking queues already show those picks (the window of twelve cycles is longer than needed)
+   * - 26
+     - one slot's stale clear dropped in slice 2
+     - the same mutant in every slice is caught by the staggered workload; this one was not reached
+   * - 92
+     - bit 16 of a received-cells counter
+     - needs 65,536 cells on one port, about 262,000 cycles
+   * - 94
+     - a map read and write of one word in one cycle on one copy
+     - the register file's model returns the old word, so the collision is invisible at the ports; a model that returns unknown data there would show it
+
+These stay open as weaknesses of the bench.
