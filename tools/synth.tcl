@@ -47,6 +47,10 @@ if {[info exists ::env(BLOCKS)]} {
   }
 }
 read_rtl -top $design {*}$::env(RTL_FILES)
+# The read merge keeps its chain of OR stages along the spine.
+if {$design eq "sbuf_top"} {
+  set_keep_hierarchy sbuf_lane_or
+}
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Port budgets count from the mean clock arrival at the registers, so the
 # clock tree is taken as adding no latency at the ports.
