@@ -103,3 +103,15 @@ set_input_delay {*}$core_outside -max 400.0 $test_in
 set_input_delay {*}$core_outside -min 0.0 $test_in
 set_output_delay {*}$core_outside -max 400.0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
+# SCAN IN THE LAYOUT MODE
+# The layout times one mode with the scan enable free. Shift runs at
+# 10 ns, so the test ports, which cross the die to every partition, get
+# the eleven core cycles that shift gives them, and are held static in
+# functional mode.
+if {$mode eq "layout"} {
+  set_multicycle_path 11 -setup -from $test_in
+  set_multicycle_path 10 -hold -from $test_in
+  set_multicycle_path 11 -setup -to [get_ports scan_out*]
+  set_multicycle_path 10 -hold -to [get_ports scan_out*]
+}

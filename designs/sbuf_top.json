@@ -19,6 +19,7 @@
     "rtl/sbuf_inflight.sv",
     "rtl/sbuf_placer.sv",
     "rtl/sbuf_addr_merge.sv",
+    "rtl/sbuf_lane_or.sv",
     "rtl/sbuf_lane_merge.sv",
     "rtl/sbuf_ring_front.sv",
     "rtl/sbuf_ring_master.sv",

@@ -1,0 +1,300 @@
+source [file dirname [info script]]/setup.tcl
+load_top_stage scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTING LAYERS
+set_routing_layers -signal M2-M7
+
+# SPINE NETS
+# Read lanes run on M6 and write buses and control on M4, each with its
+# vertical layer for the drops to the partition pins. The lane nets include
+# the OR merge between the partitions' lane outputs and lane inputs.
+set lane_pins [get_pins -quiet {u_slice*/spine_lane[*] u_slice*/spine_lane_in[*]}]
+set lane_cone [get_fanin -flat -to [get_pins -quiet u_slice*/spine_lane_in[*]]]
+set clock_nets [get_nets -quiet -of_objects [get_pins -quiet u_slice*/core_clk]]
+set spine_lane_nets {}
+foreach net [get_nets -quiet -of_objects [concat $lane_pins $lane_cone]] {
+  if {[lsearch -exact $clock_nets $net] < 0} {
+    lappend spine_lane_nets $net
+  }
+}
+set spine_bus_nets {}
+foreach net [get_nets -quiet -of_objects [get_pins -quiet {u_slice*/spine_* u_slice*/node_*}]] {
+  if {[lsearch -exact $spine_lane_nets $net] < 0} {
+    lappend spine_bus_nets $net
+  }
+}
+puts "place: [llength $spine_lane_nets] lane nets, [llength $spine_bus_nets] bus and control nets"
+
+# The layout tool's own commands give the spine nets their layers and let
+# repair close every end within reach even where one path misses far.
+source $::env(TOP_PLACE_HOOK)
+
+# REPEATERS
+# The one-cycle spine hop closes only with low-Vt repeaters, so new
+# buffers and inverters come from the LVT library alone.
+set_dont_use {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R HB*_ASAP7_75t_R}
+set_opt_config -disable_buffer_pruning 1
+
+# UNIT REGIONS
+# Left free, the placer drew the ring master 300 um east of the west end,
+# towards the register block. The ring starts and ends at the west end, so
+# its units get a region there. Once the ring master stood there, the
+# stamper followed the register block west, so the stamper and placement
+# unit, which talk to all eight partitions alike, get a region at the
+# spine's centre. The register block stays free between them. The placer
+# keeps other cells out of a region, so each is kept small and in the
+# middle of the spine's height, and the spine's trunks pass above and below.
+proc unit_region {name x0 x1 y0 y1 pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^($pattern)\[./\]" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "place: no cells match $pattern for region $name"
+  }
+  puts "place: $members cells in region $name"
+}
+
+set die [$block getDieArea]
+set die_w [expr {[$die xMax] / double($dbu)}]
+set west_x0 $die_w
+set spine_y0 0.0
+set spine_y1 [expr {[$die yMax] / double($dbu)}]
+dict for {port inst} [partitions] {
+  set box [$inst getBBox]
+  set west_x0 [expr {min($west_x0, [$box xMin] / double($dbu))}]
+  if {$port < 4} {
+    set spine_y1 [expr {min($spine_y1, [$box yMin] / double($dbu))}]
+  } else {
+    set spine_y0 [expr {max($spine_y0, [$box yMax] / double($dbu))}]
+  }
+}
+set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
+
+set ring_width 60.0
+set ring_height 40.0
+unit_region ring_units $west_x0 [expr {$west_x0 + $ring_width}] \
+  [expr {$spine_middle - $ring_height / 2}] [expr {$spine_middle + $ring_height / 2}] \
+  {u_ring_master|u_ring_front}
+set centre_width 120.0
+set centre_height 50.0
+unit_region placement_units [expr {($die_w - $centre_width) / 2}] [expr {($die_w + $centre_width) / 2}] \
+  [expr {$spine_middle - $centre_height / 2}] [expr {$spine_middle + $centre_height / 2}] \
+  {u_stamper|u_placer|u_inflight|u_addr_merge}
+
+# GLOBAL PLACEMENT
+# The B revision reserve is closed while the logic is spread.
+global_placement -timing_driven -routability_driven -density 0.60
+
+# SCAN CHAINS BY LOCATION
+# The top's own chains are the scan ports that reach no partition: all but
+# the last on core_clk, the last on ring_clk, so that no chain mixes clocks.
+# Flops are ordered along a serpentine of 10 um columns, west to east, and
+# each clock's flops are cut into chains of equal length.
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set net "NULL"
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+set top_chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    lappend top_chains $chain
+  }
+}
+set top_chains [lsort -integer $top_chains]
+if {[llength $top_chains] < 2} {
+  error "place: expected free scan ports for the top's chains, found $top_chains"
+}
+set chains_of(core_clk) [lrange $top_chains 0 end-1]
+set chains_of(ring_clk) [lrange $top_chains end end]
+
+set column_width [expr {10 * $dbu}]
+foreach clock {core_clk ring_clk} {
+  set flops($clock) {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_port_of [$inst findITerm CLK]]
+  if {![info exists flops($clock)]} {
+    error "place: scan flop [$inst getName] is clocked by '$clock'"
+  }
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $column_width}]
+  set along [expr {$column % 2 ? -$y : $y}]
+  lappend flops($clock) [list $column $along [$inst getName]]
+}
+
+set chain_file [open $build/scan_chains.txt w]
+foreach clock {core_clk ring_clk} {
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]]
+  set count [llength $chains_of($clock)]
+  set total [llength $ordered]
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [lindex $chains_of($clock) $index]
+    set members [lrange $ordered [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    # A chain must not end on a synchronizer's first stage.
+    if {[llength $members] > 1 && [string match *stage1* [lindex $members end 2]]} {
+      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+    set port_in [$block findBTerm "scan_in\[$chain\]"]
+    set source [$port_in getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $port_in connect $source
+    }
+    foreach entry $members {
+      set flop [$block findInst [lindex $entry 2]]
+      [$flop findITerm SI] connect $source
+      set source [[$flop findITerm QN] getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "[lindex $entry 2]_scan"]
+        [$flop findITerm QN] connect $source
+      }
+      puts $chain_file "$chain $clock [lindex $entry 2]"
+    }
+
+    # Each stage inverts (QN to SI), so an odd chain gets an inverter.
+    if {[llength $members] % 2} {
+      set last [$block findInst [lindex $members end 2]]
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] "scan_out_inv_$chain"]
+      $inverter setLocation {*}[$last getLocation]
+      $inverter setPlacementStatus PLACED
+      [$inverter findITerm A] connect $source
+      set source [odb::dbNet_create $block "scan_out_inverted_$chain"]
+      [$inverter findITerm Y] connect $source
+    }
+
+    # The RTL ties the output low; the tie goes and the port takes the chain.
+    set port_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port_out getNet]
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      $port_out disconnect
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+    $port_out connect $source
+    puts "place: chain $chain on $clock has [llength $members] flip-flops"
+  }
+}
+close $chain_file
+global_connect
+
+# PORT BUFFERS
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# REPAIR
+# Wires longer than 120 um are cut, which sets the repeater pitch on the
+# spine before timing repair.
+repair_design -max_wire_length 120 -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+
+# SPARE CELLS
+# Spare flops on core_clk and spare gates fill the reserve, so that the B
+# revision's registers find a clock leaf and gates there. The flops are left
+# free, because a dont_touch flop stops the clock tree builder.
+lassign [[odb::dbStringProperty_find $block reserve] getValue] rx0 ry0 rx1 ry1
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [um $rx0] && [$box yMin] == [um $ry0]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+set tie [make_instance spare_tie_low TIELOx1_ASAP7_75t_L]
+set tie_net [odb::dbNet_create $block spare_tie_low_net]
+[$tie findITerm L] connect $tie_net
+set clock_net [[$block findBTerm core_clk] getNet]
+
+set spare_flops 32
+set spare_gates {NAND2x1 NOR2x1 INVx2 BUFx2 AO22x1 OA22x2 XOR2x1 AND2x2 OR2x2}
+set spare_gate_copies 6
+set slots {}
+for {set y [expr {$ry0 + 2.0}]} {$y < $ry1 - 2.0} {set y [expr {$y + 2.7}]} {
+  for {set x [expr {$rx0 + 2.0}]} {$x < $rx1 - 4.0} {set x [expr {$x + 4.0}]} {
+    lappend slots [list $x $y]
+  }
+}
+set slot 0
+
+for {set i 0} {$i < $spare_flops} {incr i} {
+  set name spare_flop_$i
+  set flop [make_instance $name SDFHx1_ASAP7_75t_L]
+  foreach pin {D SI SE} {
+    [$flop findITerm $pin] connect $tie_net
+  }
+  [$flop findITerm CLK] connect $clock_net
+  place_inst -name $name -location [lindex $slots $slot]
+  incr slot
+}
+foreach gate $spare_gates {
+  for {set i 0} {$i < $spare_gate_copies} {incr i} {
+    set name spare_${gate}_$i
+    set cell [make_instance $name ${gate}_ASAP7_75t_L]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    place_inst -name $name -location [lindex $slots $slot]
+    set_dont_touch $name
+    incr slot
+  }
+}
+place_inst -name spare_tie_low -location [lindex $slots $slot]
+set_dont_touch spare_tie_low
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# The reserve is closed again to later placement, and left open to the
+# legalizer, which must be able to move the spares.
+set reserve_blockage [odb::dbBlockage_create $block [um $rx0] [um $ry0] [um $rx1] [um $ry1]]
+$reserve_blockage setSoft
+
+# RESULTS
+check_supply_pins
+save_stage place
+write_verilog $build/place.v

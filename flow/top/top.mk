@@ -1,0 +1,74 @@
+# TOP LEVEL LAYOUT
+# sbuf_top from its netlist, with the eight slices as hardened blocks of
+# one master, to a placed database. TOP_BUILD, TOP_NETLIST and SLICE_VIEWS
+# may point elsewhere, as for a trial on other views.
+TOP_BUILD ?= $(TOP)
+TOP_NETLIST ?= $(TOP)/synth.v
+SLICE_VIEWS ?= $(SLICE)/views
+TOP_PLACE_HOOK ?= tools/top_place.tcl
+TOP_SDC ?= constraints/sbuf_top.sdc
+TOP_FLOW_COMMON := flow/setup.tcl flow/top/setup.tcl $(TOP_SDC) \
+  $(SLICE_VIEWS)/sbuf_slice.lef $(SLICE_VIEWS)/sbuf_slice_slow.lib
+TOP_ENV := DESIGN=sbuf_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(SLICE_VIEWS) \
+  TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) BUILD_DIR=$(TOP_BUILD)
+
+# $(call top_stage,SCRIPT): runs flow/SCRIPT.tcl and shows the end of its
+# log when it fails.
+top_stage = $(TOP_ENV) $(LAYOUT) -exit flow/$(1).tcl > $(TOP_BUILD)/$(notdir $(1)).log 2>&1 \
+  || { tail -n 20 $(TOP_BUILD)/$(notdir $(1)).log; exit 1; }
+
+.PHONY: top top_floorplan top_pdn top_scan top_place top_report top_ir top_picture
+top: top_report top_ir top_picture
+top_floorplan: $(TOP_BUILD)/floorplan.odb
+top_pdn: $(TOP_BUILD)/pdn.odb
+top_scan: $(TOP_BUILD)/scan.odb
+top_place: $(TOP_BUILD)/place.odb
+top_report: $(TOP_BUILD)/place_report.txt
+top_picture: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png
+
+$(TOP_BUILD)/floorplan.inputs: $(TOP_NETLIST) flow/top/floorplan.tcl $(TOP_FLOW_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl $(TOP_FLOW_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/scan.inputs: $(TOP_BUILD)/pdn.odb flow/scan.tcl $(TOP_FLOW_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/scan.odb flow/top/place.tcl $(TOP_PLACE_HOOK) $(TOP_FLOW_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/place_report.inputs: $(TOP_BUILD)/place.odb flow/top/place_report.tcl $(TOP_FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	$(call top_stage,top/floorplan)
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs
+	$(call top_stage,top/pdn)
+# The partition's flop swap serves the top unchanged.
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs
+	$(call top_stage,scan)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
+	$(call top_stage,top/place)
+$(TOP_BUILD)/place_report.txt: $(TOP_BUILD)/place_report.inputs
+	$(call top_stage,top/place_report)
+
+# PICTURES
+# Drawn by OpenROAD from the DEF, since it can't read the layout tool's
+# database: the whole die after the power grid, and the spine's east end
+# after placement.
+top_picture = SLICE_VIEWS=$(SLICE_VIEWS) DEF=$(1) IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -exit flow/top/image.tcl > $(2:.png=_image.log) 2>&1
+
+$(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/pdn.odb flow/top/image.tcl
+	IMAGE_VIEW=die IMAGE_RESOLUTION=0.5 IMAGE_LAYERS="M7" \
+	  $(call top_picture,$(TOP_BUILD)/pdn.def,$@)
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/top/image.tcl
+	IMAGE_VIEW=east IMAGE_RESOLUTION=0.1 IMAGE_LAYERS="" \
+	  $(call top_picture,$(TOP_BUILD)/place.def,$@)
+
+# STATIC DROP
+# An estimate on the placed database, with the feed points that the sign-off
+# configuration takes (ir_sources.toml).
+top_ir: $(TOP_BUILD)/ir_report.txt
+
+$(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/place.odb flow/top/ir.tcl $(TOP_FLOW_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/ir_report.txt: $(TOP_BUILD)/ir.inputs
+	$(call top_stage,top/ir)
