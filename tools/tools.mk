@@ -11,8 +11,10 @@ SIMULATOR := poppy
 synthesize = OUT_DIR=$(1) $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1
 
 # LAYOUT
-# $(call layout_stage,FOLDER,STAGE[,LOG]): runs flow/STAGE.tcl in one session.
-layout_stage = BUILD_DIR=$(1) $(LAYOUT) -exit flow/$(2).tcl > $(1)/$(or $(3),$(2)).log 2>&1
+# $(call layout_stage,FOLDER,STAGE[,LOG]): runs flow/STAGE.tcl in one session,
+# with the router's own steps from layout_hooks.tcl.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout_stage = BUILD_DIR=$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -exit flow/$(2).tcl > $(1)/$(or $(3),$(2)).log 2>&1
 
 # EQUIVALENCE
 # The netlist of global placement against the RTL, with the scan enable
