@@ -17,8 +17,8 @@ FLOW_COMMON := flow/setup.tcl constraints/sbuf_slice.sdc
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan pdn scan place_global place views equiv clean FORCE
-all: place
+.PHONY: all synth floorplan pdn scan place_global place cts route_global route finish gds views pictures equiv clean FORCE
+all: gds views
 
 # CONTENT STAMPS
 # A stage reads its inputs through a stamp that changes only when their
@@ -53,14 +53,23 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 
 # PARTITION LAYOUT
 # floorplan, power grid, scan swap, global placement with scan stitching,
-# then repair and detailed placement, each from the last one's database.
+# repair and detailed placement, clock tree, global and detailed routing,
+# then fill and the final database, each from the last one's database.
+# From the clock tree on both corners are loaded, so that hold is repaired
+# at the fast one, and the routing stages run on more threads.
 SLICE_ENV := DESIGN=sbuf_slice SDC_FILE=constraints/sbuf_slice.sdc
+TREE_ENV := $(SLICE_ENV) CORNERS="SS FF"
+ROUTE_THREADS ?= 8
 
 floorplan: $(SLICE)/floorplan.odb
 pdn: $(SLICE)/pdn.odb
 scan: $(SLICE)/scan.odb
 place_global: $(SLICE)/place_global.odb
 place: $(SLICE)/place.odb
+cts: $(SLICE)/cts.odb
+route_global: $(SLICE)/route_global.odb
+route: $(SLICE)/route.odb
+finish: $(SLICE)/final.odb
 
 $(SLICE)/floorplan.inputs: $(SLICE)/synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
@@ -71,6 +80,14 @@ $(SLICE)/scan.inputs: $(SLICE)/pdn.odb flow/scan.tcl $(FLOW_COMMON) FORCE
 $(SLICE)/place_global.inputs: $(SLICE)/scan.odb flow/place_global.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(SLICE)/place.inputs: $(SLICE)/place_global.odb flow/place_detail.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(SLICE)/cts.inputs: $(SLICE)/place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(SLICE)/route_global.inputs: $(SLICE)/cts.odb flow/route_global.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(SLICE)/route.inputs: $(SLICE)/route_global.odb flow/route_detail.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(SLICE)/final.inputs: $(SLICE)/route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs
@@ -83,20 +100,49 @@ $(SLICE)/place_global.odb: $(SLICE)/place_global.inputs
 	$(SLICE_ENV) $(call layout_stage,$(SLICE),place_global)
 $(SLICE)/place.odb: $(SLICE)/place.inputs
 	$(SLICE_ENV) $(call layout_stage,$(SLICE),place_detail)
+$(SLICE)/cts.odb: $(SLICE)/cts.inputs
+	$(TREE_ENV) $(call layout_stage,$(SLICE),cts)
+$(SLICE)/route_global.odb: $(SLICE)/route_global.inputs
+	THREADS=$(ROUTE_THREADS) $(TREE_ENV) $(call layout_stage,$(SLICE),route_global)
+$(SLICE)/route.odb: $(SLICE)/route.inputs
+	THREADS=$(ROUTE_THREADS) $(TREE_ENV) $(call layout_stage,$(SLICE),route_detail)
+
+# The final database comes with its DEF, netlist, SPEF and SDC, which the
+# top and the sign-off read.
+$(SLICE)/final.odb: $(SLICE)/final.inputs
+	$(TREE_ENV) $(call layout_stage,$(SLICE),finish)
+
+# GDS
+# KLayout merges the final DEF with the cell libraries' layouts. The SRAM
+# models have none, so they stay empty black boxes.
+gds: $(SLICE)/final.gds
+
+$(SLICE)/final.gds: $(SLICE)/final.odb flow/gds.py
+	DESIGN=sbuf_slice DEF=$(SLICE)/final.def GDS=$@ BLACK_BOXES='^fake' \
+	  klayout -zz -r flow/gds.py > $(SLICE)/gds.log 2>&1
 
 # PARTITION VIEWS
 # Abstract and timing views for the top, one session a corner, from the
-# latest stage of the partition.
-VIEW_SOURCE := place
+# final database and its extracted wires.
 corner_of = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 views: $(SLICE)/views/sbuf_slice.lef $(foreach role,slow typical fast,$(SLICE)/views/sbuf_slice_$(role).lib)
 
-$(SLICE)/views.inputs: $(SLICE)/$(VIEW_SOURCE).odb flow/views.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(VIEW_SOURCE))
+$(SLICE)/views.inputs: $(SLICE)/final.odb flow/views.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
 $(SLICE)/views/sbuf_slice_%.lib: $(SLICE)/views.inputs
-	CORNER=$(call corner_of,$*) VIEW_SOURCE=$(VIEW_SOURCE) $(SLICE_ENV) $(call layout_stage,$(SLICE),views,views_$*)
+	CORNER=$(call corner_of,$*) $(SLICE_ENV) $(call layout_stage,$(SLICE),views,views_$*)
 $(SLICE)/views/sbuf_slice.lef: $(SLICE)/views/sbuf_slice_slow.lib
 	test -f $@
+
+# PICTURES
+# Drawn by OpenROAD from each stage's DEF, since it can't read the layout
+# tool's database. Routed stages show their signal layers.
+pictures: $(foreach stage,floorplan place cts route final,$(SLICE)/$(stage).png)
+
+$(SLICE)/%.png: $(SLICE)/%.odb flow/image.tcl
+	DEF=$(SLICE)/$*.def IMAGE=$@ IMAGE_RESOLUTION=0.1 \
+	  IMAGE_LAYERS="$(if $(filter route final,$*),M2 M3 M4 M5 M6)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(SLICE)/$*_image.log 2>&1
 
 # EQUIVALENCE
 # The netlist of global placement, stitched, against the RTL.
@@ -110,4 +156,5 @@ clean:
 
 FORCE:
 
+include flow/top/top.mk
 include checks.mk

@@ -8,10 +8,13 @@ if {![check_setup -verbose]} {
 }
 
 # OUTLINE
-# About 2:1, with the spine edge at the bottom for the north row. Rows
-# start one micron inside the die so that pins and rails keep apart.
+# The width is the top's share of the die and holds the spine pins. The
+# height gives 46% utilization with the macros and the placed cells, and
+# leaves bands for the spine registers below and the port registers above
+# the macros. Rows start one micron inside the die so that pins and rails
+# keep apart.
 set die_width 280.0
-set die_height 140.4
+set die_height 127.44
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -26,8 +29,10 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 
 # MACROS
 # Every SRAM stands in the middle band. Its pins lie on the M4 and M5
-# tracks, so its bottom sits on a multiple of 0.048 um (and of the row
-# height) and its pin edge on an M5 track.
+# tracks, so each bottom sits on a multiple of 0.048 um and its pin edge
+# on an M5 track. Macros side by side or stacked keep 0.96 um apart:
+# closer, their M4 obstructions break the spacing rule, and the router
+# can't reach the pins next to the joint.
 proc macros_of {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -38,6 +43,22 @@ proc macros_of {master pattern} {
   return [lsort -dictionary $found]
 }
 
+set macro_gap 0.96
+
+proc on_track {value} {
+  return [expr {ceil($value / 0.048 - 1e-6) * 0.048}]
+}
+
+proc stack_height {names} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set height 0.0
+  foreach name $names {
+    set height [expr {$height + [on_track [expr {[[[$block findInst $name] getMaster] getHeight] / $dbu}]] + $::macro_gap}]
+  }
+  return [expr {$height - $::macro_gap}]
+}
+
 proc place_stack {names x y orient} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -46,27 +67,32 @@ proc place_stack {names x y orient} {
   set x [expr {ceil(($x - $shift) / 0.048) * 0.048 + $shift}]
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-    set y [expr {$y + [[[$block findInst $name] getMaster] getHeight] / $dbu}]
+    set y [expr {$y + [on_track [expr {[[[$block findInst $name] getMaster] getHeight] / $dbu}]] + $::macro_gap}]
   }
   return [expr {$x + $width}]
 }
 
-set band_bottom 30.24
+# The band's bottom is a multiple of both the row height and the M4 pitch.
+set band_bottom 23.76
 set band_top [expr {$band_bottom + 84.0}]
 
-# Four facing pairs, one bank each, from the west. The pins of both
-# macros of a bank face the 12 um channel that holds the bank logic.
+# Facing pairs, one bank each, from the west. The pins of both macros of
+# a bank face the 12 um channel that holds the bank logic.
 set payload [macros_of fakeram_256x128 *]
-if {[llength $payload] != 8} {
-  error "floorplan: expected 8 payload macros, found [llength $payload]"
+if {[llength $payload] == 0 || [llength $payload] % 2} {
+  error "floorplan: expected two payload macros a bank, found [llength $payload]"
 }
-set payload_width 16.72
 set bank_channel 12.0
 set pair_left $core_left
 foreach {west east} $payload {
+  if {[string map {u_ram_a u_ram_b} $west] ne $east} {
+    error "floorplan: $west and $east are not one bank"
+  }
   set channel_left [place_stack [list $west] $pair_left $band_bottom MY]
-  set pair_left [place_stack [list $east] [expr {$channel_left + $bank_channel}] $band_bottom R0]
+  set pair_left [expr {[place_stack [list $east] [expr {$channel_left + $bank_channel}] $band_bottom R0] + $macro_gap}]
 }
+set pair_left [expr {$pair_left - $macro_gap}]
+puts "floorplan: [expr {[llength $payload] / 2}] banks end at x = [format %.2f $pair_left] um"
 
 # The other eight macros share the remaining width in four columns with
 # equal channels, so that no row beside a macro is too short for a tap.
@@ -80,10 +106,13 @@ if {[llength $map] != 2 || [llength $staging] != 2 || [llength $descriptor] != 4
 }
 set column_width 8.36
 set column_channel [expr {($core_right - $pair_left - 4 * $column_width) / 4.0}]
+if {$column_channel < 14.0} {
+  error "floorplan: channels of [format %.1f $column_channel] um between the small macros are too short for taps"
+}
 set column_left [expr {$pair_left + $column_channel}]
 place_stack $map $column_left $band_bottom R0
 set column_left [expr {$column_left + $column_width + $column_channel}]
-place_stack $staging $column_left [expr {$band_top - 56.0}] R0
+place_stack $staging $column_left [expr {floor(($band_top - [stack_height $staging]) / 0.048) * 0.048}] R0
 set column_left [expr {$column_left + $column_width + $column_channel}]
 place_stack [lrange $descriptor 0 1] $column_left $band_bottom MY
 place_stack [lrange $descriptor 2 3] [expr {$core_right - $column_width - 0.048}] $band_bottom R0

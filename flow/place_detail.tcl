@@ -6,6 +6,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # PORT BUFFERS AND DESIGN RULES
 # The scan enable reaches every flip-flop, so repair builds its buffer
 # tree here along with the other high-fanout nets.
+keep_port_buffers
 buffer_ports
 estimate_parasitics -placement
 repair_design

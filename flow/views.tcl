@@ -6,8 +6,13 @@ source [file dirname [info script]]/setup.tcl
 # cell on the ports: several corners in one session give every view the
 # slow clock to output, and a driver would count into every arc.
 set ::PORT_DRIVERS 0
-load_stage $::env(VIEW_SOURCE)
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage final
+
+# The routed partition is timed on its extracted wires, and the
+# constraints are read again so that they follow the tree.
+read_spef $build/final.spef
+read_constraints
 
 set views $build/views
 file mkdir $views

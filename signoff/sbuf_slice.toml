@@ -98,6 +98,11 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
 # SCAN
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes the test mode with the other test ports, but has no clock gate or test-only mux that reads it yet"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
