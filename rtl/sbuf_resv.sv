@@ -196,12 +196,18 @@ module sbuf_resv
     write_data1 = '0;
     write_data0[{entry_slot[head0][SLOT_W-1:WORD_W], entry_bank[head0]}] = 1'b1;
     write_data1[{entry_slot[head1][SLOT_W-1:WORD_W], entry_bank[head1]}] = 1'b1;
-    // A shift rather than an indexed part-select: a netlist written from the part-select
-    // was seen to clear no bits in one simulator.
-    write_mask0 = (entry_first[head0] ? MAP_W'(4'hf) : MAP_W'(0)) << {entry_slot[head0][SLOT_W-1:WORD_W], 2'd0};
-    write_mask1 = (entry_first[head1] ? MAP_W'(4'hf) : MAP_W'(0)) << {entry_slot[head1][SLOT_W-1:WORD_W], 2'd0};
-    write_mask0 = write_mask0 | write_data0;
-    write_mask1 = write_mask1 | write_data1;
+    // The nibble of a first booking is selected by a loop of constant slices, because the
+    // netlists written from a variable part-select or shift were evaluated wrongly by one simulator.
+    write_mask0 = write_data0;
+    write_mask1 = write_data1;
+    for (int nibble = 0; nibble < MAP_W / 4; nibble++) begin
+      if (entry_first[head0] && entry_slot[head0][SLOT_W-1:WORD_W] == 4'(nibble)) begin
+        write_mask0[4*nibble +: 4] = 4'hf;
+      end
+      if (entry_first[head1] && entry_slot[head1][SLOT_W-1:WORD_W] == 4'(nibble)) begin
+        write_mask1[4*nibble +: 4] = 4'hf;
+      end
+    end
   end
 
   // READ ROUTING
