@@ -1,0 +1,98 @@
+Runs
+====
+
+One row for each run that decided something.
+WNS and TNS are slow-corner setup, hold is the worst over the loaded corners, and area is the cell area without macros, taps and fill.
+A dash means the stage did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synthesis at 4 banks
+     - 2928353
+     - sbuf_slice
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 3,880
+     - ``trial_synthesis.rst``
+   * - synthesis at 3 banks
+     - a006c99
+     - sbuf_slice
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 3,625
+     - ``trial_synthesis.rst``
+   * - first partition placement, 4 banks
+     - 2928353
+     - sbuf_slice
+     - detailed placement
+     - +8.2
+     - 0
+     - -
+     - -
+     - -
+     - 5,604
+     - ``partition_layout.rst``
+   * - partition at 3 banks
+     - a84e512
+     - sbuf_slice
+     - sign-off
+     - +1.2
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 5,303
+     - ``partition_layout.rst``
+   * - top, flat read merge
+     - a3dc22e
+     - sbuf_top
+     - placement, trial global route
+     - -1,117
+     - -
+     - +34 (ideal clock)
+     - 39,498 edges
+     - -
+     - 6,006
+     - ``top_placement.rst``
+   * - top, chained read merge
+     - a3dc22e
+     - sbuf_top
+     - placement, trial global route
+     - -164
+     - -
+     - -
+     - 0
+     - -
+     - 6,002
+     - ``top_placement.rst``
+   * - mutants of the first bench
+     - 32a3aa8
+     - sbuf_top
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
