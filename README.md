@@ -1,0 +1,65 @@
+# mitre-sbuf
+
+mitre-sbuf is the shared-memory cell buffer of eight 100G ports in a 25.6 Tb/s switch, built in ASAP7 at 1.125 GHz.
+Each 64-byte cell arrives as four 128-bit beats, is stored in one of 24 payload banks spread over eight partitions, and leaves on its output in the slot that an output-queued switch would have used.
+The top level `sbuf_top` holds the stamper, the pipelined placement unit, the spine and the register ring master, around eight copies of one hardened partition, `sbuf_slice`.
+
+![The partition sbuf_slice after routing](runs/pictures/sbuf_slice_final.png)
+
+The design is **not signed off**.
+The partition has been routed to GDS and passes every timing and layout check of the sign-off command; the top is placed, and its spine hops still miss the clock.
+
+## Targets
+
+Figures come from the runs named, on the commits given in `runs/runs.rst`.
+
+| target | specification | measured | run | status |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +1.2 ps; top placement -164 ps, spine hops -10 to -126 ps | partition sign-off (a84e512); top placement (a3dc22e) | partition met, top open |
+| hold at FF | 8 ps uncertainty | partition +5.7 ps (FF), +4.0 ps (SS) | partition sign-off | partition met, top not run |
+| ring clock | 200 MHz asynchronous, I/O 2.0 ns | constrained; crossings bounded by `set_max_delay` | top early sign-off | not yet timed on a layout |
+| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; 4 chains of 1,583 flops | partition sign-off | chains not yet flushed by simulation |
+| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) | early sign-off of both levels | top not yet timed |
+| partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
+| partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
+| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers | top floorplan | met at placement |
+| SLVT share | at most 32% per level | partition 16.6%, top 0% | partition sign-off, top placement | met |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.77%; top estimate 0.63% | partition sign-off, top IR estimate | partition met, top estimate only |
+| ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
+| throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
+
+The SRAM views have a typical corner only, so every figure that includes an SRAM arc is an estimate.
+What is open stands in `signoff/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module a file, SRAMs and synchronizers behind wrappers |
+| `models/` | behavioural models of the three SRAM macros |
+| `tb/` | the self-checking testbench, its reference model and the latency bench |
+| `model/` | the protocol models of the placement scheme |
+| `constraints/` | one SDC a level, by mode |
+| `flow/` | the layout scripts, one a stage; `flow/top/` for the top |
+| `tools/` | the make include and scripts that name the synthesis, layout, equivalence and simulation tools, and their versions |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `designs/` | the design descriptions that the sign-off command reads |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table, run records, pictures and report excerpts |
+| `scripts/` | the project's own checks |
+
+## Building
+
+The flow needs the installed synthesis, layout, equivalence and simulation tools (see `tools/README.rst`), OpenROAD, KLayout, Verilator and the sign-off command `signoff`, which is the project's sign-off.
+`build/` holds every result and may be a link to a cache folder.
+
+| command | result |
+|---|---|
+| `make ci` | the landing checks; this is the project's test command |
+| `make gds views` | the partition from RTL to GDS, with its LEF and per-corner Liberty |
+| `make top` | the top from RTL to placement, with its reports and pictures |
+| `make equiv` | equivalence of the partition's stitched netlist with the RTL |
+| `make model` | the protocol models (outside CI) |
+| `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
+
+`make ci` runs the lock check, the bench and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels and the floorplan check, and ends with a line `N passed, N failed`.
