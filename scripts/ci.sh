@@ -29,7 +29,7 @@ signoff_step() {
   local log=build/ci/$1.log
   step "$@"
   if [ -f "$log" ] && ! tail -1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL)'; then
-    if [ "${failures[-1]:-}" != "$1" ]; then
+    if [ ${#failures[@]} -eq 0 ] || [ "${failures[-1]}" != "$1" ]; then
       passed=$((passed - 1))
       failed=$((failed + 1))
       failures+=("$1")
@@ -38,7 +38,7 @@ signoff_step() {
   fi
 }
 
-signoff_step lock signoff lock
+step lock signoff lock
 signoff_step top_function signoff run signoff/sbuf_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 signoff_step slice_function signoff run signoff/sbuf_slice.toml --only lock,design,bench --out build/ci/slice_function
 step slice_place_global make place_global
