@@ -51,5 +51,5 @@ Each finding below gives the failing case, its severity, the fix taken into the 
    * - DR8
      - A read lane from a west-column to an east-column partition is about 1.05 mm with three OR merges. It misses by 100 ps on M6 with RVT repeaters and by 36 ps on M4 with LVT. Write buses on M4 with RVT miss by 74 ps.
      - medium
-     - Read lanes on M6 and write buses and control on M4, both with LVT repeaters, and every bus bit at the same pin offset in every instance. Fallbacks are one top register on the read lanes after the merge and one mid-spine register on the write buses.
+     - Read lanes on M6 and write buses and control on M4, both with LVT repeaters, and every bus bit at the same pin offset in every instance. Placement still missed, so both fallbacks are taken: one top register on every read lane bit (the OR of each half of the spine, one more cycle of exit latency) and one top register on every write bus (a copy for each half of the spine, with the staging read one cycle earlier, so the first payload write stays at 20 cycles). The top's broadcast out registers have one copy per column, its own register reads take two pipeline stages, and the ring runs along the north row and back along the south row.
      - Placed top with the partitions' timing views, and flat timing of the longest lane and write-bus hops at SS and FF.

@@ -166,7 +166,7 @@ A cell is dropped at admission, and counted by cause, when its output already ho
 When a batch fails the bank check, every cell of it is counted as a bank drop, also a cell whose output is full.
 A cell is held from admission until the read request of its departure slot.
 An admitted cell always leaves, unless its output's holding buffer is full.
-It leaves at 4(D + 1) + 1 core cycles after the reset or later, where D is its departure slot, and no earlier than 37 cycles after its first beat entered the ingress port register when that beat came in phase 0 of its slot (36, 35 and 34 cycles for phases 1, 2 and 3).
+It leaves at 4(D + 1) + 2 core cycles after the reset or later, where D is its departure slot, and no earlier than 38 cycles after its first beat entered the ingress port register when that beat came in phase 0 of its slot (37, 36 and 35 cycles for phases 1, 2 and 3).
 
 Resets
 ------

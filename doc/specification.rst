@@ -21,7 +21,7 @@ Levels, clocks and resets
      - notes
    * - top level
      - ``sbuf_top``
-     - stamper, placement unit, spine repeaters, read merge, ring master
+     - stamper, placement unit, spine repeaters and registers, read merge, ring master
    * - partition
      - ``sbuf_slice``
      - one master, instances ``u_slice0`` to ``u_slice7``
@@ -60,6 +60,8 @@ Cycle 0 is the first cycle after the reset is released at the unit, and it is ph
 
 Below, t0 = 4s is the first cycle of slot s, and "valid in cycle x" means that a register's output holds the value during cycle x.
 A spine hop is one cycle: a register in the sending unit, wires and repeaters in the top, and a register in the receiving unit.
+The write buses and read lanes pass one register in the top, so each of them takes two hops.
+The top's query, pick and descriptor out registers have one copy for each column of partitions (``u_slice<p>`` stands in column p mod 4), all loaded in the same cycle.
 
 Data flow
 ---------
@@ -81,10 +83,12 @@ Data flow
    The top merges the returned addresses and broadcasts the descriptor (destination, bank, address, D).
    The destination's partition appends it to its descriptor queue.
 5. The ingress reads each cell from staging on the batch's fixed schedule and drives it onto its own write bus, without waiting for the pick.
+   The top registers every write bus once, in one copy for the partitions in the source's half of the spine and one for the other half.
    A dropped cell's beats go out, but no bank selects them.
 6. One slot ahead of slot D the egress of the output broadcasts a read request (bank, address).
    The bank's partition reads the cell in slot D, frees the address, and drives the beats onto read lane ``out``.
    The top ORs the eight partitions' lanes and delivers lane ``out`` to its partition.
+   Each half of the spine ORs the lanes of its four partitions into one register, and the two registers are ORed at the output's partition.
 7. The egress sends the cell when it holds a credit from its neighbour.
    A cell that arrives without a credit waits in a two-cell holding buffer, and a cell that finds the buffer full is dropped and counted.
 
@@ -119,7 +123,7 @@ Iteration i (0 to 3) adds i to every step from the query on.
      - stamping and admission
    * - 8 + i
      - top
-     - ``spine_query_*`` out register (slots of ports 2i and 2i+1)
+     - ``spine_query_*`` out register (slots of ports 2i and 2i+1), one copy per column
    * - 9 + i
      - slice
      - query in register; map read address and stale flag
@@ -137,7 +141,7 @@ Iteration i (0 to 3) adds i to every step from the query on.
      - pick: lowest and highest free bank, bank-reservation register update
    * - 14 + i
      - top
-     - ``spine_pick_*`` out register
+     - ``spine_pick_*`` out register, one copy per column
    * - 15 + i
      - slice
      - pick in register; address pop, booking queued, write-bus select recorded
@@ -149,16 +153,19 @@ Iteration i (0 to 3) adds i to every step from the query on.
      - addresses in register, merged
    * - 18 + i
      - top
-     - ``spine_desc_*`` out register
+     - ``spine_desc_*`` out register, one copy per column
    * - 19 + i
      - slice
      - descriptor in register; appended to the descriptor queue
-   * - 15 + k
+   * - 14 + k
      - slice ingress
      - staging read address for beat k (k = 0 to 3)
-   * - 17 + k
+   * - 16 + k
      - slice ingress
      - ``spine_wbus`` out register holds beat k
+   * - 17 + k
+     - top
+     - write bus register holds beat k (one copy for each half of the spine)
    * - 18 + k
      - bank's slice
      - write bus in register holds beat k
@@ -168,6 +175,7 @@ Iteration i (0 to 3) adds i to every step from the query on.
 
 The first payload write is captured at the end of cycle 19.
 With the worst alignment (first beat in cycle 0) the latency from the ingress port register to the first payload write is 20 cycles, inside the specification's 24.
+The top's write bus register costs no cycle here, because the staging read starts one cycle earlier to make room for it.
 At most one added stage fits on this path.
 
 For a read at slot D, counted from 4D:
@@ -191,9 +199,12 @@ For a read at slot D, counted from 4D:
      - bank's slice
      - ``spine_lane`` out register holds beat k on lane ``out``
    * - 4 + k
+     - top
+     - lane register holds beat k, ORed over one half of the spine (one register for each half)
+   * - 5 + k
      - output's slice
      - ``spine_lane_in`` register holds beat k
-   * - 5 + k
+   * - 6 + k
      - output's slice
      - egress port register, when a credit is held
 
@@ -254,9 +265,10 @@ Egress
 ------
 
 The egress keeps the head of its descriptor queue in a register and sends its read request in the last cycle of slot D - 1.
-Cells start on slot boundaries, beat k in the egress port register in phase k + 1.
+Cells start one cycle after the slot boundaries: beat k of the cell of slot D is in the egress port register in cycle 4(D + 1) + 2 + k, so a first beat is always in phase 2.
+The egress decides on each cell in phase 1, the cycle before its first beat.
 A cell arriving on the lane is sent at once when the egress holds a credit and the holding buffer is empty.
-Otherwise it enters the holding buffer of two cells, which sends its oldest cell in the first slot that starts with a credit held.
+Otherwise it enters the holding buffer of two cells, which sends its oldest cell at the first cell start at which a credit is held.
 A cell that arrives while the buffer is full and its oldest cell leaves takes that cell's place.
 A cell that finds the buffer full otherwise is dropped and counted in the egress drop register.
 
@@ -278,8 +290,10 @@ After a core reset the ingress gives 16 credits, one a cycle, and then one credi
 Register ring
 -------------
 
-The ring master in the top sends one access at a time round the ring: top, ``u_slice0`` to ``u_slice7``, and back.
+The ring master in the top sends one access at a time round the ring: top, ``u_slice0`` to ``u_slice3`` along the north row, ``u_slice7`` to ``u_slice4`` back along the south row, and the top again, so that every hop joins neighbours.
+Node numbers stay those of the ports.
 Each node registers the ring in one cycle.
+An access to the top's own registers (node 8) is registered on its way in and its read data on the way back, because the ring master stands at the west end of the spine and the stamper's counters at its centre.
 The node whose number matches performs the access, puts the read data in place, and sets ``done``.
 The front end on ``ring_clk`` passes each access to the core side by a four-phase request and acknowledge handshake through two-stage synchronizers.
 

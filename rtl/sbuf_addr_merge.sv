@@ -1,7 +1,9 @@
 // Address merge: joins the popped addresses to their picks and broadcasts the descriptors.
 module sbuf_addr_merge
   import sbuf_pkg::*;
-(
+#(
+  localparam int COLUMNS = PORTS / 2
+) (
   input  logic                           core_clk,
   input  logic                           core_rst,
 
@@ -16,12 +18,12 @@ module sbuf_addr_merge
   input  logic [PORTS-1:0][ADDR_W-1:0]   addr0,
   input  logic [PORTS-1:0][ADDR_W-1:0]   addr1,
 
-  // DESCRIPTOR OUT REGISTER
-  output logic [1:0]                     desc_valid,
-  output logic [1:0][PORT_W-1:0]         desc_dest,
-  output logic [1:0][BANK_W-1:0]         desc_bank,
-  output logic [1:0][ADDR_W-1:0]         desc_addr,
-  output logic [1:0][SLOT_W-1:0]         desc_slot
+  // DESCRIPTOR OUT REGISTER, ONE COPY PER COLUMN OF PARTITIONS
+  output logic [COLUMNS-1:0][1:0]              desc_valid,
+  output logic [COLUMNS-1:0][1:0][PORT_W-1:0]  desc_dest,
+  output logic [COLUMNS-1:0][1:0][BANK_W-1:0]  desc_bank,
+  output logic [COLUMNS-1:0][1:0][ADDR_W-1:0]  desc_addr,
+  output logic [COLUMNS-1:0][1:0][SLOT_W-1:0]  desc_slot
 );
 
   // PICK PIPELINE
@@ -76,16 +78,20 @@ module sbuf_addr_merge
   end
 
   // DESCRIPTOR OUT REGISTER
+  // Every column of partitions takes the descriptors from a copy of its own, which can stand next
+  // to the column's spine pins.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      desc_valid <= '0;
-    end else begin
-      desc_valid <= stage_valid[17];
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (core_rst) begin
+        desc_valid[c] <= '0;
+      end else begin
+        desc_valid[c] <= stage_valid[17];
+      end
+      desc_dest[c] <= stage_dest[17];
+      desc_bank[c] <= stage_bank[17];
+      desc_addr[c] <= merged_addr;
+      desc_slot[c] <= stage_slot[17];
     end
-    desc_dest <= stage_dest[17];
-    desc_bank <= stage_bank[17];
-    desc_addr <= merged_addr;
-    desc_slot <= stage_slot[17];
   end
 
   // ASSERTIONS

@@ -56,6 +56,8 @@ module sbuf_egress
   logic                   hold_write;
 
   // CELL DECISION
+  logic                   start;          // first beat of the slot's cell in the lane register
+  logic [1:0]             beat;
   logic                   send_held;
   logic                   send_lane;
   logic                   store;
@@ -103,8 +105,9 @@ module sbuf_egress
   end
 
   // LANE INPUT
-  // Beat k of a cell requested in the last cycle of slot D - 1 is in the lane register in
-  // phase k of slot D + 1.
+  // Beat k of a cell requested in the last cycle of slot D - 1 is in the lane register in cycle
+  // 4(D + 1) + 1 + k, one cycle after the slot boundary, because the top registers every lane.
+  // The arriving flag covers slot D + 1 and is read at the cell's start in phase 1.
   always_ff @(posedge clk) begin
     if (rst) begin
       requested <= 1'b0;
@@ -120,8 +123,12 @@ module sbuf_egress
   end
 
   // CELL DECISION
-  // Cells leave on slot boundaries, beat k in phase k + 1. A cell stored into a full buffer
-  // while the oldest one leaves takes its place beat by beat.
+  // Cells start one cycle after the slot boundaries, with the decision in phase 1, and beat k is
+  // in the port register in cycle 4(D + 1) + 2 + k. The buffer's counts move in the cell's last
+  // cycle, phase 0. A cell stored into a full buffer while the oldest one leaves takes its place
+  // beat by beat.
+  assign start = phase == 2'd1;
+  assign beat = phase - 2'd1;
   assign send_held = credits != '0 && held != '0;
   assign send_lane = credits != '0 && held == '0 && arriving;
   assign store = arriving && !send_lane && (held != 2'(HOLD) || send_held);
@@ -131,19 +138,19 @@ module sbuf_egress
       mode_held <= 1'b0;
       mode_lane <= 1'b0;
       mode_store <= 1'b0;
-    end else if (phase == 2'd0) begin
+    end else if (start) begin
       mode_held <= send_held;
       mode_lane <= send_lane;
       mode_store <= store;
     end
   end
 
-  assign sending_held = phase == 2'd0 ? send_held : mode_held;
-  assign sending_lane = phase == 2'd0 ? send_lane : mode_lane;
-  assign storing = phase == 2'd0 ? store : mode_store;
+  assign sending_held = start ? send_held : mode_held;
+  assign sending_lane = start ? send_lane : mode_lane;
+  assign storing = start ? store : mode_store;
 
-  assign cell_sent = phase == 2'd0 && (send_held || send_lane);
-  assign cell_dropped = phase == 2'd0 && arriving && !send_lane && !store;
+  assign cell_sent = start && (send_held || send_lane);
+  assign cell_dropped = start && arriving && !send_lane && !store;
 
   // EGRESS PORT REGISTER
   always_ff @(posedge clk) begin
@@ -157,13 +164,13 @@ module sbuf_egress
   end
 
   always_ff @(posedge clk) begin
-    egress_data <= (sending_lane ? lane_beat : '0) | (sending_held ? hold_data[hold_read][phase] : '0);
+    egress_data <= (sending_lane ? lane_beat : '0) | (sending_held ? hold_data[hold_read][beat] : '0);
   end
 
   // HOLDING BUFFER
   always_ff @(posedge clk) begin
     if (storing) begin
-      hold_data[hold_write][phase] <= lane_beat;
+      hold_data[hold_write][beat] <= lane_beat;
     end
   end
 
@@ -172,7 +179,7 @@ module sbuf_egress
       held <= '0;
       hold_read <= 1'b0;
       hold_write <= 1'b0;
-    end else if (phase == 2'd3) begin
+    end else if (phase == 2'd0) begin
       held <= held - 2'(mode_held) + 2'(mode_store);
       hold_read <= hold_read ^ mode_held;
       hold_write <= hold_write ^ mode_store;

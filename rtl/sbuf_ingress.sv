@@ -103,15 +103,15 @@ module sbuf_ingress
   end
 
   // BATCH SCHEDULE
-  // Batch s is launched in phase 3 of slot s + 3, whose flag index is (s + 3 + 1) mod 4 = s mod 4.
-  // The flag is cleared there, one cycle before slot s + 4 can set it again.
-  assign launch = phase == 2'd3 && batch_cell[batch + 2'd1];
+  // Batch s is launched in phase 2 of slot s + 3, whose flag index is (s + 3 + 1) mod 4 = s mod 4.
+  // The flag is cleared there, two cycles before slot s + 4 can set it again.
+  assign launch = phase == 2'd2 && batch_cell[batch + 2'd1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       batch_cell <= '0;
     end else begin
-      if (phase == 2'd3) begin
+      if (phase == 2'd2) begin
         batch_cell[batch + 2'd1] <= 1'b0;
       end
       if (cell_received) begin
@@ -121,9 +121,11 @@ module sbuf_ingress
   end
 
   // STAGING READ
+  // Beat k is read in cycle 4s + 14 + k, which puts it in the write bus register in 4s + 16 + k and,
+  // after the top's write bus register, in the bank's partition in 4s + 18 + k.
   assign stage_read = launch || sending;
-  assign read_addr = {read_cell, phase + 2'd1};
-  assign cell_out = sending && phase == 2'd2;
+  assign read_addr = {read_cell, phase + 2'd2};
+  assign cell_out = sending && phase == 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin

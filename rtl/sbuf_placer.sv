@@ -2,7 +2,8 @@
 module sbuf_placer
   import sbuf_pkg::*;
 #(
-  parameter int BANKS = 4
+  parameter int BANKS = 4,
+  localparam int COLUMNS = PORTS / 2
 ) (
   input  logic                           core_clk,
   input  logic                           core_rst,
@@ -21,9 +22,14 @@ module sbuf_placer
   // PICK OUT REGISTER
   output logic [1:0]                     pick_valid,
   output logic [1:0][BANK_W-1:0]         pick_bank,
-  output logic [1:0][PORT_W-1:0]         pick_port,
   output logic [1:0][SLOT_W-1:0]         pick_slot,
   output logic [1:0][PORT_W-1:0]         pick_dest,
+
+  // PICK OUT REGISTER, ONE COPY PER COLUMN OF PARTITIONS
+  output logic [COLUMNS-1:0][1:0]              column_pick_valid,
+  output logic [COLUMNS-1:0][1:0][BANK_W-1:0]  column_pick_bank,
+  output logic [COLUMNS-1:0][1:0][PORT_W-1:0]  column_pick_port,
+  output logic [COLUMNS-1:0][1:0][SLOT_W-1:0]  column_pick_slot,
 
   output logic [1:0]                     pick_failed
 );
@@ -235,9 +241,15 @@ module sbuf_placer
 
   // PICK OUT REGISTER
   // The pick of pair i runs in phase i + 1.
-  logic [1:0]  iteration;
+  logic [1:0]              iteration;
+  logic [1:0][BANK_W-1:0]  picked_bank;
+  logic [1:0][PORT_W-1:0]  picked_port;
 
   assign iteration = phase - 2'd1;
+  assign picked_bank[0] = unrotate(encode(low), start_pick);
+  assign picked_bank[1] = unrotate(encode(high), start_pick);
+  assign picked_port[0] = {iteration, 1'b0};
+  assign picked_port[1] = {iteration, 1'b1};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -247,12 +259,25 @@ module sbuf_placer
       pick_valid <= {odd_ok, even_ok};
       pick_failed <= stage_valid[13] & ~{odd_ok, even_ok};
     end
-    pick_bank[0] <= unrotate(encode(low), start_pick);
-    pick_bank[1] <= unrotate(encode(high), start_pick);
-    pick_port[0] <= {iteration, 1'b0};
-    pick_port[1] <= {iteration, 1'b1};
+    pick_bank <= picked_bank;
     pick_slot <= stage_slot[13];
     pick_dest <= stage_dest[13];
+  end
+
+  // PICK COPIES
+  // The address merge and the in-flight compare read the register above, and every column of
+  // partitions a copy of its own, which can stand next to the column's spine pins.
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (core_rst) begin
+        column_pick_valid[c] <= '0;
+      end else begin
+        column_pick_valid[c] <= {odd_ok, even_ok};
+      end
+      column_pick_bank[c] <= picked_bank;
+      column_pick_port[c] <= picked_port;
+      column_pick_slot[c] <= stage_slot[13];
+    end
   end
 
   // ASSERTIONS

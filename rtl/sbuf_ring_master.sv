@@ -27,16 +27,19 @@ module sbuf_ring_master
   input  logic [DATA_W-1:0]         node_in_data,
 
   // TOP REGISTERS
+  output logic                      reg_request,
   output logic                      reg_write,
   output logic [REG_W-1:0]          reg_addr,
   output logic [DATA_W-1:0]         reg_write_data,
+  input  logic                      reg_done,
   input  logic [DATA_W-1:0]         reg_read_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     START,
     ROUND,
+    LOCAL,
     DONE
   } state_t;
 
@@ -106,8 +109,7 @@ module sbuf_ring_master
         end
         START: begin
           if (local_access) begin
-            state <= DONE;
-            ack <= 1'b1;
+            state <= LOCAL;
           end else begin
             state <= ROUND;
             node_out_valid <= 1'b1;
@@ -119,18 +121,27 @@ module sbuf_ring_master
             ack <= 1'b1;
           end
         end
+        LOCAL: begin
+          if (reg_done) begin
+            state <= DONE;
+            ack <= 1'b1;
+          end
+        end
         DONE: begin
           if (!request_sync) begin
             state <= IDLE;
             ack <= 1'b0;
           end
         end
+        default: begin
+          state <= IDLE;
+        end
       endcase
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (state == START && local_access) begin
+    if (state == LOCAL && reg_done) begin
       result <= write ? '0 : reg_read_data;
     end else if (state == ROUND && return_valid) begin
       result <= (write || !return_done) ? '0 : return_data;
@@ -151,13 +162,19 @@ module sbuf_ring_master
   assign node_out_data = data;
 
   // TOP REGISTER ACCESS
-  assign reg_write = state == START && local_access && write;
+  // The top's registers answer two cycles after the request, through their access and read data
+  // registers.
+  assign reg_request = state == START && local_access;
+  assign reg_write = write;
   assign reg_addr = addr[REG_W-1:0];
   assign reg_write_data = data;
 
   // ASSERTIONS
   ring_return_expected: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     return_valid |-> state == ROUND);
+
+  local_answer_expected: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    reg_done |-> state == LOCAL);
 
   ring_return_intact: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     return_valid |-> return_write == write && return_addr == addr);

@@ -3,7 +3,8 @@ module sbuf_stamper
   import sbuf_pkg::*;
 #(
   parameter int BANKS = 4,
-  localparam int HELD_W = $clog2(OUTPUT_CAP) + 1
+  localparam int HELD_W = $clog2(OUTPUT_CAP) + 1,
+  localparam int COLUMNS = PORTS / 2
 ) (
   input  logic                           core_clk,
   input  logic                           core_rst,
@@ -20,6 +21,10 @@ module sbuf_stamper
   output logic [1:0]                     query_valid,
   output logic [1:0][SLOT_W-1:0]         query_slot,
   output logic [1:0][PORT_W-1:0]         query_dest,
+
+  // QUERY OUT REGISTER, ONE COPY PER COLUMN OF PARTITIONS
+  output logic [COLUMNS-1:0][1:0]              column_query_valid,
+  output logic [COLUMNS-1:0][1:0][SLOT_W-1:0]  column_query_slot,
 
   // FREE BANKS
   output logic [PORTS*BANKS-1:0]         bank_free,
@@ -160,6 +165,26 @@ module sbuf_stamper
   assign query_valid = pair_valid[0];
   assign query_slot = pair_slot[0];
   assign query_dest = pair_dest[0];
+
+  // QUERY COPIES
+  // Every column of partitions takes the query from a copy of entry 0 of its own, which can stand
+  // next to the column's spine pins.
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (core_rst) begin
+        column_query_valid[c] <= '0;
+      end else if (phase == 2'd3) begin
+        column_query_valid[c] <= admit[1:0];
+      end else begin
+        column_query_valid[c] <= pair_valid[1];
+      end
+      if (phase == 2'd3) begin
+        column_query_slot[c] <= departure[1:0];
+      end else begin
+        column_query_slot[c] <= pair_slot[1];
+      end
+    end
+  end
 
   // DROP FLAGS
   // A batch that fails the bank check is dropped whole and counted as bank drops, also for cells

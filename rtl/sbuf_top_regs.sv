@@ -8,9 +8,11 @@ module sbuf_top_regs
   input  logic                           core_rst,
 
   // ACCESS
+  input  logic                           reg_request,
   input  logic                           reg_write,
   input  logic [REG_W-1:0]               reg_addr,
   input  logic [DATA_W-1:0]              reg_write_data,
+  output logic                           reg_done,
   output logic [DATA_W-1:0]              reg_read_data,
 
   // EVENTS AND STATE
@@ -31,6 +33,25 @@ module sbuf_top_regs
   localparam logic [REG_W-1:0] ADDR_SCRATCH = 10'h041;
   localparam logic [REG_W-1:0] ADDR_FAILURES = 10'h042;
 
+  // ACCESS REGISTER
+  // The ring master stands at the west end of the spine and the stamper at its centre, so an
+  // access is registered on its way in and the read data on its way out.
+  logic                          access_valid;
+  logic                          access_write;
+  logic [REG_W-1:0]              access_addr;
+  logic [DATA_W-1:0]             access_data;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= reg_request;
+    end
+    access_write <= reg_write;
+    access_addr <= reg_addr;
+    access_data <= reg_write_data;
+  end
+
   // COUNTERS
   logic [PORTS-1:0][DATA_W-1:0]  cap_drop_count;
   logic [PORTS-1:0][DATA_W-1:0]  bank_drop_count;
@@ -49,38 +70,50 @@ module sbuf_top_regs
         bank_drop_count[p] <= bank_drop_count[p] + DATA_W'(bank_drops[p]);
       end
       failure_count <= failure_count + DATA_W'(pick_failed[0]) + DATA_W'(pick_failed[1]);
-      if (reg_write && reg_addr == ADDR_SCRATCH) begin
-        scratch <= reg_write_data;
+      if (access_valid && access_write && access_addr == ADDR_SCRATCH) begin
+        scratch <= access_data;
       end
     end
   end
 
   // READ
+  logic [DATA_W-1:0]             read_value;
+
   always_comb begin
-    reg_read_data = '0;
+    read_value = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (reg_addr == ADDR_CAP_DROPS + REG_W'(p)) begin
-        reg_read_data = cap_drop_count[p];
+      if (access_addr == ADDR_CAP_DROPS + REG_W'(p)) begin
+        read_value = cap_drop_count[p];
       end
-      if (reg_addr == ADDR_BANK_DROPS + REG_W'(p)) begin
-        reg_read_data = bank_drop_count[p];
+      if (access_addr == ADDR_BANK_DROPS + REG_W'(p)) begin
+        read_value = bank_drop_count[p];
       end
-      if (reg_addr == ADDR_HELD + REG_W'(p)) begin
-        reg_read_data = DATA_W'(held[p]);
+      if (access_addr == ADDR_HELD + REG_W'(p)) begin
+        read_value = DATA_W'(held[p]);
       end
     end
-    if (reg_addr == ADDR_IDENTITY) begin
-      reg_read_data = IDENTITY;
+    if (access_addr == ADDR_IDENTITY) begin
+      read_value = IDENTITY;
     end
-    if (reg_addr == ADDR_FREE_BANKS) begin
-      reg_read_data = DATA_W'(free_banks);
+    if (access_addr == ADDR_FREE_BANKS) begin
+      read_value = DATA_W'(free_banks);
     end
-    if (reg_addr == ADDR_SCRATCH) begin
-      reg_read_data = scratch;
+    if (access_addr == ADDR_SCRATCH) begin
+      read_value = scratch;
     end
-    if (reg_addr == ADDR_FAILURES) begin
-      reg_read_data = failure_count;
+    if (access_addr == ADDR_FAILURES) begin
+      read_value = failure_count;
     end
+  end
+
+  // READ DATA REGISTER
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      reg_done <= 1'b0;
+    end else begin
+      reg_done <= access_valid;
+    end
+    reg_read_data <= read_value;
   end
 
 endmodule
