@@ -118,7 +118,7 @@ module sbuf_latency_tb;
       $display("LATENCY FAIL");
       $finish;
     end
-    phase = 4 * LATENCY_SLOTS + 5 - int'(first_out[0] - start);
+    phase = 4 * LATENCY_SLOTS + 6 - int'(first_out[0] - start);
     if (phase < 0 || phase > 3) begin
       $display("ERROR: the lone cell took %0d cycles to the egress", first_out[0] - start);
       $display("LATENCY FAIL");
@@ -169,8 +169,9 @@ module sbuf_latency_tb;
     check_stage("descriptor out register", 18, 21, first_seen[DESCRIPTOR_OUT], last_seen[DESCRIPTOR_OUT]);
     check_stage("descriptor appended, output 0", 19, 19, first_seen[APPEND0], last_seen[APPEND0]);
     check_stage("descriptor appended, output 7", 22, 22, first_seen[APPEND7], last_seen[APPEND7]);
-    check_stage("staging read address, port 0 beats 0 to 3", 15, 18, first_seen[STAGE_READ], last_seen[STAGE_READ]);
-    check_stage("write bus out register, port 0 beat 0", 17, 17, first_seen[BUS_OUT], last_seen[BUS_OUT]);
+    check_stage("staging read address, port 0 beats 0 to 3", 14, 17, first_seen[STAGE_READ], last_seen[STAGE_READ]);
+    check_stage("write bus out register, port 0 beat 0", 16, 16, first_seen[BUS_OUT], last_seen[BUS_OUT]);
+    check_stage("write bus register in the top, port 0 beat 0", 17, 17, first_seen[BUS_TOP], last_seen[BUS_TOP]);
     check_stage("write bus in register, port 0 beat 0", 18, 18, cycle_of(bus_register, 100), cycle_of(bus_register, 100));
     check_stage("bank write register, port 0 beat 0", 19, 19, cycle_of(bank_register, 100), cycle_of(bank_register, 100));
 
@@ -205,7 +206,7 @@ module sbuf_latency_tb;
   // Every stage is sampled in the middle of the cycle, and its cycle is counted from the one in which port 0's
   // first beat is in its port register.
   typedef enum {PORT0_REGISTER, PORT7_REGISTER, ARRIVAL_OUT, ARRIVAL_IN, BATCH_FULL, STAMP, QUERY_OUT, QUERY_IN, MERGE,
-                PICK, PICK_OUT, ADDRESS_OUT, ADDRESS_IN, DESCRIPTOR_OUT, APPEND0, APPEND7, STAGE_READ, BUS_OUT,
+                PICK, PICK_OUT, ADDRESS_OUT, ADDRESS_IN, DESCRIPTOR_OUT, APPEND0, APPEND7, STAGE_READ, BUS_OUT, BUS_TOP,
                 STAGES} stage_t;
 
   bit tracking = 0;
@@ -237,11 +238,12 @@ module sbuf_latency_tb;
       seen_now[PICK_OUT] = dut.pick_valid === 2'b11;
       seen_now[ADDRESS_OUT] = |dut.addr_valid === 1'b1;
       seen_now[ADDRESS_IN] = |dut.u_addr_merge.addr_valid_q === 1'b1;
-      seen_now[DESCRIPTOR_OUT] = dut.desc_valid === 2'b11;
+      seen_now[DESCRIPTOR_OUT] = dut.desc_valid[0] === 2'b11;
       seen_now[APPEND0] = dut.u_slice0.u_descq.append[0] === 1'b1;
       seen_now[APPEND7] = dut.u_slice7.u_descq.append[1] === 1'b1;
       seen_now[STAGE_READ] = dut.u_slice0.u_ingress.stage_read === 1'b1;
       seen_now[BUS_OUT] = first_beat(dut.wbus[0]) && beat_id(dut.wbus[0]) == 100;
+      seen_now[BUS_TOP] = first_beat(dut.wbus_near[0]) && beat_id(dut.wbus_near[0]) == 100;
       for (int k = 0; k < STAGES; k++)
         if (seen_now[k] && now >= 0 && now < 40) begin
           if (first_seen[k] < 0)

@@ -309,9 +309,9 @@ package sbuf_model_pkg;
         pulse++;
       pulse_first = pulse;
 
-      // cells start on slot boundaries, first beat in phase 1
+      // cells start one cycle after slot boundaries, first beat in phase 2
       foreach (list[i])
-        if (((cell_out[list[i]] - zero) & 3) != 1) begin
+        if (((cell_out[list[i]] - zero) & 3) != 2) begin
           fail($sformatf("output %0d: cell %0d started at cycle %0d, in phase %0d of its slot", o, list[i],
                          cell_out[list[i]], (cell_out[list[i]] - zero) & 3));
           return;
@@ -319,13 +319,13 @@ package sbuf_model_pkg;
 
       // An epoch cut by a core reset is replayed up to a few cycles before it, where cells may still be cut.
       limit = stop < now ? stop - RESET_GRACE : now;
-      first_at = zero + longint'(4 * LATENCY_SLOTS + 5);
+      first_at = zero + longint'(4 * LATENCY_SLOTS + 6);
       for (longint at = first_at; at < limit && (k < kept.size() || j < list.size() || waiting.size() > 0); at += 4) begin
         int arriving = -1;
         int leaving = -1;
         int sure;
 
-        if (k < kept.size() && zero + 4 * cell_depart[kept[k]] + 5 == at) begin
+        if (k < kept.size() && zero + 4 * cell_depart[kept[k]] + 6 == at) begin
           arriving = kept[k];
           k++;
         end
@@ -346,7 +346,7 @@ package sbuf_model_pkg;
             else if (expected < 0)
               fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, before its slot at %0d",
                              o, leaving, cell_slot[leaving], cell_port[leaving], cell_depart[leaving], at,
-                             zero + 4 * cell_depart[leaving] + 5));
+                             zero + 4 * cell_depart[leaving] + 6));
             else
               fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, where cell %0d (D %0d) was due",
                              o, leaving, cell_slot[leaving], cell_port[leaving], cell_depart[leaving], at, expected,
@@ -356,7 +356,7 @@ package sbuf_model_pkg;
           started++;
           if (waiting.size() > 0)
             void'(waiting.pop_front());
-          if (zero + 4 * cell_depart[leaving] + 5 == at)
+          if (zero + 4 * cell_depart[leaving] + 6 == at)
             exact_departures++;
           else
             late_departures++;
@@ -395,11 +395,11 @@ package sbuf_model_pkg;
       foreach (rest[i]) begin
         int x = rest[i];
         if (j < list.size() && list[j] == x) begin
-          if (cell_out[x] < zero + 4 * cell_depart[x] + 5)
+          if (cell_out[x] < zero + 4 * cell_depart[x] + 6)
             fail($sformatf("output %0d: cell %0d (slot %0d, port %0d, D %0d) left at cycle %0d, before its slot", o, x,
                            cell_slot[x], cell_port[x], cell_depart[x], cell_out[x]));
           j++;
-          if (cell_out[x] == zero + 4 * cell_depart[x] + 5)
+          if (cell_out[x] == zero + 4 * cell_depart[x] + 6)
             exact_departures++;
           else
             late_departures++;

@@ -698,7 +698,7 @@ module sbuf_tb;
 
   // START
   // The first cell after the reset is sent alone. Its latency gives the phase of cycle 0 against the bench's count,
-  // because a lone cell leaves at 4(s+8)+5, which is 37 cycles after a first beat in phase 0.
+  // because a lone cell leaves at 4(s+8)+6, which is 38 cycles after a first beat in phase 0.
   task automatic probe();
     longint start = cycle;
     int id;
@@ -721,10 +721,10 @@ module sbuf_tb;
       $finish;
     end
     latency = int'(model.cell_out[id] - model.cell_in[id]);
-    if (latency < 4 * LATENCY_SLOTS + 2 || latency > 4 * LATENCY_SLOTS + 5)
-      fail($sformatf("a lone cell took %0d cycles from the ingress port register to the egress, expected 34 to 37", latency));
+    if (latency < 4 * LATENCY_SLOTS + 3 || latency > 4 * LATENCY_SLOTS + 6)
+      fail($sformatf("a lone cell took %0d cycles from the ingress port register to the egress, expected 35 to 38", latency));
     // cycle 0 lies within four cycles of the first edge that sees the reset input high
-    zero_offset = 1 + int'((model.cell_in[id] + longint'(latency) - release_cycle - longint'(4 * LATENCY_SLOTS + 6)) & 3);
+    zero_offset = 1 + int'((model.cell_in[id] + longint'(latency) - release_cycle - longint'(4 * LATENCY_SLOTS + 7)) & 3);
     model.epoch_zero[model.epoch()] = release_cycle + longint'(zero_offset);
     $display("cycle 0 starts at clock edge %0d after the reset input rises", zero_offset + 1);
     if (zero_offset < RESET_CYCLES - 1)

@@ -19,7 +19,7 @@
                                         'h040, 'h042};
 
   function automatic longint due_cycle(int id);
-    return model.epoch_zero[model.cell_epoch[id]] + 4 * model.cell_depart[id] + 5;
+    return model.epoch_zero[model.cell_epoch[id]] + 4 * model.cell_depart[id] + 6;
   endfunction
 
   // WORKLOAD
@@ -53,8 +53,8 @@
     last_slot = drive_slot() - 1;
     stop_traffic();
     // steady window: departures of the batches from the 100th on
-    window_from = model.epoch_zero[model.epoch()] + 4 * (first_slot + 100 + longint'(LATENCY_SLOTS)) + 5;
-    window_to = model.epoch_zero[model.epoch()] + 4 * (last_slot - 10 + longint'(LATENCY_SLOTS)) + 5;
+    window_from = model.epoch_zero[model.epoch()] + 4 * (first_slot + 100 + longint'(LATENCY_SLOTS)) + 6;
+    window_to = model.epoch_zero[model.epoch()] + 4 * (last_slot - 10 + longint'(LATENCY_SLOTS)) + 6;
     drain(200);
   endtask
 
@@ -99,9 +99,9 @@
       int latency = int'(model.cell_out[id] - model.cell_in[id]);
       if (model.cell_out[id] < 0)
         fail($sformatf("lone cell %0d never left", id));
-      else if (latency != 4 * LATENCY_SLOTS + 5 - phase)
+      else if (latency != 4 * LATENCY_SLOTS + 6 - phase)
         fail($sformatf("lone cell %0d with its first beat in phase %0d took %0d cycles, expected %0d",
-                       id, phase, latency, 4 * LATENCY_SLOTS + 5 - phase));
+                       id, phase, latency, 4 * LATENCY_SLOTS + 6 - phase));
       if (latency < shortest[phase])
         shortest[phase] = latency;
       if (latency > longest[phase])
