@@ -9,9 +9,11 @@ set_routing_layers -signal M2-M7
 # SPINE NETS
 # Read lanes run on M6 and write buses and control on M4, each with its
 # vertical layer for the drops to the partition pins. The lane nets include
-# the OR merge between the partitions' lane outputs and lane inputs.
+# the OR merge and its registers between the partitions' lane outputs and
+# lane inputs, found from both ends.
 set lane_pins [get_pins -quiet {u_slice*/spine_lane[*] u_slice*/spine_lane_in[*]}]
-set lane_cone [get_fanin -flat -to [get_pins -quiet u_slice*/spine_lane_in[*]]]
+set lane_cone [concat [get_fanin -flat -to [get_pins -quiet u_slice*/spine_lane_in[*]]] \
+  [get_fanout -flat -from [get_pins -quiet u_slice*/spine_lane[*]]]]
 set clock_nets [get_nets -quiet -of_objects [get_pins -quiet u_slice*/core_clk]]
 set spine_lane_nets {}
 foreach net [get_nets -quiet -of_objects [concat $lane_pins $lane_cone]] {
@@ -46,7 +48,9 @@ set_opt_config -disable_buffer_pruning 1
 # spine's centre. The register block stays free between them. The placer
 # keeps other cells out of a region, so each is kept small and in the
 # middle of the spine's height, and the spine's trunks pass above and below.
-proc unit_region {name x0 x1 y0 y1 pattern} {
+# The column copies of the query, pick and descriptor out registers stay
+# out of the centre region, so that each can move towards its column.
+proc unit_region {name x0 x1 y0 y1 pattern {except {^$}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -54,7 +58,7 @@ proc unit_region {name x0 x1 y0 y1 pattern} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[regexp "^($pattern)\[./\]" [$inst getName]]} {
+    if {[regexp "^($pattern)\[./\]" [$inst getName]] && ![regexp $except [$inst getName]]} {
       $group addInst $inst
       incr members
     }
@@ -90,7 +94,7 @@ set centre_width 120.0
 set centre_height 50.0
 unit_region placement_units [expr {($die_w - $centre_width) / 2}] [expr {($die_w + $centre_width) / 2}] \
   [expr {$spine_middle - $centre_height / 2}] [expr {$spine_middle + $centre_height / 2}] \
-  {u_stamper|u_placer|u_inflight|u_addr_merge}
+  {u_stamper|u_placer|u_inflight|u_addr_merge} {^u_stamper\.column_query|^u_placer\.column_pick|^u_addr_merge\.desc_}
 
 # GLOBAL PLACEMENT
 # The B revision reserve is closed while the logic is spread.

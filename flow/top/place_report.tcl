@@ -33,26 +33,31 @@ puts $file [format "  worst slack %.1f ps, total %.0f ps" [expr {1e12 * [sta::wo
 puts $file [format "  worst hold slack %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 # SPINE HOPS
-# A hop runs from a register next to one partition's spine edge to one
-# next to another's, through the top's repeaters and, for the lanes, the
-# read merge.
-set hops {
-  "read lane"     {u_slice*/spine_lane[*]}     {u_slice*/spine_lane_in[*]}
-  "write bus"     {u_slice*/spine_wbus[*]}     {u_slice*/spine_wbus_in[*]}
-  "read request"  {u_slice*/spine_rreq_valid u_slice*/spine_rreq_bank[*] u_slice*/spine_rreq_addr[*]} {u_slice*/spine_rreq_in_*}
-  "register ring" {u_slice*/node_out_*}        {u_slice*/node_in_*}
-}
-puts $file "\nspine hops, partition to partition"
-foreach {name from to} $hops {
-  set paths [find_timing_paths -through [get_pins $from] -to [get_pins $to] -path_delay max -group_path_count 1]
-  foreach path $paths {
-    set start ""
+# A hop runs from a register next to one partition's spine edge to the next
+# register, through the top's repeaters. The read lanes and write buses
+# pass one register in the top, the lanes after the OR merge of their half
+# of the spine, so each of them is two hops.
+set lane_registers [get_cells u_lane_merge.*partial_q*]
+set bus_registers [get_cells {wbus_near* wbus_far*}]
+set hops [list \
+  "read lane in"  [list -through [get_pins u_slice*/spine_lane[*]] -to $lane_registers] \
+  "read lane out" [list -from $lane_registers -to [get_pins u_slice*/spine_lane_in[*]]] \
+  "write bus in"  [list -through [get_pins u_slice*/spine_wbus[*]] -to $bus_registers] \
+  "write bus out" [list -from $bus_registers -to [get_pins u_slice*/spine_wbus_in[*]]] \
+  "read request"  [list -through [get_pins {u_slice*/spine_rreq_valid u_slice*/spine_rreq_bank[*] u_slice*/spine_rreq_addr[*]}] \
+                        -to [get_pins u_slice*/spine_rreq_in_*]] \
+  "register ring" [list -through [get_pins u_slice*/node_out_*] -to [get_pins u_slice*/node_in_*]]]
+puts $file "\nspine hops"
+foreach {name selection} $hops {
+  foreach path [find_timing_paths {*}$selection -path_delay max -group_path_count 1] {
+    set end [get_full_name [$path pin]]
+    set start [get_full_name [$path startpoint]]
     foreach pin [[$path path] pins] {
-      if {[string match u_slice* [get_full_name $pin]] && ![string match */core_clk [get_full_name $pin]]} {
-        set start [get_full_name $pin]
+      set pin_name [get_full_name $pin]
+      if {[string match u_slice* $pin_name] && ![string match */core_clk $pin_name] && $pin_name ne $end} {
+        set start $pin_name
       }
     }
-    set end [get_full_name [$path pin]]
     puts $file [format "  %-14s %7.1f ps  %s -> %s" $name [expr {1e12 * [$path slack]}] $start $end]
   }
 }
