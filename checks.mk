@@ -25,11 +25,11 @@ early: $(SLICE)/place_global.odb $(TOP)/synth.v
 # Floorplan and scan targets of the placed partition, and the same check
 # seen to fail on a copy whose first spine pin is moved to the port edge.
 check_floorplan: $(SLICE)/place_global.odb
-	LEVEL=sbuf_slice DEF=$(SLICE)/place_global.def $(LAYOUT) -exit scripts/check_floorplan.tcl > $(CI_OUT)/floorplan.log 2>&1 \
-	  || { grep -E '^(pass|FAIL)|checks' $(CI_OUT)/floorplan.log; exit 1; }
-	grep -E '^(FAIL)|checks' $(CI_OUT)/floorplan.log
+	LEVEL=sbuf_slice DEF=$(SLICE)/place_global.def $(LAYOUT) -exit scripts/check_floorplan.tcl > $(CI_OUT)/floorplan_check.log 2>&1 \
+	  || { grep -E '^(pass|FAIL)|checks' $(CI_OUT)/floorplan_check.log; exit 1; }
+	grep -E '^(FAIL)|checks' $(CI_OUT)/floorplan_check.log
 
 check_floorplan_fault: $(SLICE)/place_global.odb
 	python3 scripts/misplace_pin.py $(SLICE)/place_global.def $(CI_OUT)/misplaced.def
-	! LEVEL=sbuf_slice DEF=$(CI_OUT)/misplaced.def $(LAYOUT) -exit scripts/check_floorplan.tcl > $(CI_OUT)/floorplan_fault.log 2>&1
-	grep '^FAIL  spine pins on the south edge' $(CI_OUT)/floorplan_fault.log
+	! LEVEL=sbuf_slice DEF=$(CI_OUT)/misplaced.def $(LAYOUT) -exit scripts/check_floorplan.tcl > $(CI_OUT)/floorplan_fault_check.log 2>&1
+	grep '^FAIL  spine pins on the south edge' $(CI_OUT)/floorplan_fault_check.log

@@ -42,7 +42,7 @@ step lock signoff lock
 signoff_step top_function signoff run signoff/sbuf_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 signoff_step slice_function signoff run signoff/sbuf_slice.toml --only lock,design,bench --out build/ci/slice_function
 step slice_place_global make place_global
-step top_synthesis make build/sbuf_top/synth.v
+step top_synthesis make views build/sbuf_top/synth.v
 step slice_equivalence make equiv
 signoff_step slice_early signoff run signoff/sbuf_slice.toml --early build/sbuf_slice/place_global.def --out build/ci/slice_early_run
 signoff_step top_early signoff run signoff/sbuf_top.toml --early build/sbuf_top/synth.v --out build/ci/top_early_run
