@@ -4,6 +4,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
+SIMULATE := tools/simulate.sh
 
 # SYNTHESIS
 # $(call synthesize,FOLDER): DESIGN, RTL_FILES and SDC_FILE come from the
@@ -11,6 +12,8 @@ SIMULATOR := poppy
 synthesize = OUT_DIR=$(1) $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1
 
 # LAYOUT
+# $(call layout_script,SCRIPT): one session of the layout tool on SCRIPT.
+layout_script = $(LAYOUT) -exit $(1)
 # $(call layout_stage,FOLDER,STAGE[,LOG]): runs flow/STAGE.tcl in one session,
 # with the router's own steps from layout_hooks.tcl.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
