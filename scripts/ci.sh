@@ -46,6 +46,8 @@ step top_synthesis make views build/sbuf_top/synth.v
 step slice_equivalence make equiv
 signoff_step slice_early signoff run signoff/sbuf_slice.toml --early build/sbuf_slice/place_global.def --out build/ci/slice_early_run
 signoff_step top_early signoff run signoff/sbuf_top.toml --early build/sbuf_top/synth.v --out build/ci/top_early_run
+step reset make reset_check
+step reset_fault make reset_check_fault
 step floorplan make check_floorplan
 step floorplan_fault make check_floorplan_fault
 
