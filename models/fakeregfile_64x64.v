@@ -18,9 +18,14 @@ module fakeregfile_64x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // A read of the word being written in the same cycle returns unknown data.
   always @(posedge rclk) begin
-    if (ren_in)
-      rdata_out <= mem[raddr_in];
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= 64'bx;
+      else
+        rdata_out <= mem[raddr_in];
+    end
   end
 
 endmodule
