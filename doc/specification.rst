@@ -251,6 +251,10 @@ A query whose map read is captured at the end of cycle Q + 1 sees every booking 
 The top keeps the picks of the last 12 cycles (24 entries of bank and slot) and ORs every entry whose slot equals either departure slot of the pair into the exclusion map.
 Twelve cycles are more than the partitions' queues need, and they also cover a partition that would show a booking only once it is written (P + 6 <= Q + 1), which needs nine.
 Picks of the same batch are covered by the bank-reservation register as well.
+The previous cycle's two picks are compared in the pick cycle (13 + i) together with the bank-reservation register, because at a batch boundary they belong to the previous batch, whose register has just been cleared.
+The core reset sets every stale flag, because the map macros are not reset.
+A booking tests and clears its slot's stale flag when it is written from the head of the queue, not when it enters, so that two queued bookings of one slot never both rewrite the whole slot.
+The protocol models (mitre-sbuf protocol models) check these rules and fail without each of them.
 
 Stamper
 -------
