@@ -85,6 +85,17 @@ A dash means the stage did not measure the figure.
      - -
      - 6,002
      - ``top_placement.rst``
+   * - top with spine registers
+     - ae7bb81
+     - sbuf_top
+     - placement
+     - -39.3
+     - -418
+     - +37.6 (ideal clock)
+     - -
+     - -
+     - 8,216
+     - ``top_placement.rst``
    * - mutants of the first bench
      - 32a3aa8
      - sbuf_top

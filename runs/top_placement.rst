@@ -50,3 +50,36 @@ What is still open:
 - The single-cycle path from the ring master at the west end through the top's registers to the stamper's counters at the centre misses by 160 to 680 ps.
 - The register ring's order 0 to 7 makes two hops of about 1 mm (u_slice3 to u_slice4, and u_slice7 back to the ring master).
 - The IR estimate of the top's grid (M7 straps at 10.8 um, feed points on a 21.6 um chip grid) gave 0.63% on VDD and 0.44% on VSS against the top's 2%, with the partitions' power estimated. At a 43.2 um feed pitch it was 1.3 to 1.4%.
+
+Spine registers (DR8 fallbacks)
+-------------------------------
+
+The RTL then took both fallbacks of the design review's DR8 (commit 5d4d9b3): one top register on every read lane after the OR of each half of the spine, one on every write bus with a copy for each half, one copy of the broadcast out registers per column, two pipeline stages on the top's own register reads, and the ring along the north row and back along the south row.
+The top gained 4,544 registers, 27,523 cells in all after synthesis.
+
+Placed at commit ae7bb81 (``make top``, SS, ideal clocks, the partition's views from its routed database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - slack (ps)
+   * - partition to read-lane register
+     - +64.9
+   * - read-lane register to partition
+     - +100.6
+   * - partition to write-bus register
+     - +258.5
+   * - write-bus register to partition
+     - +43.2
+   * - read request
+     - +56.0
+   * - register ring
+     - +201.8
+
+The worst slack is -39.3 ps (TNS -418 ps), inside the stamper, within the 44 ps allowed at placement.
+Worst hold with ideal clocks is +37.6 ps.
+The top holds 69,578 cells (72.0% LVT, 28.0% RVT, no SLVT) with 8,216 um2 of cell area.
+The IR estimate is unchanged at 0.63% (VDD) and 0.44% (VSS).
+
+The partition was laid out again for its earlier staging read and later egress, and its sign-off timing checks (slack and electrical) passed on that layout.
