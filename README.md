@@ -7,7 +7,7 @@ The top level `sbuf_top` holds the stamper, the pipelined placement unit, the sp
 ![The partition sbuf_slice after routing](runs/pictures/sbuf_slice_final.png)
 
 The design is **not signed off**.
-The partition has been routed to GDS and passes every timing and layout check of the sign-off command; the top is placed, and its spine hops still miss the clock.
+The partition has been routed to GDS and passed every timing and layout check of the sign-off command; the top is placed with every spine hop met, and its clock tree, routing and sign-off are still to come.
 
 ## Targets
 
@@ -15,18 +15,19 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +1.2 ps; top placement -164 ps, spine hops -10 to -126 ps | partition sign-off (a84e512); top placement (a3dc22e) | partition met, top open |
-| hold at FF | 8 ps uncertainty | partition +5.7 ps (FF), +4.0 ps (SS) | partition sign-off | partition met, top not run |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition: slack check passed at sign-off; top placement -39.3 ps with every spine hop met | partition sign-off timing (commit ae7bb81 layout); top placement (ae7bb81) | partition met, top open until routed |
+| hold at FF | 8 ps uncertainty | partition +5.7 ps (FF), +4.0 ps (SS) | partition sign-off (a84e512) | partition met, top not run |
 | ring clock | 200 MHz asynchronous, I/O 2.0 ns | constrained; crossings bounded by `set_max_delay` | top early sign-off | not yet timed on a layout |
-| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; 4 chains of 1,583 flops | partition sign-off | chains not yet flushed by simulation |
-| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) | early sign-off of both levels | top not yet timed |
+| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; its 4 chains of 1,583 to 1,584 flops shift correctly | partition sign-off; `make scan_shift` | partition met, top chains not simulated |
+| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) | early sign-off of both levels | top not yet timed on a routed layout |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
-| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers | top floorplan | met at placement |
-| SLVT share | at most 32% per level | partition 16.6%, top 0% | partition sign-off, top placement | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.77%; top estimate 0.63% | partition sign-off, top IR estimate | partition met, top estimate only |
+| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers | top placement | met at placement |
+| SLVT share | at most 32% per level | partition 16.2%, top 0.0% | `make vt_share` | met |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.77%; top estimate 0.63% | partition sign-off (a84e512); top IR estimate | partition met, top estimate only |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
+| no control output unknown after reset | four-state simulation | none unknown in 982 cycles | `make reset_check` | met |
 
 The SRAM views have a typical corner only, so every figure that includes an SRAM arc is an estimate.
 What is open stands in `signoff/pending`.
@@ -61,5 +62,6 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
+| `make reset_check scan_shift vt_share` | the project's own checks, each with a `_fault` target that must fail |
 
-`make ci` runs the lock check, the bench and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels and the floorplan check, and ends with a line `N passed, N failed`.
+`make ci` runs the lock check, the bench and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check and the floorplan check, and ends with a line `N passed, N failed`.
