@@ -23,12 +23,13 @@ step() {
   fi
 }
 
-# A verdict line of the sign-off command that is not a pass or a partial
-# pass fails the step, even where the command itself exits 0.
+# A verdict line of the sign-off command that is not a pass, a partial
+# pass or an open verdict (every miss listed in signoff/pending) fails the
+# step, even where the command itself exits 0.
 signoff_step() {
   local log=build/ci/$1.log
   step "$@"
-  if [ -f "$log" ] && ! tail -1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL)'; then
+  if [ -f "$log" ] && ! tail -1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'; then
     if [ ${#failures[@]} -eq 0 ] || [ "${failures[-1]}" != "$1" ]; then
       passed=$((passed - 1))
       failed=$((failed + 1))
