@@ -15,8 +15,8 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition: slack check passed at sign-off; top placement -39.3 ps with every spine hop met | partition sign-off timing (commit ae7bb81 layout); top placement (ae7bb81) | partition met, top open until routed |
-| hold at FF | 8 ps uncertainty | partition +5.7 ps (FF), +4.0 ps (SS) | partition sign-off (a84e512) | partition met, top not run |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top placement -39.3 ps with every spine hop met | partition sign-off timing and top placement (ae7bb81) | partition met, top open until routed |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps (worst corner) | partition sign-off timing (ae7bb81) | partition met, top not run |
 | ring clock | 200 MHz asynchronous, I/O 2.0 ns | constrained; crossings bounded by `set_max_delay` | top early sign-off | not yet timed on a layout |
 | scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; its 4 chains of 1,583 to 1,584 flops shift correctly | partition sign-off; `make scan_shift` | partition met, top chains not simulated |
 | cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) | early sign-off of both levels | top not yet timed on a routed layout |
