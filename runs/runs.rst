@@ -63,6 +63,17 @@ A dash means the stage did not measure the figure.
      - 0
      - 5,303
      - ``partition_layout.rst``
+   * - partition after the spine registers
+     - ae7bb81
+     - sbuf_slice
+     - sign-off timing
+     - +0.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - -
+     - ``signoff/sbuf_slice_ae7bb81_timing.txt``
    * - top, flat read merge
      - a3dc22e
      - sbuf_top
