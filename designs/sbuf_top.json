@@ -65,7 +65,8 @@
       "+test=credit_gap_short +seed=7",
       "+test=credit_gap_long +seed=7",
       "+test=overload +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=model_cases +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,7 +16,18 @@ The sign-off command drew 50 mutants over the RTL of ``sbuf_top`` (30 over all m
      - 26 of 30
      - 18 of 20
 
-The bars are 26 of 30 and 14 of 20.
+   * - bench with the spine registers in the RTL (5d4d9b3)
+     - 24 of 30
+     - 18 of 20
+   * - plus the model cases and the egress reset check
+     - 25 of 30
+     - 19 of 20
+
+The bars are 26 of 30 and 14 of 20, so the check over all modules is still one mutant short and stays open.
+The spine-register change of the RTL moved the draw: two new survivors were both in the egress.
+Mutant 1 (the reset of ``egress_valid`` dropped in one slice) is now caught by a check that no egress valid is seen from the fifth core edge after the reset input falls until the release.
+Mutant 23 (the egress beat index counted from phase 0 instead of phase 1) renumbers the four beat places of the holding buffer alike for a store and for a send, so its behaviour at the ports is that of the design.
+The register file model now returns unknown data for a read of the word being written, which catches the reservation agent's missing conflict check (mutant 95 of that draw).
 
 Two survivors got tests.
 Mutant 4 read output 3's cap-drop count at output 2's address, and the cap run now fills outputs 2 and 5 to the cap and checks that no other output counts a cap drop.

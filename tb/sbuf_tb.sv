@@ -57,6 +57,19 @@ module sbuf_tb;
     end
   end
 
+  // LOGIC RESET WINDOW
+  // The four stages follow the reset synchronizer and the partition's reset register. An egress output
+  // registered from the fifth edge after core_rst_n falls to the fourth after it rises must be low.
+  logic [3:0] reset_stages = '0;
+  bit egress_quiet = 0;
+  int fall_edges = 0;                    // core_clk edges since core_rst_n fell
+
+  always @(posedge core_clk) begin
+    egress_quiet = reset_stages[3];
+    reset_stages = {reset_stages[2:0], core_rst_n !== 1'b1};
+    fall_edges = core_rst_n !== 1'b1 ? fall_edges + 1 : 0;
+  end
+
   // TRAFFIC SETTINGS
   typedef enum {TRAFFIC_IDLE, TRAFFIC_PROBE, TRAFFIC_PERMUTATION, TRAFFIC_RANDOM, TRAFFIC_SCRIPT} traffic_t;
   traffic_t traffic = TRAFFIC_IDLE;
@@ -328,6 +341,11 @@ module sbuf_tb;
 
       if (valid)
         last_egress = cycle;
+
+      if (egress_quiet && (valid || egress_first[p] === 1'b1))
+        fail($sformatf("egress%0d_valid or _first high at cycle %0d with the logic in reset (%0s)", p, cycle,
+                       core_rst_n === 1'b1 ? "after core_rst_n rose"
+                                           : $sformatf("edge %0d after core_rst_n fell", fall_edges)));
 
       // before the first reset has acted the outputs mean nothing
       if (!first_release_seen) begin
@@ -677,6 +695,7 @@ module sbuf_tb;
       "cap": check_cap();
       "credit_gap_short", "credit_gap_long": check_credit_gap();
       "overload": check_overload();
+      "model_cases": check_model_cases();
       default: ;
     endcase
     report_model();
@@ -787,6 +806,7 @@ module sbuf_tb;
       "credit_gap_long": run_credit_gap(0, 1);
       "overload": run_overload();
       "registers": run_registers();
+      "model_cases": run_model_cases();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

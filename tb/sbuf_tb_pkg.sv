@@ -4,6 +4,7 @@ package sbuf_tb_pkg;
   localparam int PORTS = 8;
   localparam int BANKS = 3;
   localparam int CELLS_PER_BANK = 128;
+  localparam int BANK_COUNT = PORTS * BANKS;
   localparam int BUFFER_CELLS = PORTS * BANKS * CELLS_PER_BANK;
   localparam int LATENCY_SLOTS = 8;
   localparam int OUTPUT_CAP = 1024;

@@ -555,3 +555,143 @@
   function automatic int scratch_of(int node);
     return node == TOP_NODE ? REG_TOP_SCRATCH : REG_SCRATCH;
   endfunction
+
+  // CASES FROM THE PROTOCOL MODELS
+  // Directed batches from an empty buffer. The boundary compare and the window edge are repeated at every rotation
+  // start, because the start decides which bank each port picks. Every cell is listed with its port, arrival slot
+  // and the departure slot it must get.
+  int case_port[$];
+  longint case_slot[$];
+  longint case_depart[$];
+  string case_name[$];
+  int cap_case_output = 3;
+  int cap_case_drops;
+
+  function automatic void case_cell(string name, int p, longint slot, int phase, int dest, longint depart);
+    script_cell(p, slot, phase, dest);
+    case_port.push_back(p);
+    case_slot.push_back(slot);
+    case_depart.push_back(depart);
+    case_name.push_back(name);
+  endfunction
+
+  task automatic expect_no_failure(string after);
+    logic [31:0] data;
+    ring_read(TOP_NODE, REG_PLACEMENT_FAILURES, data);
+    if (data !== 32'h0)
+      fail($sformatf("%0d placement failures after %s", data, after));
+  endtask
+
+  // first slot from the given one on that is congruent to slot modulo the bank count
+  function automatic longint aligned_slot(longint from, longint slot);
+    longint offset = (slot - from) % BANK_COUNT;
+    return from + (offset < 0 ? offset + BANK_COUNT : offset);
+  endfunction
+
+  task automatic run_model_cases();
+    logic [31:0] data;
+    longint s;
+    int a;
+    int b;
+    int next_phase;
+    longint s0;
+    watchdog_cycles = cycle + 40000;
+    traffic = TRAFFIC_SCRIPT;
+
+    // The rotation start advances by one bank a slot, so slots s0 + k modulo the bank count give every start once.
+    s0 = drive_slot() + 2;
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      a = k % PORTS;
+      b = (k + 3) % PORTS;
+      next_phase = k % 4 == 3 ? 3 : (k + 1) % 4;   // port 0 is still busy in slot s + 1 until phase k % 4
+
+      // boundary compare: two cells leave in slot s + 9
+      s = aligned_slot(drive_slot() + 2, s0 + k);
+      case_cell("boundary compare", 0, s, k % 4, a, s + 8);
+      case_cell("boundary compare", 6, s, 3 - k % 4, a, s + 9);
+      case_cell("boundary compare", 0, s + 1, next_phase, b, s + 9);
+      wait_script();
+      wait_slots(LATENCY_SLOTS + 6);
+
+      // window edge: two cells leave in slot s + 10
+      s = aligned_slot(drive_slot() + 2, s0 + k);
+      case_cell("window edge", 0, s, k % 4, b, s + 8);
+      case_cell("window edge", 1, s, (k + 2) % 4, b, s + 9);
+      case_cell("window edge", 0, s + 1, next_phase, b, s + 10);
+      case_cell("window edge", 7, s + 2, 3 - k % 4, a, s + 10);
+      wait_script();
+      wait_slots(LATENCY_SLOTS + 7);
+      expect_no_failure($sformatf("the boundary and window cases at rotation step %0d", k));
+    end
+
+    // same write slot, to one output and to two
+    for (int k = 0; k < 8; k++) begin
+      s = drive_slot() + 2;
+      case_cell("same write slot", 0, s, k % 4, k, s + 8);
+      case_cell("same write slot", 6, s, (k + 1) % 4, k % 2 == 0 ? k : (k + 5) % PORTS, k % 2 == 0 ? s + 9 : s + 8);
+      wait_script();
+      wait_slots(LATENCY_SLOTS + 5);
+    end
+
+    // order within one batch
+    for (int k = 0; k < 4; k++) begin
+      s = drive_slot() + 2;
+      case_cell("port order", 0, s, 3, 2 * k + 1, s + 8);
+      case_cell("port order", 1, s, 0, 2 * k + 1, s + 9);
+      case_cell("port order", 6, s, k, 2 * k + 1, s + 10);
+      case_cell("port order", 7, s, 3 - k, 2 * k + 1, s + 11);
+      wait_script();
+      wait_slots(LATENCY_SLOTS + 8);
+    end
+    expect_no_failure("the directed cases");
+
+    // Every port sends to one output until it is at its cap, then keeps sending. A dropped cell that kept its
+    // ingress credit would stall its port after 16 drops, so the drops are run well past that.
+    traffic = TRAFFIC_RANDOM;
+    foreach (fixed_dest[p]) begin
+      fixed_dest[p] = cap_case_output;
+      port_phase[p] = p % 4;
+      port_load[p] = 100;
+    end
+    cap_case_drops = 0;
+    while (cap_case_drops < 4 * PORTS * STAGE_CREDITS && cycle < watchdog_cycles - 12000) begin
+      wait_slots(10);
+      ring_read(TOP_NODE, REG_CAP_DROPS + cap_case_output, data);
+      cap_case_drops = data;
+    end
+    if (cap_case_drops < 4 * PORTS * STAGE_CREDITS)
+      fail($sformatf("output %0d made only %0d cap drops", cap_case_output, cap_case_drops));
+    stop_traffic();
+    drain(1200);
+  endtask
+
+  function automatic void check_model_cases();
+    int found;
+    int stall = 0;
+    for (int i = 0; i < case_port.size(); i++) begin
+      found = -1;
+      for (int id = 0; id < model.cells(); id++)
+        if (model.cell_port[id] == case_port[i] && model.cell_slot[id] == case_slot[i])
+          found = id;
+      if (found < 0)
+        fail($sformatf("%s: cell of port %0d in slot %0d was never sent", case_name[i], case_port[i], case_slot[i]));
+      else if (model.cell_out[found] < 0)
+        fail($sformatf("%s: cell %0d of port %0d in slot %0d never left", case_name[i], found, case_port[i],
+                       case_slot[i]));
+      else if (model.cell_depart[found] != case_depart[i] || model.cell_out[found] != due_cycle(found))
+        fail($sformatf("%s: cell %0d of port %0d in slot %0d left at cycle %0d in slot %0d, expected slot %0d",
+                       case_name[i], found, case_port[i], case_slot[i], model.cell_out[found],
+                       model.cell_depart[found], case_depart[i]));
+    end
+    $display("%0d cells of the protocol model cases checked", case_port.size());
+
+    foreach (stalls[p])
+      stall += stalls[p];
+    $display("output %0d: %0d cap drops, first at %0d held cells, %0d ingress slots lost to credits", cap_case_output,
+             model.cap_drops[cap_case_output], model.cap_held[cap_case_output], stall);
+    if (model.cap_held[cap_case_output] != OUTPUT_CAP)
+      fail($sformatf("the first cap drop of output %0d came at %0d held cells, not 1,024", cap_case_output,
+                     model.cap_held[cap_case_output]));
+    if (stall != 0)
+      fail($sformatf("ports lost %0d slots for want of an ingress credit while cells were dropped at the cap", stall));
+  endfunction
