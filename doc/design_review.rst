@@ -17,7 +17,7 @@ Each finding below gives the failing case, its severity, the fix taken into the 
      - A cell registered in cycle 0 of a slot shares its write slot with a cell whose first beat came in cycle 3 and whose pair is placed in iteration 3. With the staging read waiting for the pick, the first payload write lands in cycle 24, so any added stage breaks the 24-cycle limit.
      - medium
      - Staging read and write-bus launch run on the batch's fixed schedule, and only the bank select and address wait for the pick. The first write is captured at the end of cycle 19 (20 cycles).
-     - Latency simulation at the worst-case alignment (``scripts/latency``); placed timing of the pick-to-write-select path.
+     - Latency simulation at the worst-case alignment (``scripts/latency.sh``), 20 cycles; placed timing of the pick-to-write-select path.
    * - DR2
      - With one stale flag per 16-slot map word, departures can lie at most 1,008 slots ahead. Two ports sending every cell to one output fill it to 1,008 cells, and later cells are dropped for the horizon while the 1,024-cell cap never fires.
      - high
