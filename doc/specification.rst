@@ -301,6 +301,93 @@ An access to the top's own registers (node 8) is registered on its way in and it
 The node whose number matches performs the access, puts the read data in place, and sets ``done``.
 The front end on ``ring_clk`` passes each access to the core side by a four-phase request and acknowledge handshake through two-stage synchronizers.
 
+Floorplan
+---------
+
+The partition is 280.0 by 127.44 um (2.2:1), drawn for the north row with its spine edge at the bottom and its port edge at the top.
+Its width is set by the spine edge, which carries 2,675 signal pins on the 234.5 um west of a pin-free east end of 45 um, alternately on M3 and M5.
+Pins on one layer are then 175 nm apart, which leaves at least two free tracks between neighbours.
+Its height is sized for 46% utilization counting macros and the cells that placement gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - macros (6 payload, 4 descriptor, 4 register files)
+     - 10,768
+   * - cells after repair and detailed placement
+     - 5,012
+   * - taps and end caps
+     - 157
+   * - total
+     - 15,937
+
+At 46% the core needs 34,645 um2, 124.7 um over a core width of 277.84 um, and whole rows with their margins give a die of 127.44 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - from y (um)
+     - height (um)
+     - contents
+   * - spine
+     - 1.08
+     - 22.68
+     - spine registers, port buffers, lane steering, write-bus selects
+   * - macros
+     - 23.76
+     - 84.0
+     - all 14 macros
+   * - ports
+     - 108.72
+     - 17.64
+     - ingress and egress port registers, holding buffer
+
+From the west stand the three payload pairs, each 45.44 um with its pins facing a 12 um bank channel.
+The remaining 139 um holds four columns of small macros: the map pair low beside the spine band, the staging pair high beside the ingress pins, and two descriptor stacks facing each other near the egress pins.
+Every macro bottom lies on the M4 track grid and every pin edge on an M5 track.
+The partition routes on M1 to M6, supply included, with its supply pins on M6.
+
+The top is 1,170.0 by 415.0 um: two mirrored rows of four partitions (north R0, south MX) on a 140 um spine, with 10 um channels and 10 um margins.
+Ports 0 to 3 lie on the north edge and 4 to 7 on the south edge, straight out from their partitions' pins.
+The ring, clocks, resets and test ports lie on the west edge.
+A 40 x 40 um keep-out at the middle of the east edge blocks placement and every routing layer.
+The stamper, placement unit and address merge sit at the spine's centre and the ring master at its west end.
+The top routes on M1 to M7, with the read lanes on M5 and M6 and the write buses on M3 and M4.
+The east margin and the spine's east end below the keep-out are kept free for the B revision, with 32 spare scan flip-flops on ``core_clk`` and 54 spare gates placed there.
+
+Spine budgets
+-------------
+
+A spine hop has 888 - 25 = 863 ps from register to register.
+The receiving partition keeps 120 ps for its port buffer, a short wire and the scan flip-flop's setup, so a spine input carries an outside delay of 743 ps.
+The sending partition keeps 110 ps for the scan flip-flop's clock to output, an inverter and the port buffer, so a spine output carries 753 ps.
+That leaves 633 ps for the top's repeaters and merges.
+A ring input is decoded before the node's register and keeps 360 ps inside (503 ps outside).
+The cell bus ports carry 444 ps each way at both levels, the B revision's budget, which covers the base revision's 356 ps.
+Every budget counts from the mean clock arrival at the registers.
+At about 1.05 mm between the far columns, the read lanes and write buses could not make one hop in 633 ps at placement, so each passes one register in the top and takes two hops (see Time base).
+
+Clocks, scan and power
+----------------------
+
+``core_clk`` enters the top on the west edge and reaches each partition at its spine-edge clock pin, near the middle of the spine edge.
+Inside the partition each SRAM has a clock buffer of its own beside its clock pins, fed from the net above its nearest leaf, so that the SRAMs are not clocked later than the registers that feed them.
+``ring_clk`` clocks only the ring master's front end.
+The layout times one mode with the scan enable free; there the test ports get the eleven core cycles of the 10 ns shift clock, because they are static in functional mode.
+
+Full scan swaps every flip-flop for an SDFH scan flip-flop after the floorplan and stitches chains by location after global placement.
+Each partition has four chains of 1,583 or 1,584 flip-flops, and the top three on ``core_clk`` and one on ``ring_clk``.
+SDFH has only an inverting output, so a chain of odd length ends in an inverter and every chain passes its pattern unchanged.
+No chain mixes clocks or ends on a synchronizer's first stage.
+
+The partition's grid has M1 and M2 rails under M5 and M6 straps, with M5 straps over the SRAMs' M4 supply pins.
+The top adds M7 straps of 0.544 um at a 10.8 um pitch over everything, joining the partitions' M6 pins.
+The IR-drop limit of 3% per rail is shared as 1% in each partition and 2% at the top, because the drops add.
+The top's feed points are modelled on its M7 straps at a chip-grid pitch of 21.6 um.
+
 Resets
 ------
 
