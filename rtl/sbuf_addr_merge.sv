@@ -95,11 +95,29 @@ module sbuf_addr_merge
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!armed) begin
+      reset_edges <= core_rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
   // Every pick gets exactly one address, from the partition that owns the bank.
-  address_per_pick: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  address_per_pick: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
     merged_valid == stage_valid[17]);
 
-  single_owner: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  single_owner: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
     second_owner == '0);
+`endif
 
 endmodule

@@ -220,7 +220,25 @@ module sbuf_bank
   assign read_data = phase[1] ? a_rdata : b_rdata;
 
   // CHECKS
-  pop_from_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) pick |-> free_map != '0);
-  one_write_per_batch: assert property (@(posedge clk) disable iff (rst !== 1'b0) pick |-> !pend_valid);
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!armed) begin
+      reset_edges <= rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  pop_from_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) pick |-> free_map != '0);
+  one_write_per_batch: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) pick |-> !pend_valid);
+`endif
 
 endmodule

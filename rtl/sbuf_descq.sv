@@ -135,6 +135,24 @@ module sbuf_descq
   assign fetched_entry = rdata[read_macro][ENTRY_W-1:0];
 
   // CHECKS
-  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) tail - head + (INDEX_W+1)'(append[0]) + (INDEX_W+1)'(append[1]) <= (INDEX_W+1)'(OUTPUT_CAP));
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!armed) begin
+      reset_edges <= rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) tail - head + (INDEX_W+1)'(append[0]) + (INDEX_W+1)'(append[1]) <= (INDEX_W+1)'(OUTPUT_CAP));
+`endif
 
 endmodule

@@ -198,6 +198,24 @@ module sbuf_egress
   end
 
   // CHECKS
-  head_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_valid && head_slot == slot));
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!armed) begin
+      reset_edges <= rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  head_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) !(head_valid && head_slot == slot));
+`endif
 
 endmodule

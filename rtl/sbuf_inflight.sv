@@ -118,7 +118,25 @@ module sbuf_inflight
     end
   end
 
-  no_double_booking: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!armed) begin
+      reset_edges <= core_rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  no_double_booking: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
     !double_booking);
+`endif
 
 endmodule

@@ -186,6 +186,33 @@ module sbuf_ingress
   end
 
   // CHECKS
-  staging_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stage_read && beat_valid && read_addr == write_addr));
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!armed) begin
+      reset_edges <= rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  staging_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) !(stage_read && beat_valid && read_addr == write_addr));
+
+  // Staging is read on a fixed schedule, so a cell whose beats are not back to back would send an
+  // older beat to the bank. Each of these is the sender breaking the cell bus contract.
+  beats_back_to_back: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed)
+    $past(cell_received, 1) || $past(cell_received, 2) || $past(cell_received, 3) |-> beat_valid);
+  first_beat_in_open_cell: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed)
+    $past(cell_received, 1) || $past(cell_received, 2) || $past(cell_received, 3) |-> !cell_received);
+  beat_outside_cell: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed)
+    beat_valid && !beat_first |-> $past(cell_received, 1) || $past(cell_received, 2) || $past(cell_received, 3));
+`endif
 
 endmodule

@@ -110,10 +110,28 @@ module sbuf_lane_steer
   end
 
   // CHECKS
-  request_in_phase_0: assert property (@(posedge clk) disable iff (rst !== 1'b0) request_valid != '0 |-> phase == 2'd0);
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!armed) begin
+      reset_edges <= rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  request_in_phase_0: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) request_valid != '0 |-> phase == 2'd0);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    one_read_per_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(names[b]));
+    one_read_per_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) $onehot0(names[b]));
   end
+`endif
 
 endmodule

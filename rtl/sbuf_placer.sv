@@ -82,8 +82,9 @@ module sbuf_placer
     return index;
   endfunction
 
-  function automatic logic [BANK_W-1:0] unrotate(input logic [BANK_W-1:0] position,
-                                                 input logic [BANK_W-1:0] amount);
+  // Sum of two bank numbers modulo BANK_COUNT.
+  function automatic logic [BANK_W-1:0] add_modulo(input logic [BANK_W-1:0] position,
+                                                   input logic [BANK_W-1:0] amount);
     logic [BANK_W:0] sum;
     sum = {1'b0, position} + {1'b0, amount};
     if (sum >= (BANK_W + 1)'(BANK_COUNT)) begin
@@ -135,21 +136,32 @@ module sbuf_placer
   end
 
   // START BANK
-  // The start advances at the end of phase 3 for the merges and one cycle later for the picks.
+  // The start moves on by the number of admitted cells of the batch whose merges end in phase 3,
+  // at the end of phase 3 for the merges and one cycle later for the picks. The cells are counted a
+  // stage ahead of the merge, so neither the count nor the add reaches the pick loop.
+  localparam int COUNT_W = $clog2(PORTS + 1);
+
+  logic [COUNT_W-1:0] pair_cells;
+  logic [COUNT_W-1:0] batch_cells;      // admitted cells of the batch in stage 11 so far
+  logic [COUNT_W-1:0] advance;          // the last step of the start
   logic [BANK_W-1:0]  start_merge;
   logic [BANK_W-1:0]  start_pick;
 
+  assign pair_cells = COUNT_W'(stage_valid[11][0]) + COUNT_W'(stage_valid[11][1]);
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      batch_cells <= '0;
+      advance <= '0;
       start_merge <= '0;
       start_pick <= '0;
     end else begin
       if (phase == 2'd3) begin
-        if (start_merge == BANK_W'(BANK_COUNT - 1)) begin
-          start_merge <= '0;
-        end else begin
-          start_merge <= start_merge + BANK_W'(1);
-        end
+        batch_cells <= pair_cells;
+        advance <= batch_cells;
+        start_merge <= add_modulo(start_merge, BANK_W'(batch_cells));
+      end else begin
+        batch_cells <= batch_cells + pair_cells;
       end
       start_pick <= start_merge;
     end
@@ -212,8 +224,9 @@ module sbuf_placer
 
   // BATCH BOUNDARY
   // The pick of phase 0 closes batch s-1 while the first pair of batch s is merged. A bank it takes
-  // at a slot of that pair is carried into the first pick of batch s. The start advances by one
-  // between batches, so the carry is the pick map rotated by one position.
+  // at a slot of that pair is carried into the first pick of batch s, rotated by the step between
+  // the two starts. Each pick is rotated before its carry condition is applied, so the rotation
+  // runs beside the odd pick's one-bank test rather than after it.
   logic                   carry_even;
   logic                   carry_odd;
   logic [BANK_COUNT-1:0]  closing;
@@ -223,7 +236,8 @@ module sbuf_placer
                           || (stage_valid[12][1] && stage_slot[13][0] == stage_slot[12][1]));
     carry_odd = odd_ok && ((stage_valid[12][0] && stage_slot[13][1] == stage_slot[12][0])
                         || (stage_valid[12][1] && stage_slot[13][1] == stage_slot[12][1]));
-    closing = (low & {BANK_COUNT{carry_even}}) | (high & {BANK_COUNT{carry_odd}});
+    closing = (rotate(low, BANK_W'(advance)) & {BANK_COUNT{carry_even}})
+            | (rotate(high, BANK_W'(advance)) & {BANK_COUNT{carry_odd}});
   end
 
   always_ff @(posedge core_clk) begin
@@ -232,7 +246,7 @@ module sbuf_placer
       carried <= '0;
     end else if (phase == 2'd0) begin
       reserved <= '0;
-      carried <= {closing[0], closing[BANK_COUNT-1:1]};
+      carried <= closing;
     end else begin
       reserved <= reserved | (low & {BANK_COUNT{even_ok}}) | (high & {BANK_COUNT{odd_ok}});
       carried <= '0;
@@ -246,8 +260,8 @@ module sbuf_placer
   logic [1:0][PORT_W-1:0]  picked_port;
 
   assign iteration = phase - 2'd1;
-  assign picked_bank[0] = unrotate(encode(low), start_pick);
-  assign picked_bank[1] = unrotate(encode(high), start_pick);
+  assign picked_bank[0] = add_modulo(encode(low), start_pick);
+  assign picked_bank[1] = add_modulo(encode(high), start_pick);
   assign picked_port[0] = {iteration, 1'b0};
   assign picked_port[1] = {iteration, 1'b1};
 
@@ -281,11 +295,29 @@ module sbuf_placer
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!armed) begin
+      reset_edges <= core_rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
   // No admitted cell finds all banks excluded; the placement bound leaves two banks for every pair.
-  no_failed_pick: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  no_failed_pick: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
     pick_failed == '0);
 
-  distinct_pair_banks: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  distinct_pair_banks: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
     !(pick_valid == 2'b11 && pick_bank[0] == pick_bank[1]));
+`endif
 
 endmodule

@@ -309,9 +309,27 @@ module sbuf_resv
   end
 
   // CHECKS
-  copy0_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read0 && write0 && read_word0 == head_word0));
-  copy1_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read1 && write1 && read_word1 == head_word1));
-  queue_room0: assert property (@(posedge clk) disable iff (rst !== 1'b0) book_valid[0] |-> !entry_live[tail]);
-  queue_room1: assert property (@(posedge clk) disable iff (rst !== 1'b0) book_valid[1] |-> !entry_live[second]);
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!armed) begin
+      reset_edges <= rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  copy0_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) !(read0 && write0 && read_word0 == head_word0));
+  copy1_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) !(read1 && write1 && read_word1 == head_word1));
+  queue_room0: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) book_valid[0] |-> !entry_live[tail]);
+  queue_room1: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) book_valid[1] |-> !entry_live[second]);
+`endif
 
 endmodule

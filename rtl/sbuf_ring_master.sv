@@ -170,13 +170,31 @@ module sbuf_ring_master
   assign reg_write_data = data;
 
   // ASSERTIONS
-  ring_return_expected: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!armed) begin
+      reset_edges <= core_rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  ring_return_expected: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
     return_valid |-> state == ROUND);
 
-  local_answer_expected: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  local_answer_expected: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
     reg_done |-> state == LOCAL);
 
-  ring_return_intact: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  ring_return_intact: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
     return_valid |-> return_write == write && return_addr == addr);
+`endif
 
 endmodule

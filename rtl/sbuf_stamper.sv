@@ -243,11 +243,29 @@ module sbuf_stamper
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!armed) begin
+      reset_edges <= core_rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
   for (genvar o = 0; o < PORTS; o++) begin : gen_held_checks
-    held_underflow: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    held_underflow: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
       !(rreq_valid_q[o] && held[o] == '0 && admitted[o] == '0));
-    held_cap: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    held_cap: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
       held[o] <= HELD_W'(OUTPUT_CAP));
   end
+`endif
 
 endmodule
