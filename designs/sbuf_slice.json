@@ -52,17 +52,17 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=single +seed=1",
-      "+test=same_slot +seed=2",
+      "+test=directed +seed=2",
       "+test=random +seed=3",
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
       "+test=cap +seed=6",
-      "+test=credit_gap_short +seed=7",
-      "+test=credit_gap_long +seed=7",
-      "+test=overload +seed=8",
+      "+test=credit_gap +seed=7",
+      "+test=even_fill +seed=11",
       "+test=registers +seed=9",
-      "+test=model_cases +seed=10"
+      "+test=model_cases +seed=10",
+      "+test=congested_output +seed=12",
+      "+test=burst_period +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed once before design work, from the requirements and the plan alone, by three reviews that each hunted one kind of failure: ordinary operation, limits and mode changes, and budgets.
 Each finding below gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it.
+A second review of the plan, again from the requirements and the plan alone, worked five more cases through it (DR9 to DR13). Each of them held for the plan, which left the behaviour open or took the other reading.
 
 .. list-table::
    :header-rows: 1
@@ -27,12 +28,12 @@ Each finding below gives the failing case, its severity, the fix taken into the 
      - A cell whose departure slot comes one cycle before its credit is read, its address freed, and lost without a count.
      - high
      - A two-cell holding buffer in the egress, drained by credits. A cell that finds it full is dropped and counted. The interface note states the credit contract.
-     - Bench runs ``test=credit_gap_short`` and ``test=credit_gap_long``.
+     - Bench run ``test=credit_gap``: gaps of one or two slots on four outputs, pauses of 100 slots on the other four.
    * - DR4
      - next[out] advances at stamping. With the buffer full, cells that fail placement leave their slots empty, and an output sends 4 to 14 cells per 100 slots.
      - high
-     - The stamper drops a cell before giving it a slot when fewer than 22 banks have free addresses, and the pick search starts from a bank that advances every slot.
-     - Bench run ``test=overload``: occupancy at the first admission drop and the egress rate of every output while the buffer is full.
+     - The stamper drops a cell before giving it a slot when fewer than 22 banks have free addresses, and the pick search starts from a bank that advances with the cells placed (DR13).
+     - Bench run ``test=even_fill``: occupancy at the first admission drop and the egress rate of every loaded output while the buffer is full.
    * - DR5
      - A short ring reset clears a ring write in flight. The first request after the reset takes the late acknowledge of the old one and is never performed.
      - medium
@@ -53,3 +54,28 @@ Each finding below gives the failing case, its severity, the fix taken into the 
      - medium
      - Read lanes on M6 and write buses and control on M4, both with LVT repeaters, and every bus bit at the same pin offset in every instance. Placement still missed, so both fallbacks are taken: one top register on every read lane bit (the OR of each half of the spine, one more cycle of exit latency) and one top register on every write bus (a copy for each half of the spine, with the staging read one cycle earlier, so the first payload write stays at 20 cycles). The top's broadcast out registers have one copy per column, its own register reads take two pipeline stages, and the ring runs along the north row and back along the south row.
      - Placed top with the partitions' timing views, and flat timing of the longest lane and write-bus hops at SS and FF.
+   * - DR9
+     - The buffer is nearly full and evenly filled, with many banks a few addresses above the reporting threshold. A batch passes admission on 22 free banks, earlier batches then pop addresses in eight of them, and if placement read the free bits again, a pair in iteration 3 could find all free banks excluded.
+     - high
+     - Placement uses the free bits that the admission check counted, for all four pairs of the batch, and a bank is reported free only while it holds at least 4 addresses, one for each batch that can pop it between the report and the batch's own pop (specification, Placement bound). The plan read the free bits again at placement.
+     - Bench run ``test=even_fill``: the buffer held at the admission bound with even filling, the fewest free banks and free addresses seen, no placement failure. The pipeline model's variant whose merges read the current free reports fails (mitre-sbuf protocol models, placement variant 4).
+   * - DR10
+     - Two ports send every cell to output 3, so it sends one cell a slot (144 Gb/s). A neighbour that reads "line rate" as 100 Gb/s returns credits at that rate, the holding buffer fills and about 31% of the output's cells are dropped while the banks have room.
+     - medium
+     - The interface note defines line rate on the egress bus as one cell a slot and requires the neighbour to sustain one credit a slot, each within 6 slots of the cell's first beat. Departure slots stay those of the output-queued schedule.
+     - Bench run ``test=congested_output``: credits at the latest time the contract allows lose no cell; credits at the 100G rate drop the cells that the model's replay gives.
+   * - DR11
+     - The ingress bus runs at 144 Gb/s for a 100G source, so a sender might pause inside a cell. Staging is read on the batch's fixed schedule, so a missing beat would be replaced by an older cell's beat and leave without an error.
+     - medium
+     - The interface note requires the four beats of a cell on consecutive cycles. Assertions in the ingress fire on a gap, on a first beat inside a cell, and on a beat outside a cell.
+     - Fault run ``test=beat_gap`` (``make beat_gap_fault``), which must stop on the assertion.
+   * - DR12
+     - A core reset alone clears the ring master's core side but not the front end on ``ring_clk``. A core side started on the request's edge would hang the front end, and one started on its level could run an old request again after a short reset and have its acknowledge taken for the next access.
+     - medium
+     - The core side starts on the synchronized request level and holds its busy flag high through the reset and while it still sees the request. The front end takes a new access only when the synchronized busy flag and acknowledge are both low, so an access cut by a core reset is performed again and answered once (specification, Resets).
+     - Bench run ``test=access_reset``: core resets of the shortest length and a longer one started at every cycle of an access, each followed at once by another access.
+   * - DR13
+     - With a start bank that advances once a slot, bursts whose period is a multiple of the 24 banks always see the same starts, so a few banks take most cells, fill at little over half occupancy, and admission drops cells long before 90%.
+     - medium
+     - The start bank advances by the number of cells placed in each batch, so the filling does not depend on when bursts arrive.
+     - Bench run ``test=burst_period``: bursts in 12 of every 24 slots and 24 of every 48, first bank drop at 90% of 3,072 cells or more.

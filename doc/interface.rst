@@ -137,6 +137,7 @@ Ingress cell bus
 ----------------
 
 A cell is four beats on consecutive cycles with ``ingress<p>_valid`` high, and ``ingress<p>_first`` and ``ingress<p>_dest`` on the first beat.
+A gap between the beats of a cell, a first beat inside a cell and a beat outside a cell break the contract, and the buffer's behaviour is then undefined.
 A new cell may start in the cycle after the last beat of the previous one, at any phase.
 The sender holds one credit for each cell it may send.
 After a core reset it holds none, and the buffer gives 16 credits, one pulse of ``ingress<p>_credit`` a cycle, starting within 8 cycles of the reset's release.
@@ -151,8 +152,10 @@ A cell leaves as four beats on consecutive cycles with ``egress<p>_valid`` high 
 The buffer starts a cell only while it holds a credit, and uses one credit a cell.
 After a core reset it holds none, and the neighbour gives its credits again, one pulse of ``egress<p>_credit`` each, at most 8 outstanding.
 The neighbour gives 8 credits after a core reset.
-While it runs at line rate it must return the credit of each cell within 6 slots of the cell's first beat, which leaves the buffer 8 cycles for its own credit path.
+Line rate on this bus is the cell rate of the buffer, one cell a slot (144 Gb/s), which an output sends for as long as its queue is not empty.
+The neighbour must sustain it: it returns the credit of each cell within 6 slots of the cell's first beat, which leaves the buffer 8 cycles for its own credit path, and so returns one credit a slot while cells come one a slot.
 A later credit is a credit gap, which the holding buffer absorbs up to two cells.
+A neighbour that drains only at the 100G port rate (one cell in about 5.8 cycles) breaks the contract under a congested output, and the buffer then drops about 31% of that output's cells at the egress and counts them.
 A credit pulse in cycle c lets the buffer start a cell whose first beat is in the egress port register in cycle c + 8 or later.
 A cell whose departure slot comes while no credit is held waits in a holding buffer of two cells.
 A cell that finds the holding buffer full, with no cell leaving it at that slot boundary, is dropped and counted in the output's egress drop register.
@@ -173,11 +176,14 @@ Resets
 
 Both reset inputs are synchronized.
 The logic enters reset three ``ring_clk`` or four ``core_clk`` cycles after the input falls, and leaves it as many cycles after the input rises.
+In the core domain the fourth edge after the fall loads the partitions' reset registers, so the registers they reset are cleared at the fifth edge, and an egress beat may still leave in the cycle after the fourth edge.
 Each reset input must be held low for at least eight cycles of its clock.
 A ring access accepted before a ring reset takes effect is dropped without ``ring_out_valid``.
 ``ring_out_ready`` falls within four ``ring_clk`` cycles after ``core_rst_n`` falls.
 An access accepted before then is answered once.
-An access still on its way round the ring when the core reset takes effect is sent again after the reset ends.
+An access whose request the ring master still sees when the core reset ends is sent again after it.
+This is an access still on its way round the ring, and also one that was answered just before the reset, whose request had not yet fallen at the ring master.
+The front end answers each access once and takes no new access until the ring master's busy flag and acknowledge have both fallen.
 A write can therefore be performed before the reset, cleared by it, and performed again, and whether a written scratch register holds the value after the reset depends on that.
 Reads have no side effects.
 A ring reset alone leaves cell traffic running, and a core reset alone leaves the ring front end running.
@@ -205,7 +211,7 @@ Resources where requests meet
    * - an egress cell without a credit
      - held in the holding buffer; dropped and counted when the buffer is full
    * - a ring access during a core reset
-     - accepted only if offered before ``ring_out_ready`` falls; answered once, and sent again after the reset if it was still on its way round the ring
+     - accepted only if offered before ``ring_out_ready`` falls; answered once, and sent again after the reset if the ring master still sees its request then
    * - a ring access during a ring reset
      - not accepted (``ring_out_ready`` low); a started core access completes
    * - the first ring access after a ring reset

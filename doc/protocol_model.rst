@@ -222,7 +222,8 @@ Decisions
 What the models leave out
 -------------------------
 
-- Full size. The models have at most three ports, two outputs, four banks, eight addresses a bank, a cap of 16 and a map of 16 slots. The picks rotate over four banks, not 32.
+- Full size. The models have at most three ports, two outputs, four banks, eight addresses a bank, a cap of 16 and a map of 16 slots. The picks rotate over four banks, not 24.
+- The start bank's rule. In the pipeline model the start advances by one a slot, while the design advances it by the cells admitted in each batch (design review, DR13). The placement bound does not depend on the start, but the model does not check the design's rule, and the bench's runs ``model_cases`` and ``fill`` stand in for it.
 - Bursts that need more than two active pairs, such as the write-queue case above, which was worked by hand.
 - In the message model, the spine's fixed latencies. A message is delivered in the step that sends it, and a query, its answers and the pick are one step.
 - The egress holding buffer and its credits from the neighbour, which do not feed back into placement (design review, DR3), the register ring, and resets.

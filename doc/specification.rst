@@ -77,7 +77,8 @@ Data flow
    Iteration i places the cells of ports 2i (even) and 2i+1 (odd).
    It sends both departure slots to all partitions, each partition answers with the bank bits booked at those slots, and the top merges the answers into one map of 8 x BANKS banks.
    A bank is excluded when it is booked to read at either departure slot, already picked for this batch (the bank-reservation register), booked by a pick that the map cannot show yet (the in-flight compare), or without free addresses.
-   The even port takes the lowest free bank and the odd port the highest, counted from a start bank that advances by one every slot.
+   The even port takes the lowest free bank and the odd port the highest, counted from the batch's start bank.
+   The start bank of the next batch is this batch's plus the number of cells admitted in it, modulo 8 x BANKS, and a core reset sets it to bank 0.
 4. The pick is broadcast.
    The bank's partition pops a free address, books the read at slot D in its reservation map, selects the ingress port's write bus for the batch's write, and returns the address.
    The top merges the returned addresses and broadcasts the descriptor (destination, bank, address, D).
@@ -133,6 +134,9 @@ Iteration i (0 to 3) adds i to every step from the query on.
    * - 11 + i
      - slice
      - ``spine_answer0``, ``spine_answer1`` out register
+   * - 11 + i
+     - top
+     - the pair's admitted cells added to the batch's count
    * - 12 + i
      - top
      - answers in register; merge, in-flight compare, rotation
@@ -142,6 +146,9 @@ Iteration i (0 to 3) adds i to every step from the query on.
    * - 14 + i
      - top
      - ``spine_pick_*`` out register, one copy per column
+   * - 15
+     - top
+     - start bank of batch s + 1 for its merges (this batch's start plus its count); its picks take it one cycle later
    * - 15 + i
      - slice
      - pick in register; address pop, booking queued, write-bus select recorded
@@ -222,7 +229,9 @@ Placement bound
 For one pair the merged map excludes at most 7 banks booked at the even departure slot, 7 at the odd one, and 6 already picked in this batch, so 20.
 Both picks then succeed with 22 banks.
 BANKS of 3 or 4 gives 24 or 32 banks and keeps 2 or 10 spare.
-The stamper's admission check keeps at least 22 banks with free addresses, and the rotating start keeps banks evenly filled.
+The stamper's admission check keeps at least 22 banks with free addresses, and the start bank keeps the banks evenly filled.
+It moves on by the cells of each batch, so the picks of successive batches go round the banks with the traffic and not with time.
+A start that advanced once a slot would give bursts whose period is a multiple of the 24 banks the same starts every time, and admission would drop cells at little over half occupancy.
 This is the scheme of Li and Elhanany, "A Pipelined Memory Management Algorithm for Distributed Shared Memory Switches", section V, with N = 8 and processing speedup s = 4, whose bound N(N+3s)/(2s) is 20. Merging both departure maps costs two more banks.
 
 A partition reports a bank free (``spine_free``) while it holds at least 4 free addresses.
@@ -252,6 +261,7 @@ The top keeps the picks of the last 12 cycles (24 entries of bank and slot) and 
 Twelve cycles are more than the partitions' queues need, and they also cover a partition that would show a booking only once it is written (P + 6 <= Q + 1), which needs nine.
 Picks of the same batch are covered by the bank-reservation register as well.
 The previous cycle's two picks are compared in the pick cycle (13 + i) together with the bank-reservation register, because at a batch boundary they belong to the previous batch, whose register has just been cleared.
+At a batch boundary they are rotated by the step between the two batches' start banks, the number of cells admitted in the earlier batch.
 The core reset sets every stale flag, because the map macros are not reset.
 A booking tests and clears its slot's stale flag when it is written from the head of the queue, not when it enters, so that two queued bookings of one slot never both rewrite the whole slot.
 The protocol models (mitre-sbuf protocol models) check these rules and fail without each of them.
@@ -395,7 +405,9 @@ A core reset alone empties the buffer: staging, banks, maps, queues, counters an
 Both neighbours must treat credits as void and start again from zero.
 During a core reset no ingress credit is given and no egress cell is sent.
 An access accepted before ``ring_out_ready`` falls is answered once.
-One still on its way round the ring when the reset takes effect is sent again after it, so a write may be performed, cleared by the reset and performed again.
+The ring master starts an access on the level of the synchronized request, so one whose request it still sees when the reset ends is sent again, whether it was on its way round the ring or already answered.
+A write may therefore be performed, cleared by the reset and performed again.
+The ring master's busy flag is high through the reset and while it sees a request, and the front end takes no new access until the synchronized busy flag and acknowledge are both low, so a late acknowledge is never taken for the next access.
 A ring reset alone leaves traffic running.
 It does not abort a core access that has started, and the front end raises its next request only when the synchronized core busy flag and the acknowledge are both low.
 ``ring_out_ready`` is low during either reset.

@@ -45,6 +45,8 @@ package sbuf_model_pkg;
     int first_bank_held;
     int bank_batches;
     int peak_held[PORTS];
+    longint bank_drop_slot[$];           // every batch dropped for banks, with the cells held at its stamping
+    int bank_drop_held[$];
 
     // STAMPER STATE DURING RESOLUTION
     longint departs[PORTS][$];
@@ -156,6 +158,8 @@ package sbuf_model_pkg;
       first_bank_stored = -1;
       first_bank_held = -1;
       bank_batches = 0;
+      bank_drop_slot.delete();
+      bank_drop_held.delete();
 
       // batches
       for (int id = 0; id < cells(); id++) begin
@@ -240,6 +244,8 @@ package sbuf_model_pkg;
         end
         last_bank_slot = s;
         bank_batches++;
+        bank_drop_slot.push_back(s);
+        bank_drop_held.push_back(held_total);
       end
 
       foreach (rank[o])

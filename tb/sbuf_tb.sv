@@ -83,6 +83,12 @@ module sbuf_tb;
   bit eager_after_reset = 0;
   bit eager [PORTS];                     // send at the first credit after a core reset
   int credit_delay = 0;                  // cycles before the neighbours give their credits after a reset
+  int round_outputs = 0;                 // port p sends to output (p + slot) mod round_outputs, if not 0
+  int burst_every = 0;                   // ports send only in the first burst_length slots of every burst_every
+  int burst_length = 0;
+  int gap_port = -1;                     // the next cell of this port pauses for a cycle after its second beat
+  int gap_cell = -1;
+  bit gap_made = 0;
 
   // SCRIPTED CELLS
   longint script_slot [PORTS][$];
@@ -115,6 +121,9 @@ module sbuf_tb;
   longint gap_to [PORTS][$];
   int return_min [PORTS];
   int return_max [PORTS];
+  int drain_credits [PORTS];             // a neighbour at a port rate returns at most drain_credits credits
+  int drain_cycles [PORTS];              // in every drain_cycles cycles, or without limit if 0
+  longint drain_next [PORTS];            // earliest next return, in cycles times drain_credits
   bit credits_started [PORTS];
   longint last_egress = 0;
 
@@ -178,6 +187,8 @@ module sbuf_tb;
   function automatic int random_dest(int p, longint slot);
     if (fixed_dest[p] >= 0)
       return fixed_dest[p];
+    if (round_outputs > 0)
+      return int'((longint'(p) + slot) % longint'(round_outputs));
     if (traffic == TRAFFIC_PERMUTATION)
       return permuted_dest(p, slot);
     if (hot_outputs > 0) begin
@@ -236,6 +247,8 @@ module sbuf_tb;
             stalls[p]++;
           plan_slot[p] = slot;
           plan_send[p] = rng.chance(load);
+          if (burst_every > 0 && slot % longint'(burst_every) >= longint'(burst_length))
+            plan_send[p] = 0;
           plan_phase[p] = port_phase[p] >= 0 ? port_phase[p] : rng.range(phase, 3);
           plan_dest[p] = random_dest(p, slot);
         end
@@ -254,7 +267,12 @@ module sbuf_tb;
       int dest;
       credit = ingress_credit[p] === 1'b1;
 
-      if (in_left[p] > 0) begin
+      if (in_left[p] == 2 && in_id[p] == gap_cell && !gap_made) begin
+        gap_made = 1;
+        ingress_valid[p] <= 0;
+        ingress_first[p] <= 0;
+        ingress_data[p] <= '0;
+      end else if (in_left[p] > 0) begin
         ingress_valid[p] <= 1;
         ingress_first[p] <= 0;
         ingress_data[p] <= beat_data(in_id[p], 4 - in_left[p]);
@@ -268,6 +286,8 @@ module sbuf_tb;
         end
         if (dest >= 0) begin
           in_id[p] = model.add_cell(p, dest, cycle + 1);
+          if (p == gap_port && gap_cell < 0)
+            gap_cell = in_id[p];
           if (trace)
             $display("%0d: port %0d sends cell %0d to output %0d", cycle + 1, p, in_id[p], dest);
           last_id[p] = in_id[p];
@@ -418,6 +438,13 @@ module sbuf_tb;
 
   function automatic void schedule_return(int p, longint first_beat);
     longint due = first_beat + longint'(rng.range(return_min[p], return_max[p]));
+    if (drain_credits[p] > 0) begin
+      longint scaled = due * longint'(drain_credits[p]);
+      if (scaled < drain_next[p])
+        scaled = drain_next[p];
+      due = (scaled + longint'(drain_credits[p]) - 1) / longint'(drain_credits[p]);
+      drain_next[p] = scaled + longint'(drain_cycles[p]);
+    end
     if (credit_due[p].size() > 0 && credit_due[p][credit_due[p].size() - 1] >= due)
       due = credit_due[p][credit_due[p].size() - 1] + 1;
     credit_due[p].push_back(due);
@@ -564,12 +591,18 @@ module sbuf_tb;
     load_percent = 100;
     hot_outputs = 0;
     hot_percent = 0;
+    round_outputs = 0;
+    burst_every = 0;
+    burst_length = 0;
     foreach (fixed_dest[p]) begin
       fixed_dest[p] = -1;
       port_phase[p] = -1;
       port_load[p] = -1;
       return_min[p] = 4;
       return_max[p] = 16;
+      drain_credits[p] = 0;
+      drain_cycles[p] = 0;
+      drain_next[p] = 0;
     end
   endfunction
 
@@ -692,10 +725,17 @@ module sbuf_tb;
       "workload": check_workload();
       "single": check_single();
       "same_slot": check_same_slot();
+      "directed": begin
+        check_single();
+        check_same_slot();
+      end
       "cap": check_cap();
-      "credit_gap_short", "credit_gap_long": check_credit_gap();
-      "overload": check_overload();
+      "credit_gap", "credit_gap_short", "credit_gap_long": check_credit_gap();
       "model_cases": check_model_cases();
+      "even_fill": check_even_fill();
+      "congested_output": check_congested_output();
+      "beat_gap": check_beat_gap();
+      "burst_period": check_burst_period();
       default: ;
     endcase
     report_model();
@@ -798,20 +838,34 @@ module sbuf_tb;
       "workload": run_workload();
       "single": run_single();
       "same_slot": run_same_slot();
+      "directed": begin
+        run_single();
+        run_same_slot();
+      end
       "random": run_random();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_access_reset();
+      end
       "ring_reset": run_ring_reset();
       "cap": run_cap();
       "credit_gap_short": run_credit_gap(1, 0);
       "credit_gap_long": run_credit_gap(0, 1);
-      "overload": run_overload();
+      "credit_gap": run_credit_gap(1, 1);
       "registers": run_registers();
       "model_cases": run_model_cases();
+      "access_reset": run_access_reset();
+      "even_fill": run_even_fill();
+      "congested_output": run_congested_output();
+      "beat_gap": run_beat_gap();
+      "burst_period": run_burst_period();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
 
   `include "sbuf_tb_tests.svh"
+  `include "sbuf_tb_cases.svh"
+  `include "sbuf_tb_access.svh"
 
 endmodule

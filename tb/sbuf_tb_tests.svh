@@ -439,36 +439,13 @@
       if (long_gap[o] && model.egress_drops[o] == 0)
         fail($sformatf("output %0d: a gap of 100 slots dropped nothing", o));
     end
-    if (test == "credit_gap_short" && short_waits == 0)
+    if ((test == "credit_gap_short" || test == "credit_gap") && short_waits == 0)
       fail("the short credit gaps never made a cell wait");
   endfunction
 
-  // OVERLOAD
-  // Five outputs take 95% of a full load, so the buffer fills until the bank rule drops whole batches.
-  task automatic run_overload();
-    logic [31:0] data;
-    int drops = 0;
-    longint limit;
-    watchdog_cycles = cycle + 60000;
-    traffic = TRAFFIC_RANDOM;
-    load_percent = 100;
-    hot_outputs = 5;
-    hot_percent = 95;
-    limit = cycle + 4 * 2500;
-    while (drops == 0 && cycle < limit) begin
-      wait_slots(20);
-      for (int p = 0; p < PORTS; p++) begin
-        ring_read(TOP_NODE, REG_BANK_DROPS + p, data);
-        drops += data;
-      end
-    end
-    if (drops == 0)
-      fail("no bank drop after 2,500 slots of overload");
-    wait_slots(300);
-    drain(1100);
-  endtask
-
-  function automatic void check_overload();
+  // The first admission drop is a bank drop at 90% of the buffer or more, and every loaded output sends one cell a
+  // slot while batches are dropped for banks.
+  function automatic void check_bank_bound(int loaded_outputs);
     longint from;
     longint to;
     if (model.first_bank_slot < 0) begin
@@ -495,7 +472,7 @@
           offered++;
       $display("output %0d: %0.1f cells per 100 slots while the buffer is full, %0.1f offered", o, rate,
                to > from ? 400.0 * offered / real'(to - from) : 0.0);
-      if (o < hot_outputs && rate < 98.0)
+      if (o < loaded_outputs && rate < 98.0)
         fail($sformatf("output %0d sent only %0.1f cells per 100 slots with a full queue", o, rate));
     end
   endfunction
@@ -557,22 +534,33 @@
   endfunction
 
   // CASES FROM THE PROTOCOL MODELS
-  // Directed batches from an empty buffer. The boundary compare and the window edge are repeated at every rotation
-  // start, because the start decides which bank each port picks. Every cell is listed with its port, arrival slot
-  // and the departure slot it must get.
+  // Directed batches from an empty buffer. The cases that depend on the bank each port picks are repeated at every
+  // rotation start. Every cell is listed with its port, arrival slot and the departure slot it must get.
   int case_port[$];
   longint case_slot[$];
   longint case_depart[$];
   string case_name[$];
+  longint sweep_from;                    // first slot of the directed cases
+  int sweep_cells;                       // cells sent in batches from sweep_from on
   int cap_case_output = 3;
   int cap_case_drops;
+  localparam int FILLER_SLOTS = 6;       // filler cells go 6 to 4 slots ahead of a case
+  localparam int REUSE_OUTPUT_A = 6;
+  localparam int REUSE_OUTPUT_B = 1;
+  localparam int reuse_filler_outputs [6] = '{0, 2, 3, 4, 5, 7};
 
   function automatic void case_cell(string name, int p, longint slot, int phase, int dest, longint depart);
     script_cell(p, slot, phase, dest);
+    sweep_cells++;
     case_port.push_back(p);
     case_slot.push_back(slot);
     case_depart.push_back(depart);
     case_name.push_back(name);
+  endfunction
+
+  function automatic void filler_cell(int p, longint slot, int dest);
+    script_cell(p, slot, p % 4, dest);
+    sweep_cells++;
   endfunction
 
   task automatic expect_no_failure(string after);
@@ -588,41 +576,72 @@
     return from + (offset < 0 ? offset + BANK_COUNT : offset);
   endfunction
 
+  // The rotation start of a batch lies k banks past that of the first case when its slot lies k slots past the
+  // first case's slot, or when k cells, modulo the bank count, were placed in between. The case slot is chosen for
+  // the first, and filler cells to distinct outputs are sent ahead of it for the second, so that both count k.
+  task automatic align_case(int k, output longint s);
+    int count;
+    s = aligned_slot(drive_slot() + 2 + FILLER_SLOTS, sweep_from + k);
+    count = (k - sweep_cells) % BANK_COUNT;
+    if (count < 0)
+      count += BANK_COUNT;
+    for (int i = 0; i < count; i++) begin
+      longint slot = s - FILLER_SLOTS + i / PORTS;
+      filler_cell(i % PORTS, slot, int'((longint'(i % PORTS) + slot) % PORTS));
+    end
+  endtask
+
   task automatic run_model_cases();
     logic [31:0] data;
     longint s;
     int a;
     int b;
+    int c;
+    int k;
     int next_phase;
-    longint s0;
-    watchdog_cycles = cycle + 40000;
+    watchdog_cycles = cycle + 50000;
     traffic = TRAFFIC_SCRIPT;
+    sweep_from = drive_slot() + 2 + FILLER_SLOTS;
+    sweep_cells = 0;
 
-    // The rotation start advances by one bank a slot, so slots s0 + k modulo the bank count give every start once.
-    s0 = drive_slot() + 2;
-    for (int k = 0; k < BANK_COUNT; k++) begin
-      a = k % PORTS;
-      b = (k + 3) % PORTS;
-      next_phase = k % 4 == 3 ? 3 : (k + 1) % 4;   // port 0 is still busy in slot s + 1 until phase k % 4
+    // Each step runs three cases 11 or 12 slots apart, without waiting for their cells to leave, because no later
+    // case books a departure slot of an earlier one. A step of 35 slots moves the start by 11 banks, so 24 steps
+    // take every case to every start.
+    for (int step = 0; step < BANK_COUNT; step++) begin
+      k = (11 * step) % BANK_COUNT;
+      a = step % PORTS;
+      b = (step + 3) % PORTS;
+      c = (step + 5) % PORTS;
+      next_phase = step % 4 == 3 ? 3 : (step + 1) % 4;   // port 0 is still busy in slot s + 1 until phase step % 4
 
-      // boundary compare: two cells leave in slot s + 9
-      s = aligned_slot(drive_slot() + 2, s0 + k);
-      case_cell("boundary compare", 0, s, k % 4, a, s + 8);
-      case_cell("boundary compare", 6, s, 3 - k % 4, a, s + 9);
+      // Boundary compare: three cells leave in slot s + 9. With the start one bank on in the next batch, port 0
+      // of slot s + 1 meets the bank of port 6. With the start two banks on, after the two cells of slot s, port 1
+      // meets it instead.
+      align_case(k, s);
+      case_cell("boundary compare", 0, s, step % 4, a, s + 8);
+      case_cell("boundary compare", 6, s, 3 - step % 4, a, s + 9);
       case_cell("boundary compare", 0, s + 1, next_phase, b, s + 9);
+      case_cell("boundary compare", 1, s + 1, (step + 2) % 4, c, s + 9);
       wait_script();
-      wait_slots(LATENCY_SLOTS + 6);
 
       // window edge: two cells leave in slot s + 10
-      s = aligned_slot(drive_slot() + 2, s0 + k);
-      case_cell("window edge", 0, s, k % 4, b, s + 8);
-      case_cell("window edge", 1, s, (k + 2) % 4, b, s + 9);
+      align_case((k + 11) % BANK_COUNT, s);
+      case_cell("window edge", 0, s, step % 4, b, s + 8);
+      case_cell("window edge", 1, s, (step + 2) % 4, b, s + 9);
       case_cell("window edge", 0, s + 1, next_phase, b, s + 10);
-      case_cell("window edge", 7, s + 2, 3 - k % 4, a, s + 10);
+      case_cell("window edge", 7, s + 2, 3 - step % 4, a, s + 10);
       wait_script();
-      wait_slots(LATENCY_SLOTS + 7);
-      expect_no_failure($sformatf("the boundary and window cases at rotation step %0d", k));
+
+      // write-queue peak: ports 4 to 7 in slot s and all eight ports in slot s + 1, to distinct outputs
+      align_case((k + 23) % BANK_COUNT, s);
+      for (int p = 4; p < PORTS; p++)
+        case_cell("write queue peak", p, s, (p + step) % 4, (p + step) % PORTS, s + 8);
+      for (int p = 0; p < PORTS; p++)
+        case_cell("write queue peak", p, s + 1, (p + step) % 4, (p + 2 * step + 1) % PORTS, s + 9);
+      wait_script();
     end
+    wait_slots(LATENCY_SLOTS + 4);
+    expect_no_failure("the cases at every rotation start");
 
     // same write slot, to one output and to two
     for (int k = 0; k < 8; k++) begin
@@ -643,6 +662,31 @@
       wait_script();
       wait_slots(LATENCY_SLOTS + 8);
     end
+
+    // Address reuse: cell A is read in slot D, and cell B, alone in its batch, is picked on A's bank between 5
+    // cycles before A's address is freed and 2 cycles after, as its port sets. Ports 0 and 1 first queue 19 or 20
+    // cells on A's output, which puts D 27 or 28 slots after A's batch and B's batch 3 or 4 slots before D. B's
+    // batch comes 24 slots and 24 placed cells after A's, so that it starts on A's bank under either start rule.
+    // With 19 queued cells A's bank is empty when A is picked, so A takes its lowest address, and B takes the same
+    // address again when it is picked after A's read has freed it.
+    for (int queued = 19; queued <= 20; queued++)
+      for (int p = 0; p < PORTS; p += 2) begin
+        longint first = drive_slot() + 2;
+        longint a_slot = first + queued;
+        for (int j = 0; j < queued; j++) begin
+          case_cell("address reuse, queue", 0, first + j, 0, REUSE_OUTPUT_A, first + 8 + 2 * j);
+          case_cell("address reuse, queue", 1, first + j, 2, REUSE_OUTPUT_A, first + 9 + 2 * j);
+        end
+        case_cell("address reuse, cell A", 6, a_slot, 1, REUSE_OUTPUT_A, a_slot + 8 + queued);
+        for (int i = 0; i < BANK_COUNT - 1; i++) begin
+          int port = i % 6;
+          longint slot = a_slot + 1 + i / 6;
+          filler_cell(port, slot, reuse_filler_outputs[int'((longint'(port) + slot) % 6)]);
+        end
+        case_cell("address reuse, cell B", p, a_slot + BANK_COUNT, 3, REUSE_OUTPUT_B, a_slot + BANK_COUNT + 8);
+        wait_script();
+        wait_slots(LATENCY_SLOTS + 4);
+      end
     expect_no_failure("the directed cases");
 
     // Every port sends to one output until it is at its cap, then keeps sending. A dropped cell that kept its

@@ -1,0 +1,282 @@
+  // FREE ADDRESSES OF EVERY BANK
+  task automatic read_free_addresses(output int free_addresses [BANK_COUNT]);
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      ring_read(p, REG_FREE_ADDRESSES, data);
+      for (int b = 0; b < BANKS; b++)
+        free_addresses[p * BANKS + b] = int'(data[8 * b +: 8]);
+    end
+  endtask
+
+  function automatic string bank_list(int free_addresses [BANK_COUNT]);
+    string text = "";
+    foreach (free_addresses[g])
+      text = {text, $sformatf(" %0d", free_addresses[g])};
+    return text;
+  endfunction
+
+  // Polls the top's count of banks reporting free addresses until it falls below the admission bound.
+  task automatic wait_for_bound(int limit_slots, output bit reached);
+    logic [31:0] data;
+    longint limit = cycle + 4 * longint'(limit_slots);
+    reached = 0;
+    while (!reached && cycle < limit) begin
+      ring_read(TOP_NODE, REG_FREE_BANKS, data);
+      reached = data < ADMIT_BANKS;
+    end
+  endtask
+
+  // EVEN FILL AT THE ADMISSION BOUND
+  // Every port sends every slot, port p to output (p + s) mod 6, so the buffer gains two cells a slot on outputs
+  // 0 to 5 and the start bank must spread them over all banks. Once the bank rule binds, cells keep coming for 400
+  // slots while the free counts are read over the ring. Many banks then stand a few addresses above the threshold,
+  // and pops of the batches in flight take them below it between a batch's admission and its own picks.
+  localparam int FILL_OUTPUTS = 6;
+  int fewest_free_banks;
+  int fewest_free_addresses;
+  int most_near_threshold;               // banks with 4 to 7 free addresses in one reading
+  int fill_readings;
+
+  task automatic run_even_fill();
+    int free_addresses [BANK_COUNT];
+    logic [31:0] data;
+    longint limit;
+    bit reached;
+    watchdog_cycles = cycle + 40000;
+    traffic = TRAFFIC_RANDOM;
+    round_outputs = FILL_OUTPUTS;
+    foreach (port_phase[p])
+      port_phase[p] = p % 4;
+    fewest_free_banks = BANK_COUNT;
+    fewest_free_addresses = CELLS_PER_BANK;
+    most_near_threshold = 0;
+    fill_readings = 0;
+
+    wait_for_bound(2000, reached);
+    if (!reached)
+      fail("the bank rule never bound in 2,000 slots of even fill");
+
+    // hold at the bound
+    limit = cycle + 4 * 400;
+    while (reached && cycle < limit) begin
+      int near = 0;
+      ring_read(TOP_NODE, REG_FREE_BANKS, data);
+      if (data < fewest_free_banks)
+        fewest_free_banks = data;
+      read_free_addresses(free_addresses);
+      foreach (free_addresses[g]) begin
+        if (free_addresses[g] < fewest_free_addresses)
+          fewest_free_addresses = free_addresses[g];
+        near += free_addresses[g] >= FREE_THRESHOLD && free_addresses[g] < 2 * FREE_THRESHOLD;
+      end
+      if (near > most_near_threshold)
+        most_near_threshold = near;
+      fill_readings++;
+      if (fill_readings == 1)
+        $display("free addresses per bank at the bound:%s", bank_list(free_addresses));
+      expect_no_failure("cells kept coming at the bank bound");
+    end
+    stop_traffic();
+    drain(1200);
+  endtask
+
+  function automatic void check_even_fill();
+    check_bank_bound(FILL_OUTPUTS);
+    $display("at the bound, %0d readings: fewest banks reporting free %0d, fewest free addresses in a bank %0d, up to %0d banks with 4 to 7 free",
+             fill_readings, fewest_free_banks, fewest_free_addresses, most_near_threshold);
+    if (fill_readings < 2)
+      fail($sformatf("only %0d readings of the free counts at the bound", fill_readings));
+  endfunction
+
+  // CONGESTED OUTPUT
+  // Ports 0 and 1 send every slot to output 3 for 300 slots, so that output 3 has a cell in every departure slot
+  // and its egress sends one cell a slot. The other ports send 30% to the other outputs. In the first part the
+  // neighbour of output 3 returns every credit 24 cycles after the cell's first beat, the latest the contract
+  // allows, and nothing may be lost. In the second part it forwards cells at the 100G rate only, 25 credits in
+  // 144 cycles, which breaks the contract, and the holding-buffer drops must follow the replay.
+  localparam int CONGESTED_OUTPUT = 3;
+  localparam int CONGESTED_SLOTS = 300;
+  longint congested_second;              // first cycle of the second part
+  int congested_credits;                 // credits given to output 3 in the second part
+  longint congested_span;
+
+  task automatic congested_traffic();
+    traffic = TRAFFIC_RANDOM;
+    load_percent = 30;
+    avoid[CONGESTED_OUTPUT] = 1;
+    for (int p = 0; p < 2; p++) begin
+      fixed_dest[p] = CONGESTED_OUTPUT;
+      port_phase[p] = 2 * p + 1;
+      port_load[p] = 100;
+    end
+    wait_slots(CONGESTED_SLOTS);
+    drain(CONGESTED_SLOTS * 2 + 200);
+  endtask
+
+  task automatic run_congested_output();
+    int given;
+    watchdog_cycles = cycle + 30000;
+    return_min[CONGESTED_OUTPUT] = RETURN_CYCLES;
+    return_max[CONGESTED_OUTPUT] = RETURN_CYCLES;
+    congested_traffic();
+
+    congested_second = cycle;
+    given = out_credits_given[CONGESTED_OUTPUT];
+    return_min[CONGESTED_OUTPUT] = 4;
+    return_max[CONGESTED_OUTPUT] = 4;
+    drain_credits[CONGESTED_OUTPUT] = 25;
+    drain_cycles[CONGESTED_OUTPUT] = 144;
+    congested_traffic();
+    congested_credits = out_credits_given[CONGESTED_OUTPUT] - given;
+    congested_span = cycle - congested_second;
+  endtask
+
+  function automatic void check_congested_output();
+    int admitted [2] = '{0, 0};
+    int dropped [2] = '{0, 0};
+    int waited [2] = '{0, 0};
+    int run = 0;
+    int longest = 0;
+    longint previous = -10;
+    for (int id = 0; id < model.cells(); id++) begin
+      int part = model.cell_in[id] >= congested_second;
+      if (model.cell_dest[id] != CONGESTED_OUTPUT || model.cell_depart[id] < 0)
+        continue;
+      admitted[part]++;
+      dropped[part] += model.cell_cause[id] == EGRESS_DROP;
+      waited[part] += model.cell_out[id] > due_cycle(id);
+      if (part == 0) begin
+        run = model.cell_depart[id] == previous + 1 ? run + 1 : 1;
+        previous = model.cell_depart[id];
+        if (run > longest)
+          longest = run;
+      end
+    end
+    $display("output %0d, credits at the latest return: %0d cells admitted, %0d waited, %0d dropped, up to %0d consecutive departure slots",
+             CONGESTED_OUTPUT, admitted[0], waited[0], dropped[0], longest);
+    $display("output %0d, credits at the 100G rate (%0d in %0d cycles): %0d cells admitted, %0d waited, %0d dropped (%0.1f%%)",
+             CONGESTED_OUTPUT, congested_credits, congested_span, admitted[1], waited[1], dropped[1],
+             admitted[1] > 0 ? 100.0 * dropped[1] / admitted[1] : 0.0);
+    if (dropped[0] != 0)
+      fail($sformatf("output %0d dropped %0d cells with every credit returned in time", CONGESTED_OUTPUT, dropped[0]));
+    if (longest < CONGESTED_SLOTS)
+      fail($sformatf("output %0d had only %0d consecutive departure slots", CONGESTED_OUTPUT, longest));
+    if (dropped[1] == 0)
+      fail($sformatf("output %0d dropped nothing with credits at the 100G rate", CONGESTED_OUTPUT));
+  endfunction
+
+  // BEAT GAP
+  // Port 2 sends one cell with a cycle between its second and third beats, which the ingress cell bus does not
+  // allow. The ingress must stop the run on an assertion, so reaching the end of this run is a failure.
+  localparam int GAP_PORT = 2;
+  localparam int GAP_OUTPUT = 5;
+  string gap_beats[$];
+
+  always @(negedge core_clk)
+    if (gap_cell >= 0 && egress_valid[GAP_OUTPUT] === 1'b1) begin
+      logic [127:0] data;
+      string beat;
+      data = egress_data[GAP_OUTPUT];
+      beat = $sformatf("cell %0d beat %0d", beat_id(data), data[81:80]);
+      if (data !== beat_data(beat_id(data), int'(data[81:80])))
+        beat = {beat, " (data corrupted)"};
+      if (egress_first[GAP_OUTPUT] === 1'b1 && beat_id(data) == gap_cell)
+        gap_beats.delete();
+      if (gap_beats.size() < 4 && (gap_beats.size() > 0 || egress_first[GAP_OUTPUT] === 1'b1 && beat_id(data) == gap_cell))
+        gap_beats.push_back(beat);
+    end
+
+  task automatic run_beat_gap();
+    longint slot;
+    watchdog_cycles = cycle + 20000;
+    traffic = TRAFFIC_SCRIPT;
+    gap_port = GAP_PORT;
+    slot = drive_slot() + 2;
+    script_cell(GAP_PORT, slot, 0, GAP_OUTPUT);
+    script_cell(GAP_PORT, slot + 2, 1, GAP_OUTPUT);
+    script_cell(GAP_PORT, slot + 3, 2, GAP_OUTPUT);
+    wait_script();
+    drain(60);
+  endtask
+
+  function automatic void check_beat_gap();
+    string text = "";
+    foreach (gap_beats[i])
+      text = {text, i == 0 ? " " : ", ", gap_beats[i]};
+    if (gap_cell < 0 || !gap_made)
+      fail("bench fault: the cell with the beat gap was never sent");
+    else
+      $display("cell %0d with a gap after its second beat on port %0d: left output %0d at cycle %0d with%s",
+               gap_cell, GAP_PORT, GAP_OUTPUT, model.cell_out[gap_cell], gap_beats.size() > 0 ? text : " no beat");
+    fail("no assertion stopped the run on a cell whose beats were not on consecutive cycles");
+  endfunction
+
+  // BURSTS WITH A PERIOD OF THE BANK COUNT
+  // Outputs 0 to 2 are first filled to about 78% of the buffer by every port sending every slot, port p to output
+  // (p + s) mod 3. Then all eight ports send only in the same first half of every period, 12 of 24 slots and in a
+  // second pass 24 of 48, still to outputs 0 to 2. Three outputs leave three cells a slot, so the buffer keeps
+  // growing by one cell a slot until the bank rule binds. The start bank must spread these bursts over all banks,
+  // so the first bank drop must not come before 90% of the buffer.
+  localparam int BURST_OUTPUTS = 3;
+  localparam int BURST_BUILD_SLOTS = 480;
+  int burst_every_of [2] = '{24, 48};
+  int burst_length_of [2] = '{12, 24};
+  longint burst_from [2];                // first slot of each pass
+  int burst_free [2][BANK_COUNT];
+  int burst_free_banks [2];
+  bit burst_reached [2];
+
+  task automatic run_burst_period();
+    logic [31:0] data;
+    watchdog_cycles = cycle + 60000;
+    foreach (port_phase[p])
+      port_phase[p] = p % 4;
+    for (int pass = 0; pass < 2; pass++) begin
+      burst_from[pass] = drive_slot();
+      traffic = TRAFFIC_RANDOM;
+      round_outputs = BURST_OUTPUTS;
+      burst_every = 0;
+      wait_slots(BURST_BUILD_SLOTS);
+
+      burst_every = burst_every_of[pass];
+      burst_length = burst_length_of[pass];
+      wait_for_bound(1500, burst_reached[pass]);
+      if (!burst_reached[pass])
+        fail($sformatf("bursts of %0d in %0d slots: the bank rule never bound in 1,500 slots", burst_length,
+                       burst_every));
+      ring_read(TOP_NODE, REG_FREE_BANKS, data);
+      burst_free_banks[pass] = data;
+      read_free_addresses(burst_free[pass]);
+      wait_slots(burst_every);
+      drain(1400);
+    end
+  endtask
+
+  function automatic void check_burst_period();
+    for (int pass = 0; pass < 2; pass++) begin
+      longint pass_end = pass == 0 ? burst_from[1] : 64'h3FFF_FFFF_FFFF_FFFF;
+      int first = -1;
+      string what = $sformatf("bursts of %0d in %0d slots", burst_length_of[pass], burst_every_of[pass]);
+      foreach (model.bank_drop_slot[i])
+        if (first < 0 && model.bank_drop_slot[i] >= burst_from[pass] && model.bank_drop_slot[i] < pass_end)
+          first = i;
+      if (first < 0) begin
+        fail($sformatf("%s: the model found no bank drop", what));
+        continue;
+      end
+      $display("%s: first bank drop in slot %0d with %0d cells held (%0.1f%% of %0d)", what,
+               model.bank_drop_slot[first], model.bank_drop_held[first],
+               100.0 * model.bank_drop_held[first] / BUFFER_CELLS, BUFFER_CELLS);
+      $display("%s: %0d banks reporting free, free addresses per bank:%s", what, burst_free_banks[pass],
+               bank_list(burst_free[pass]));
+      if (model.bank_drop_held[first] * 10 < BUFFER_CELLS * 9)
+        fail($sformatf("%s: the first bank drop came at %0d held cells, below 90%% of the buffer", what,
+                       model.bank_drop_held[first]));
+      for (int id = 0; id < model.cells(); id++)
+        if (model.cell_cause[id] == CAP_DROP && model.cell_slot[id] >= burst_from[pass] &&
+            model.cell_slot[id] <= model.bank_drop_slot[first]) begin
+          fail($sformatf("%s: a cap drop in slot %0d came before the first bank drop", what, model.cell_slot[id]));
+          break;
+        end
+    end
+  endfunction
