@@ -18,4 +18,4 @@ for word in "$@"; do
     *) sources+=("$word") ;;
   esac
 done
-exec poppy sim "${gates[@]}" --top "$top" --seed 1 "${sources[@]}" "${plusargs[@]}"
+exec poppy sim "${gates[@]}" --top "$top" --timescale 1ns/1ps --seed 1 "${sources[@]}" "${plusargs[@]}"
