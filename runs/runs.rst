@@ -118,3 +118,25 @@ A dash means the stage did not measure the figure.
      - -
      - -
      - ``mutants.rst``
+   * - partition, whole sign-off run
+     - 8ed88b0
+     - sbuf_slice
+     - sign-off (OPEN on mutants)
+     - +0.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,357
+     - ``signoff/sbuf_slice_8ed88b0.txt``
+   * - second review cases on the bench
+     - d1f7b0e
+     - both
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``review_cases.rst``
