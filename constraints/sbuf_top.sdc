@@ -90,10 +90,14 @@ if {$mode ne "shift"} {
 # RESETS
 # Both resets are asynchronous outside and reach only their two-stage
 # synchronizers. The bound keeps the wire to them within one core cycle,
-# and hold at a synchronizer's first stage has no meaning.
+# and hold at a synchronizer's first stage has no meaning. Their input
+# delays count from the clock edge itself, not from the mean arrival at
+# the registers, because -ignore_clock_latency leaves the reference pin's
+# arrival in the path, and the bound would then shrink with every
+# picosecond of tree.
 set resets [get_ports {core_rst_n ring_rst_n}]
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set_max_delay 888.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
@@ -114,4 +118,9 @@ if {$mode eq "layout"} {
   set_multicycle_path 10 -hold -from $test_in
   set_multicycle_path 11 -setup -to [get_ports scan_out*]
   set_multicycle_path 10 -hold -to [get_ports scan_out*]
+  # The ring front end's flops take the test ports across the ring_clk
+  # crossing, whose bound would override the multicycle once the core
+  # tree's latency stands in the input delays, so they get the same
+  # eleven cycles there.
+  set_max_delay [expr {11 * $core_period}] -ignore_clock_latency -from $test_in -to [get_clocks ring_clk]
 }

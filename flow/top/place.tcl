@@ -7,10 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7
 
 # SPINE NETS
-# Read lanes run on M6 and write buses and control on M4, each with its
-# vertical layer for the drops to the partition pins. The lane nets include
-# the OR merge and its registers between the partitions' lane outputs and
-# lane inputs, found from both ends.
+# Read lanes and read requests run on M6 and write buses and other control
+# on M4, each with its vertical layer for the drops to the partition pins.
+# The lane nets include the OR merge and its registers between the
+# partitions' lane outputs and lane inputs, found from both ends.
 set lane_pins [get_pins -quiet {u_slice*/spine_lane[*] u_slice*/spine_lane_in[*]}]
 set lane_cone [concat [get_fanin -flat -to [get_pins -quiet u_slice*/spine_lane_in[*]]] \
   [get_fanout -flat -from [get_pins -quiet u_slice*/spine_lane[*]]]]
@@ -21,13 +21,21 @@ foreach net [get_nets -quiet -of_objects [concat $lane_pins $lane_cone]] {
     lappend spine_lane_nets $net
   }
 }
+# The read requests cross the whole spine in one hop, with no register in
+# the top, so they join the lanes on M5 and M6.
+set request_pins [get_pins -quiet {u_slice*/spine_rreq_valid u_slice*/spine_rreq_bank[*] u_slice*/spine_rreq_addr[*]}]
+foreach net [get_nets -quiet -of_objects [concat $request_pins [get_fanout -flat -from $request_pins]]] {
+  if {[lsearch -exact $clock_nets $net] < 0 && [lsearch -exact $spine_lane_nets $net] < 0} {
+    lappend spine_lane_nets $net
+  }
+}
 set spine_bus_nets {}
 foreach net [get_nets -quiet -of_objects [get_pins -quiet {u_slice*/spine_* u_slice*/node_*}]] {
   if {[lsearch -exact $spine_lane_nets $net] < 0} {
     lappend spine_bus_nets $net
   }
 }
-puts "place: [llength $spine_lane_nets] lane nets, [llength $spine_bus_nets] bus and control nets"
+puts "place: [llength $spine_lane_nets] lane and request nets, [llength $spine_bus_nets] bus and control nets"
 
 # The layout tool's own commands give the spine nets their layers and let
 # repair close every end within reach even where one path misses far.
@@ -84,6 +92,7 @@ dict for {port inst} [partitions] {
   }
 }
 set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
+set slice_height [expr {[[[dict get [partitions] 0] getMaster] getHeight] / double($dbu)}]
 
 set ring_width 60.0
 set ring_height 40.0
@@ -96,9 +105,39 @@ unit_region placement_units [expr {($die_w - $centre_width) / 2}] [expr {($die_w
   [expr {$spine_middle - $centre_height / 2}] [expr {$spine_middle + $centre_height / 2}] \
   {u_stamper|u_placer|u_inflight|u_addr_merge} {^u_stamper\.column_query|^u_placer\.column_pick|^u_addr_merge\.desc_}
 
+# EDGE BANDS
+# Left free, the placer put the spine's repeaters and registers within
+# 25 um of the partitions' pins. Their wires then ran along those bands,
+# where M4 and M6 were full, and climbed in steps to free tracks, while the
+# middle of the spine stayed empty; at global route a hop took three times
+# its best wire delay. Bands along both spine edges are closed to cells, so
+# that only the drops to the pins cross them. The B revision reserve keeps
+# its own blockage.
+set band_depth 25.0
+lassign [[odb::dbStringProperty_find $block reserve] getValue] rx0 ry0 rx1 ry1
+set edge_bands [list \
+  [odb::dbBlockage_create $block 0 [um $spine_y0] [um $rx0] [um [expr {$spine_y0 + $band_depth}]]] \
+  [odb::dbBlockage_create $block 0 [um [expr {$spine_y1 - $band_depth}]] [um $die_w] [um $spine_y1]]]
+
+# The bands pushed some of the spine's logic past the partitions into the
+# north and south margins, so the margins are closed while the logic is
+# spread and opened again for the port buffers.
+set die_h [expr {[$die yMax] / double($dbu)}]
+set margins [list \
+  [odb::dbBlockage_create $block 0 0 [um $die_w] [um [expr {$spine_y0 - $slice_height}]]] \
+  [odb::dbBlockage_create $block 0 [um [expr {$spine_y1 + $slice_height}]] [um $die_w] [um $die_h]]]
+
 # GLOBAL PLACEMENT
-# The B revision reserve is closed while the logic is spread.
-global_placement -timing_driven -routability_driven -density 0.60
+# The B revision reserve is closed while the logic is spread. The spine's
+# logic covers about 8% of the rows left to it, and a low target density
+# spreads it over the spine's height, and its wires with it. At 0.60 the
+# cells and their wires crowded two strips beside the edge bands, and the
+# global route's worst setup was about 80 ps worse than at 0.15.
+global_placement -timing_driven -routability_driven -density 0.15
+
+foreach margin $margins {
+  odb::dbBlockage_destroy $margin
+}
 
 # SCAN CHAINS BY LOCATION
 # The top's own chains are the scan ports that reach no partition: all but
@@ -290,7 +329,12 @@ set_dont_touch spare_tie_low
 global_connect
 
 # DETAILED PLACEMENT
+# The edge bands hold taps, so they turn soft before the check. Later
+# stages may then put a few cells there.
 detailed_placement
+foreach band $edge_bands {
+  $band setSoft
+}
 check_placement -verbose
 
 # The reserve is closed again to later placement, and left open to the

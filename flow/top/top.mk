@@ -6,11 +6,12 @@ TOP_BUILD ?= $(TOP)
 TOP_NETLIST ?= $(TOP)/synth.v
 SLICE_VIEWS ?= $(SLICE)/views
 TOP_PLACE_HOOK ?= tools/top_place.tcl
+TOP_HOOKS ?= tools/top_hooks.tcl
 TOP_SDC ?= constraints/sbuf_top.sdc
-TOP_FLOW_COMMON := flow/setup.tcl flow/top/setup.tcl $(TOP_SDC) \
+TOP_FLOW_COMMON := flow/setup.tcl flow/top/setup.tcl $(TOP_SDC) $(LAYOUT_HOOKS) $(TOP_HOOKS) \
   $(SLICE_VIEWS)/sbuf_slice.lef $(SLICE_VIEWS)/sbuf_slice_slow.lib
 TOP_ENV := DESIGN=sbuf_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(SLICE_VIEWS) \
-  TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) BUILD_DIR=$(TOP_BUILD)
+  TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_HOOKS=$(TOP_HOOKS) BUILD_DIR=$(TOP_BUILD)
 
 # $(call top_stage,SCRIPT): runs flow/SCRIPT.tcl and shows the end of its
 # log when it fails.
@@ -72,3 +73,52 @@ $(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/place.odb flow/top/ir.tcl $(TOP_FLOW_COMMON
 	$(call stamp)
 $(TOP_BUILD)/ir_report.txt: $(TOP_BUILD)/ir.inputs
 	$(call top_stage,top/ir)
+
+# CLOCK TREE AND ROUTING
+# From the clock tree on both corners are loaded, with the partition's fast
+# view beside its slow one, so that hold is repaired at the fast corner,
+# and the stages run on the routing thread count.
+.PHONY: top_routed top_cts top_route_global top_route top_finish top_gds top_routed_picture
+top_routed: top_gds top_routed_picture
+top_cts: $(TOP_BUILD)/cts.odb
+top_route_global: $(TOP_BUILD)/route_global.odb
+top_route: $(TOP_BUILD)/route.odb
+top_finish: $(TOP_BUILD)/final.odb
+top_gds: $(TOP_BUILD)/final.gds
+top_routed_picture: $(TOP_BUILD)/final.png
+
+TOP_TREE_COMMON := $(TOP_FLOW_COMMON) $(SLICE_VIEWS)/sbuf_slice_fast.lib
+top_tree_stage = CORNERS="SS FF" THREADS=$(ROUTE_THREADS) $(call top_stage,$(1))
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb flow/top/cts.tcl $(TOP_TREE_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/route_global.inputs: $(TOP_BUILD)/cts.odb flow/top/route_global.tcl $(TOP_TREE_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/route_global.odb flow/top/route_detail.tcl $(TOP_TREE_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb flow/top/finish.tcl $(TOP_TREE_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call top_tree_stage,top/cts)
+$(TOP_BUILD)/route_global.odb: $(TOP_BUILD)/route_global.inputs
+	$(call top_tree_stage,top/route_global)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
+	$(call top_tree_stage,top/route_detail)
+# The final database comes with its DEF, netlist, SPEF and SDC.
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
+	$(call top_tree_stage,top/finish)
+
+# GDS
+# The partition's GDS stands in for all eight copies, and the SRAMs inside
+# it stay empty black boxes.
+SLICE_GDS ?= $(SLICE)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS) $(SLICE_VIEWS)/sbuf_slice.lef flow/top/gds.py
+	DESIGN=sbuf_top DEF=$(TOP_BUILD)/final.def GDS=$@ SLICE_LEF=$(SLICE_VIEWS)/sbuf_slice.lef \
+	  SLICE_GDS=$(SLICE_GDS) BLACK_BOXES='^fake' klayout -zz -r flow/top/gds.py > $(TOP_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/image.tcl
+	IMAGE_VIEW=routed IMAGE_RESOLUTION=0.5 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  $(call top_picture,$(TOP_BUILD)/final.def,$@)
