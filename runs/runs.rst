@@ -140,3 +140,36 @@ A dash means the stage did not measure the figure.
      - -
      - -
      - ``review_cases.rst``
+   * - top, clock tree
+     - e066294
+     - sbuf_top
+     - clock tree
+     - +42.6
+     - 0
+     - +8.0
+     - -
+     - -
+     - 8,334 (placed)
+     - ``top_route.rst``
+   * - top, global route
+     - e066294
+     - sbuf_top
+     - global route
+     - -287.5
+     - -401,714
+     - +2.8
+     - 5,524
+     - -
+     - 12,437
+     - ``top_route.rst``
+   * - top, trial detailed route
+     - e066294 with density 0.15
+     - sbuf_top
+     - detailed route (failed)
+     - -
+     - -
+     - -
+     - -
+     - 424,451
+     - -
+     - ``top_route.rst``

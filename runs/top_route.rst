@@ -1,0 +1,93 @@
+Top clock tree and routing
+==========================
+
+The top was taken from placement through its clock tree and global routing with the flow of e066294 (``make top_route``), at SS and FF with the partition's views from its routed database.
+It meets timing after the clock tree and misses it after global routing, and it does not route in detail, so there is no routed database, GDS or sign-off run of the top yet.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge and runs through three repeaters and a buffer at the spine's centre to an H of two branch points, which feeds four column taps.
+Tap p feeds ``u_slice<p>`` and ``u_slice<p+4>`` at their spine-edge clock pins, and the top's registers and the 32 spare flip-flops hang on the nearest tap.
+The tree builder works below the taps only, and balances each tap's tree against the partitions' insertion delay from their views (213 ps at SS, 118 ps at FF).
+The columns carry very different loads, from a few hundred to over 3,000 of the top's registers, and two of them came out about 100 ps later than the others, so the tree stage adds buffers ahead of the quicker taps until the four agree.
+The column means then lie within 781 to 792 ps at SS, and the top's registers are clocked within about 15 ps of the partitions' registers at SS and about 20 ps later at FF.
+The spare flip-flops sit on four leaves that drive 8 to 18 loads each.
+``ring_clk`` has its own tree of 6 buffers with 10 to 14 ps of skew.
+
+Two constraint faults showed once the tree existed:
+
+- The scan enable missed the ring front end's flip-flops by 438 ps in the layout mode, because the one-cycle bound of the core-to-ring crossing overrode the test ports' eleven-cycle multicycle. The test ports now get the eleven cycles across that crossing too (-438.7 ps to +15.0 ps).
+- ``-ignore_clock_latency`` leaves the reference pin's arrival in the path, so the reset inputs' one-cycle bound shrank with the tree and failed by 213 to 330 ps. Their input delays now count from the clock edge itself.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow or DRC
+   * - committed flow
+     - clock tree
+     - +42.6
+     - 0
+     - +8.0
+     - -
+   * - committed flow
+     - global route, after repair
+     - -287.5
+     - -401,714
+     - +2.8
+     - 5,524 tracks over the adjusted capacity
+   * - trial, routing reserve 0.25
+     - global route, after repair
+     - -691.7
+     - -
+     - -
+     - 29,260 tracks on 26,671 edges
+   * - trial, 180 um spine
+     - global route
+     - -420.8
+     - -398k
+     - -
+     - hard M3 overflow at the north partitions' pin edge
+   * - trial, bands along the spine edges, margins closed
+     - detailed route
+     - -
+     - -
+     - -
+     - 2,278,051 after the first pass
+   * - trial, density 0.15, no repair at global route
+     - detailed route
+     - -19.9 (on shorted wires)
+     - -
+     - -
+     - 424,451, the router gave up
+   * - trial, density 0.08
+     - detailed route
+     - -
+     - -
+     - -
+     - 605,247
+
+Global routing first crowded the bands within about 25 um of the partitions' spine edges, where the placer had put the cells, while the middle of the spine was nearly empty, and the failing hops ran at 900 to 1,900 ps/mm against a best of about 333 ps/mm.
+Placement bands along both edges moved the cells off them, and the north and south margins are closed during global placement so that the cells do not leave the spine.
+The router's layer rules for the spine are costs at global routing, not bounds: 47% of the lanes' wire and 23% of the buses' wire left their layers, some of it on M2.
+Repairing slew on global-route estimates added about 54,000 buffers and left setup at -268 ps against -89 ps without it, so the global-route stage no longer repairs slew.
+Setup repair at global route is still unstable: in the committed flow it went from -231 ps to -288 ps, and its hold fixes broke 1,892 endpoints that had met.
+
+The trial detailed routes all fail on more nets than tracks around the lane-merge registers and their OR gates, near (877 to 914, 187), (728 to 740, 223) and (789 to 799, 180) um.
+At every cross-section of the spine about 1,024 write-bus bits, 1,024 lane bits and 300 control bits run east and west, and only M2, M4 and M6 run that way below the locked top layer M7.
+The 140 um spine leaves too few of those tracks once the partitions' 2,675 pins on each spine edge have escaped.
+A 180 um spine brought the use of M4 and M6 from 44% and 51% to 36% and 38%, and failed on pin access at the north partitions' spine edge instead, which we take to be the partitions' edge lying off the global-route grid.
+
+What is open:
+
+- The floorplan of the specification (1,170 x 415 um, a 140 um spine) does not route. The choices are a taller spine with the partitions aligned to the routing grid, fewer wires along the spine, or spreading the lane-merge logic, each of which changes the specification's floorplan or the RTL.
+- The power grid's straps stand 9 nm past the die at the top and bottom edges (1,981 shapes).
+- The GDS merge was tried on a placed DEF only (eight partition instances, the SRAMs as black boxes), and extraction in the finishing stage has not run on a clean route.
