@@ -548,6 +548,11 @@
   localparam int REUSE_OUTPUT_A = 6;
   localparam int REUSE_OUTPUT_B = 1;
   localparam int reuse_filler_outputs [6] = '{0, 2, 3, 4, 5, 7};
+  localparam int narrow_outputs [4][PORTS] = '{'{6, 0, 2, 2, 4, 6, 6, 6}, '{2, 3, 7, 1, 1, 3, 3, 7},
+                                              '{2, 6, 3, 1, 2, 7, 1, 7}, '{7, 1, 5, 1, 6, 4, 0, 0}};
+  // departure slot minus batch slot
+  localparam int narrow_leads [4][PORTS] = '{'{8, 8, 8, 9, 8, 9, 10, 11}, '{9, 8, 8, 8, 9, 9, 10, 9},
+                                            '{9, 10, 10, 9, 10, 9, 10, 10}, '{10, 10, 8, 11, 10, 8, 8, 9}};
 
   function automatic void case_cell(string name, int p, longint slot, int phase, int dest, longint depart);
     script_cell(p, slot, phase, dest);
@@ -688,6 +693,51 @@
         wait_slots(LATENCY_SLOTS + 4);
       end
     expect_no_failure("the directed cases");
+
+    // Booking seen only in the map: cell A, alone on an even port, takes the start bank for slot s + 13, which five
+    // queued cells of its output give it. Cell B asks for the same slot four batches later, when A's pick has left
+    // the in-flight compare and the booking queue. With one cell placed in between, B alone on an odd port would
+    // take A's bank as the highest, and so would B alone on an even port after 23 filler cells. An even partner of
+    // B with another slot makes B's query a second word, which the other map copy serves.
+    for (int step = 0; step < BANK_COUNT; step++)
+      for (int variant = 0; variant < 3; variant++) begin
+        int output_a = (step + variant) % PORTS;
+        int output_b = (step + variant + 3) % PORTS;
+        int port_a = 2 * ((step + variant) % 4);
+        int pair_b = (step / 4 + variant) % 4;
+        int rank = 0;
+        align_case(step, s);
+        for (int q = 0; q < PORTS && rank < 5; q++)
+          if (q != port_a) begin
+            case_cell("map booking, queue", q, s, rank % 4, output_a, s + 8 + rank);
+            rank++;
+          end
+        case_cell("map booking, cell A", port_a, s + 1, variant == 2 ? port_a % 4 : step % 4, output_a, s + 13);
+        if (variant == 2) begin
+          for (int i = 0; i < BANK_COUNT - 1; i++)
+            filler_cell(i % PORTS, s + 2 + i / PORTS, (i + step) % PORTS);
+          case_cell("map booking, cell B", 2 * pair_b, s + 5, 3, output_b, s + 13);
+        end else begin
+          case_cell("map booking, cell B", 2 * pair_b + 1, s + 5, (step + 2) % 4, output_b, s + 13);
+          if (variant == 1)
+            case_cell("map booking, partner", 2 * pair_b, s + 5, (step + 3) % 4, output_a, s + 14);
+        end
+        wait_script();
+        wait_slots(LATENCY_SLOTS + 6);
+      end
+    expect_no_failure("the map booking cases");
+
+    // Narrow odd pick: four full batches, found by a search over the stamper and placement rules, leave the last
+    // pair of the last batch only positions 3 to 10 from its start, so its odd port must take position 10. The
+    // geometry does not depend on the start bank.
+    s = drive_slot() + 2;
+    for (int batch = 0; batch < 4; batch++)
+      for (int p = 0; p < PORTS; p++)
+        case_cell("narrow odd pick", p, s + batch, p % 4, narrow_outputs[batch][p],
+                  s + batch + narrow_leads[batch][p]);
+    wait_script();
+    wait_slots(LATENCY_SLOTS + 8);
+    expect_no_failure("the narrow odd pick");
 
     // Every port sends to one output until it is at its cap, then keeps sending. A dropped cell that kept its
     // ingress credit would stall its port after 16 drops, so the drops are run well past that.
