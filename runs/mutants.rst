@@ -22,8 +22,19 @@ The sign-off command drew 50 mutants over the RTL of ``sbuf_top`` (30 over all m
    * - plus the model cases and the egress reset check
      - 25 of 30
      - 19 of 20
+   * - second review runs, start bank by cells placed (df89640), new draw
+     - 25 of 30
+     - 18 of 20
+   * - plus the map-booking and narrow-pick cases (c87e6a1)
+     - 26 of 30
+     - 18 of 20
 
-The bars are 26 of 30 and 14 of 20, so the check over all modules is still one mutant short and stays open.
+The bars are 26 of 30 and 14 of 20, and the top now meets both.
+The start-bank change of d1f7b0e moved the draw.
+Of its survivors, mutant 7 (bit 10 forced into the highest-free-bank search) is caught by the narrow-pick case, in which four full batches leave the last odd pick a single position.
+The map-booking cases pick two cells of one departure slot 13 to 19 cycles apart at every start bank, so that the second can learn of the first only from the map; a hand-made copy of mutant 28 (a booking clears the stale flag of slot x^16 instead of x, in one partition) fails them, but the sign-off command's mutant 28 still survives, and we have not found why.
+The partition's own draw (``signoff run signoff/sbuf_slice.toml``, 8ed88b0) catches 25 of 30 and 17 of 20, one short of its bar.
+Its survivors are three mutants of the reservation agent's write queue and forwarding, bit 15 of a received-cells counter, and a pop when address 106 of a bank is its last free one, which needs a bank filled to 127 cells and then picked by four batches in a row.
 The spine-register change of the RTL moved the draw: two new survivors were both in the egress.
 Mutant 1 (the reset of ``egress_valid`` dropped in one slice) is now caught by a check that no egress valid is seen from the fifth core edge after the reset input falls until the release.
 Mutant 23 (the egress beat index counted from phase 0 instead of phase 1) renumbers the four beat places of the holding buffer alike for a store and for a send, so its behaviour at the ports is that of the design.

@@ -7,7 +7,9 @@ The top level `sbuf_top` holds the stamper, the pipelined placement unit, the sp
 ![The partition sbuf_slice after routing](runs/pictures/sbuf_slice_final.png)
 
 The design is **not signed off**.
-The partition has been routed to GDS and passed every timing and layout check of the sign-off command; the top is placed with every spine hop met, and its clock tree, routing and sign-off are still to come.
+The partition has been routed to GDS, and its whole sign-off run passes every check but mutants (25 of 30 caught, against 26).
+The top has its designed clock tree and meets timing after it, but it does not route: the 140 um spine of the specification's floorplan has too few east-west tracks below M7 for the buses and lanes (`runs/top_route.rst`).
+So the top has no GDS and no sign-off run yet, and the RTL is not frozen.
 
 ## Targets
 
@@ -15,19 +17,22 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top placement -39.3 ps with every spine hop met | partition sign-off timing and top placement (ae7bb81) | partition met, top open until routed |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps (worst corner) | partition sign-off timing (ae7bb81) | partition met, top not run |
-| ring clock | 200 MHz asynchronous, I/O 2.0 ns | constrained; crossings bounded by `set_max_delay` | top early sign-off | not yet timed on a layout |
-| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; its 4 chains of 1,583 to 1,584 flops shift correctly | partition sign-off; `make scan_shift` | partition met, top chains not simulated |
-| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) | early sign-off of both levels | top not yet timed on a routed layout |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +42.6 ps after the clock tree, -287.5 ps after global routing | partition sign-off (8ed88b0); top clock tree and global route (e066294) | partition met, top open |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.0 ps after the clock tree | as above | partition met, top open |
+| ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers, 10 to 14 ps skew | partition sign-off; top clock tree | top not timed on a routed layout |
+| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; its 4 chains of 1,583 to 1,584 flops shift correctly | partition sign-off; `make scan_shift` | partition met, top chains open |
+| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget); partition met | partition sign-off | top not timed on a routed layout |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
-| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers | top placement | met at placement |
-| SLVT share | at most 32% per level | partition 16.2%, top 0.0% | `make vt_share` | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.77%; top estimate 0.63% | partition sign-off (a84e512); top IR estimate | partition met, top estimate only |
+| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers; does not route | top global and trial detailed routes | open |
+| SLVT share | at most 32% per level | partition 16.2%, top 0.0% (placed) | `make vt_share` | met |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top estimate 0.63% | partition sign-off (8ed88b0); top IR estimate | partition met, top estimate only |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
+| admission drops only above 90% occupancy | plan's placement bound | first bank drop at 97.5% with even filling, 97.6% with bursts in 12 of 24 and 24 of 48 slots | bench `even_fill`, `burst_period` (df89640) | met |
 | no control output unknown after reset | four-state simulation | none unknown in 982 cycles | `make reset_check` | met |
+| line and branch coverage | 90% | partition 100% and 100%; top 99.4% and 99.4% | partition sign-off; top coverage check | met |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 25 and 17 (8ed88b0); top 26 and 18 (c87e6a1) | sign-off mutant check | top met, partition open |
 
 The SRAM views have a typical corner only, so every figure that includes an SRAM arc is an estimate.
 What is open stands in `signoff/pending`.
@@ -59,6 +64,7 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make ci` | the landing checks; this is the project's test command |
 | `make gds views` | the partition from RTL to GDS, with its LEF and per-corner Liberty |
 | `make top` | the top from RTL to placement, with its reports and pictures |
+| `make top_route` | the top's clock tree, global routing and detailed routing, which stops at its start gate today |
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
