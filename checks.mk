@@ -39,9 +39,18 @@ check_floorplan_fault: $(SLICE)/place_global.odb
 # bad input that must fail.
 OWN_OUT := build/own_checks
 
-.PHONY: own_checks reset_check reset_check_fault scan_shift scan_shift_fault vt_share vt_share_fault
+OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
+  vt_share vt_share_fault flat_timing flat_timing_fault
 
-own_checks: reset_check reset_check_fault scan_shift scan_shift_fault vt_share vt_share_fault
+# The routed top, as the top's layout leaves it.
+TOP_FINAL ?= $(TOP_BUILD)/final.odb
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_FINAL_SPEF ?= $(TOP_BUILD)/final.spef
+TOP_SCAN_CHAINS ?= $(TOP_BUILD)/scan_chains.txt
+
+.PHONY: own_checks $(OWN_CHECKS)
+
+own_checks: $(OWN_CHECKS)
 
 # No control output of the top unknown after the shortest resets, in a
 # four-state simulation of the RTL, and the same check on a copy whose
@@ -69,6 +78,37 @@ scan_shift_fault: $(SLICE)/final.odb
 	! SIMULATOR=$(SIMULATE) NETLIST=$(OWN_OUT)/scan_fault/swapped.v OUT_DIR=$(OWN_OUT)/scan_fault scripts/scan_shift.sh
 	grep '^SCAN SHIFT FAIL 1 of 4 chains' $(OWN_OUT)/scan_fault/run.log
 
+# Scan shift through all 36 chains of the routed top with the partitions'
+# netlists, and the same on a copy whose two neighbouring flops of the top's
+# chain 33 have their scan inputs swapped. The swap script takes chain 1 of
+# the list it is given, so chain 33 is handed to it under that number.
+scan_shift_top_env = SIMULATOR=$(SIMULATE) LEVEL=sbuf_top CHAINS=$(TOP_SCAN_CHAINS) \
+  SLICE_NETLIST=$(SLICE)/final.v SLICE_CHAINS=$(SLICE)/scan_chains.txt
+
+scan_shift_top: $(SLICE)/final.odb $(TOP_FINAL)
+	$(scan_shift_top_env) NETLIST=$(TOP_FINAL_NETLIST) OUT_DIR=$(OWN_OUT)/scan_top scripts/scan_shift.sh
+
+scan_shift_top_fault: $(SLICE)/final.odb $(TOP_FINAL)
+	mkdir -p $(OWN_OUT)/scan_top_fault
+	awk '$$1 == 33 { print 1, $$NF }' $(TOP_SCAN_CHAINS) > $(OWN_OUT)/scan_top_fault/chain33.txt
+	python3 scripts/swap_scan_inputs.py $(TOP_FINAL_NETLIST) $(OWN_OUT)/scan_top_fault/chain33.txt $(OWN_OUT)/scan_top_fault/swapped.v
+	! $(scan_shift_top_env) NETLIST=$(OWN_OUT)/scan_top_fault/swapped.v OUT_DIR=$(OWN_OUT)/scan_top_fault scripts/scan_shift.sh
+	grep '^FAIL  chain 33 ' $(OWN_OUT)/scan_top_fault/run.log
+	grep '^SCAN SHIFT FAIL 1 of 36 chains' $(OWN_OUT)/scan_top_fault/run.log
+
+# The bench's beat-gap case must fire the ingress assertion on consecutive
+# beats, and a copy of the RTL whose assertion can never fail must not.
+beat_gap:
+	SIMULATOR=$(SIMULATE) OUT_DIR=$(OWN_OUT)/beat_gap scripts/beat_gap.sh
+
+beat_gap_fault:
+	rm -rf $(OWN_OUT)/beat_gap_fault && mkdir -p $(OWN_OUT)/beat_gap_fault
+	cp -r rtl $(OWN_OUT)/beat_gap_fault/rtl
+	sed -i "/beats_back_to_back: assert/{n;s/|-> beat_valid);/|-> 1'b1);/;}" $(OWN_OUT)/beat_gap_fault/rtl/sbuf_ingress.sv
+	! cmp -s rtl/sbuf_ingress.sv $(OWN_OUT)/beat_gap_fault/rtl/sbuf_ingress.sv
+	! SIMULATOR=$(SIMULATE) RTL_DIR=$(OWN_OUT)/beat_gap_fault/rtl OUT_DIR=$(OWN_OUT)/beat_gap_fault scripts/beat_gap.sh
+	grep '^BEAT GAP FAIL' $(OWN_OUT)/beat_gap_fault/run.log
+
 # SLVT share of the routed partition and the placed top, and of a copy of
 # the partition with every RVT cell swapped for its SLVT twin.
 # $(call vt_share_run,DEF,LOG[,BLOCK_LEF])
@@ -87,3 +127,64 @@ vt_share_fault: $(SLICE)/final.odb
 	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $(SLICE)/final.def > $(OWN_OUT)/all_slvt.def
 	! DEF=$(OWN_OUT)/all_slvt.def $(call layout_script,scripts/vt_share.tcl) > $(OWN_OUT)/vt_share_fault.log 2>&1
 	grep '^FAIL  SLVT share' $(OWN_OUT)/vt_share_fault.log
+
+# FLAT TIMING
+# Both netlists, the top's SPEF and the partition's once for each instance,
+# in one timing session for each mode and corner. The fault run takes a copy
+# of the partition's SPEF cut after half its nets.
+FLAT_OUT := $(OWN_OUT)/flat
+TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
+# $(call flat_timing_run,MODE,CORNER,FOLDER,SLICE_SPEF)
+flat_timing_run = MODE=$(1) CORNER=$(2) OUT_DIR=$(3) TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
+  SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(4) SDC_FILE=$(TOP_SDC) \
+  $(TIMER) scripts/flat_timing.tcl > $(3).log 2>&1
+
+flat_timing: $(SLICE)/final.odb $(TOP_FINAL)
+	rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    $(call flat_timing_run,$$mode,$$corner,$(FLAT_OUT)/$${mode}_$$corner,$(SLICE)/final.spef) || failed=1; \
+	    cat $(FLAT_OUT)/$${mode}_$$corner/summary.txt >> $(FLAT_OUT)/summary.txt \
+	      || echo "FAIL  no summary of $$mode $$corner" | tee -a $(FLAT_OUT)/summary.txt; \
+	  done; \
+	done; \
+	grep -E '^(FAIL|FLAT TIMING)' $(FLAT_OUT)/summary.txt; \
+	exit $$failed
+
+flat_timing_fault: $(SLICE)/final.odb $(TOP_FINAL)
+	rm -rf $(FLAT_OUT)_fault && mkdir -p $(FLAT_OUT)_fault
+	nets=$$(grep -c '^\*D_NET' $(SLICE)/final.spef); \
+	awk -v keep=$$((nets / 2)) '/^\*D_NET/ && ++count > keep { exit } { print }' $(SLICE)/final.spef > $(FLAT_OUT)_fault/half.spef
+	! $(call flat_timing_run,func,SS,$(FLAT_OUT)_fault/func_SS,$(FLAT_OUT)_fault/half.spef)
+	grep '^FAIL  parasitics: .* loaded drivers unannotated' $(FLAT_OUT)_fault/func_SS/summary.txt
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the partition
+# and then the top, and the own checks. Each step runs even when an earlier
+# one failed, and the target fails unless every level reads SIGNOFF PASS and
+# every own check passes. The top's layout targets are named by
+# TOP_GDS_TARGETS.
+SIGNOFF_OUT := build/signoff
+TOP_GDS_TARGETS ?= $(TOP_BUILD)/final.gds
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds views
+	$(MAKE) $(TOP_GDS_TARGETS)
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed.txt
+	for level in sbuf_slice sbuf_top; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.log || echo $$level >> $(SIGNOFF_OUT)/failed.txt; \
+	done
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+	    echo "$$check: pass"; \
+	  else \
+	    echo "$$check: FAIL ($(SIGNOFF_OUT)/$$check.log)"; \
+	    echo $$check >> $(SIGNOFF_OUT)/failed.txt; \
+	  fi; \
+	done
+	if [ -s $(SIGNOFF_OUT)/failed.txt ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_OUT)/failed.txt); exit 1; fi
+	@echo "signoff: every level and own check passes"

@@ -49,6 +49,8 @@ signoff_step slice_early signoff run signoff/sbuf_slice.toml --early build/sbuf_
 signoff_step top_early signoff run signoff/sbuf_top.toml --early build/sbuf_top/synth.v --out build/ci/top_early_run
 step reset make reset_check
 step reset_fault make reset_check_fault
+step beat_gap make beat_gap
+step beat_gap_fault make beat_gap_fault
 step floorplan make check_floorplan
 step floorplan_fault make check_floorplan_fault
 

@@ -1,24 +1,44 @@
-// Shifts a random pattern through the four scan chains of the routed partition.
+// Shifts a random pattern through every scan chain of a routed partition or of the routed top.
 `timescale 1ns / 1ps
 module sbuf_scan_tb;
 
+`ifdef SCAN_TOP
+  localparam int CHAINS = 36;            // four of each partition, then the top's own four
+`else
   localparam int CHAINS = 4;
+`endif
   localparam int CHECKED = 64;           // bits compared after each chain's first known bit
   localparam real PERIOD_NS = 10.0;      // shift clock
 
-  logic core_clk = 0;
+  logic shift_clk = 0;
   logic scan_en = 1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+  // DESIGN
+  // Every clock shifts on the same edge, and the resets are held inactive.
+  // The functional inputs are left open, because the scan enable blocks them.
+`ifdef SCAN_TOP
+  sbuf_top dut (
+    .core_clk   (shift_clk),
+    .ring_clk   (shift_clk),
+    .core_rst_n (1'b1),
+    .ring_rst_n (1'b1),
+    .scan_en    (scan_en),
+    .test_mode  (1'b1),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+`else
   sbuf_slice dut (
-    .core_clk      (core_clk),
+    .core_clk      (shift_clk),
     .core_rst_sync (1'b0),
     .scan_en       (scan_en),
     .test_mode     (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+`endif
 
   // PATTERN AND SAMPLES
   // Bit n is on scan_in at the n-th rising edge, and sample n is taken
@@ -46,9 +66,9 @@ module sbuf_scan_tb;
         scan_in[k] = pattern[k][n];
       end
       #(PERIOD_NS / 2);
-      core_clk = 1;
+      shift_clk = 1;
       #(PERIOD_NS / 2);
-      core_clk = 0;
+      shift_clk = 0;
     end
 
     // CHECKS

@@ -20,7 +20,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +42.6 ps after the clock tree, -287.5 ps after global routing | partition sign-off (8ed88b0); top clock tree and global route (e066294) | partition met, top open |
 | hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.0 ps after the clock tree | as above | partition met, top open |
 | ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers, 10 to 14 ps skew | partition sign-off; top clock tree | top not timed on a routed layout |
-| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; its 4 chains of 1,583 to 1,584 flops shift correctly | partition sign-off; `make scan_shift` | partition met, top chains open |
+| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its netlist after the clock tree | partition sign-off; `make scan_shift scan_shift_top` | partition met, top open until routed |
 | cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget); partition met | partition sign-off | top not timed on a routed layout |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
@@ -68,6 +68,7 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
-| `make reset_check scan_shift vt_share` | the project's own checks, each with a `_fault` target that must fail |
+| `make reset_check beat_gap scan_shift scan_shift_top vt_share flat_timing` | the project's own checks, each with a `_fault` target that must fail |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the own checks |
 
 `make ci` runs the lock check, the bench and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check and the floorplan check, and ends with a line `N passed, N failed`.
