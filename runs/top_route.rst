@@ -91,3 +91,5 @@ What is open:
 - The floorplan of the specification (1,170 x 415 um, a 140 um spine) does not route. The choices are a taller spine with the partitions aligned to the routing grid, fewer wires along the spine, or spreading the lane-merge logic, each of which changes the specification's floorplan or the RTL.
 - The power grid's straps stand 9 nm past the die at the top and bottom edges (1,981 shapes).
 - The GDS merge was tried on a placed DEF only (eight partition instances, the SRAMs as black boxes), and extraction in the finishing stage has not run on a clean route.
+- Flat timing on the global-routed top with estimated wires (``make flat_timing`` run against that database, four sessions of about 11 minutes and 6.4 GB each) puts the partitions' registers 58 to 71 ps before the top's at SS, against the 15 ps that the tree stage reports from the partitions' views, and the hops into the partitions miss setup by up to 207 ps. Hops into the top miss hold by up to 52 ps at FF.
+- In the functional mode the flat timing also times the scan-in paths at the core period and misses them by up to 1,752 ps, and in shift mode the ring to core crossing misses hold by up to 1,058 ps. Both are constraint questions for the top's sign-off modes.
