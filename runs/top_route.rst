@@ -86,6 +86,58 @@ At every cross-section of the spine about 1,024 write-bus bits, 1,024 lane bits 
 The 140 um spine leaves too few of those tracks once the partitions' 2,675 pins on each spine edge have escaped.
 A 180 um spine brought the use of M4 and M6 from 44% and 51% to 36% and 38%, and failed on pin access at the north partitions' spine edge instead, which we take to be the partitions' edge lying off the global-route grid.
 
+Taller spine trials
+-------------------
+
+We then tried taller spines on copies of the flow, with the same netlist and partition views, the partitions' spine edges set just below a line of the global router's 0.57 um grid, and the spine's write-bus registers kept in a middle band.
+The earlier 180 um spine had failed because its north edge lay 0.02 um above such a line, so its pins fell in grid cells that were almost all partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - spine (um)
+     - die height (um)
+     - stage
+     - overflow, first and after repair
+     - WNS and TNS after repair (ps)
+     - detailed route violations
+   * - committed flow
+     - 140.11
+     - 415.0
+     - global route
+     - 14,372 and 5,524
+     - -287.5 and -401,714
+     - 424,451 (trial)
+   * - spine only
+     - 181.15
+     - 456.03
+     - global route
+     - 6,654 and 5,254
+     - -37.5 and -75.6
+     - -
+   * - spine only
+     - 201.67
+     - 476.55
+     - global route
+     - 27,784 and 9,348
+     - -26.9 and -80.8
+     - -
+   * - write-bus registers in a 48 um middle band, layer adjustments given to the placer
+     - 181.15
+     - 456.03
+     - detailed route, start gate passed by hand
+     - 5,954 and 3,370
+     - -35.2 and -35.8
+     - 7.42 million after the first pass, 887,339 at the end
+
+Hold after repair was +7.9 to +8.3 ps in every trial, and the overflow before repair ranged from 3,561 to 14,203 tracks between placements of the same 181 um floorplan.
+A taller spine brings global routing close to timing, but not detailed routing.
+About 15,000 OR gates, lane registers and repeaters of the lane merge crowd two strips just inside the placement bands at any spine height, and every one of their nets climbs to M5 and M6: 97% of the 514,000 shorts on M6 lie in those strips.
+Global routing cannot see this, because it reports M6 at 28% use with only 483 tracks over.
+Allowing the buses on M3 to M6 or the lanes on M4 to M6 made the overflow five times worse.
+Next to try are spreading the lane-merge cells over the spine's height (a region or placement padding for them), and reserving M6 capacity in those strips at global routing so that placement sees the problem.
+
 What is open:
 
 - The floorplan of the specification (1,170 x 415 um, a 140 um spine) does not route. The choices are a taller spine with the partitions aligned to the routing grid, fewer wires along the spine, or spreading the lane-merge logic, each of which changes the specification's floorplan or the RTL.
