@@ -173,3 +173,14 @@ A dash means the stage did not measure the figure.
      - 424,451
      - -
      - ``top_route.rst``
+   * - top, 181 um spine, write-bus band (trial)
+     - 23be342 flow with a taller spine
+     - sbuf_top
+     - detailed route (failed)
+     - -35.2
+     - -35.8
+     - +7.9
+     - 3,370
+     - 887,339
+     - -
+     - ``top_route.rst``
