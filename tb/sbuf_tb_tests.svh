@@ -548,6 +548,8 @@
   localparam int REUSE_OUTPUT_A = 6;
   localparam int REUSE_OUTPUT_B = 1;
   localparam int reuse_filler_outputs [6] = '{0, 2, 3, 4, 5, 7};
+  localparam longint NIBBLE_FROM = 500;   // first slot of the rewrite case, counted from the reset
+  localparam int nibble_fill_outputs [6] = '{0, 1, 3, 4, 6, 7};
   localparam int narrow_outputs [4][PORTS] = '{'{6, 0, 2, 2, 4, 6, 6, 6}, '{2, 3, 7, 1, 1, 3, 3, 7},
                                               '{2, 6, 3, 1, 2, 7, 1, 7}, '{7, 1, 5, 1, 6, 4, 0, 0}};
   // departure slot minus batch slot
@@ -606,6 +608,32 @@
     int next_phase;
     watchdog_cycles = cycle + 50000;
     traffic = TRAFFIC_SCRIPT;
+
+    // Rewrite of a slot 128 on: first, right after the reset, while the start bank and every partition's booking
+    // count are known. Output 2 is queued until its cells book slots 508 to 691, and output 5 from slot 527 until
+    // its cells book slots 535 to 702. A cell of slot 522 then makes the first booking of slot 530 in partition 2,
+    // as the fourth entry of its booking queue, and the cell of port 7 in slot 538 asks for slot 658 from map
+    // copy 1 of that partition, where output 2's cell of slot 658 must still exclude its bank.
+    if (drive_slot() + 2 > NIBBLE_FROM - 4)
+      fail($sformatf("bench fault: the rewrite case cannot start by slot %0d", NIBBLE_FROM - 4));
+    for (int i = 0; i < 20; i++) begin
+      s = NIBBLE_FROM - 4 + i / 6;
+      case_cell("slot rewrite, filler", i % 6, s, i % 6 % 4, nibble_fill_outputs[int'((i + s) % 6)], s + 8);
+    end
+    for (int j = 0; j < 23; j++)
+      for (int p = 0; p < PORTS; p++)
+        case_cell("slot rewrite, output 2", p, NIBBLE_FROM + j, p % 4, 2, NIBBLE_FROM + 8 + PORTS * j + p);
+    for (int i = 0; i < 21; i++) begin
+      s = NIBBLE_FROM + 23 + i / 6;
+      case_cell("slot rewrite, filler", i % 6, s, i % 6 % 4, nibble_fill_outputs[int'((i + s) % 6)], s + 8);
+    end
+    for (int j = 0; j < 21; j++)
+      for (int p = 0; p < PORTS; p++)
+        case_cell("slot rewrite, output 5", p, NIBBLE_FROM + 27 + j, p % 4, 5, NIBBLE_FROM + 35 + PORTS * j + p);
+    wait_script();
+    wait_slots(int'(NIBBLE_FROM + 210 - drive_slot()));
+    expect_no_failure("the slot rewrite case");
+
     sweep_from = drive_slot() + 2 + FILLER_SLOTS;
     sweep_cells = 0;
 
