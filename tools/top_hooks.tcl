@@ -17,8 +17,9 @@ proc route_clock_trunk {nets} {
 
 # SPINE LAYERS
 # The router's own net rules keep the spine's lanes and buses on their
-# layers. They do not outlive the session, so every routing stage sets
-# them again. global_route takes them as a cost, not a bound: on the
+# layers. They are stored in the database and carry to later stages, and
+# every routing stage sets them again for the nets that repair has added
+# or renamed. global_route takes them as a cost, not a bound: on the
 # crowded stretches of the spine it left 47% of the lanes' wire and 23% of
 # the buses' off their layers, some of it on M2 (report_net_routing
 # -violators).
