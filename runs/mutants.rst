@@ -33,8 +33,10 @@ The bars are 26 of 30 and 14 of 20, and the top now meets both.
 The start-bank change of d1f7b0e moved the draw.
 Of its survivors, mutant 7 (bit 10 forced into the highest-free-bank search) is caught by the narrow-pick case, in which four full batches leave the last odd pick a single position.
 The map-booking cases pick two cells of one departure slot 13 to 19 cycles apart at every start bank, so that the second can learn of the first only from the map; a hand-made copy of mutant 28 (a booking clears the stale flag of slot x^16 instead of x, in one partition) fails them, but the sign-off command's mutant 28 still survives, and we have not found why.
-The partition's own draw (``signoff run signoff/sbuf_slice.toml``, 8ed88b0) catches 25 of 30 and 17 of 20, one short of its bar.
-Its survivors are three mutants of the reservation agent's write queue and forwarding, bit 15 of a received-cells counter, and a pop when address 106 of a bank is its last free one, which needs a bank filled to 127 cells and then picked by four batches in a row.
+The partition's own draw (``signoff run signoff/sbuf_slice.toml --only mutants``) caught 25 of 30 and 17 of 20 at 8ed88b0, one short of its bar, and catches 26 of 30 and 17 of 20 at 1510616.
+The added case is its mutant 19, which inverts bit 7 of the slot of queue entry 3 in one nibble compare of map copy 1's write mask, so that the first booking of a slot from 512 to 575 made from that entry erases copy 1's bits of the slot 128 later.
+Right after the reset, 393 cells found with the specification's stamper and placement rules queue outputs 2 and 5 so that this happens for slot 530 in partition 2, and a later query of slot 658 to copy 1 then puts two outputs' reads on one bank.
+The remaining survivors are two mutants of the reservation agent's forwarding, which the top's in-flight compare makes redundant at the ports, bit 15 of a received-cells counter, and a pop when address 106 of a bank is its last free one, which needs a bank filled to 127 cells and then picked by four batches in a row.
 The spine-register change of the RTL moved the draw: two new survivors were both in the egress.
 Mutant 1 (the reset of ``egress_valid`` dropped in one slice) is now caught by a check that no egress valid is seen from the fifth core edge after the reset input falls until the release.
 Mutant 23 (the egress beat index counted from phase 0 instead of phase 1) renumbers the four beat places of the holding buffer alike for a store and for a send, so its behaviour at the ports is that of the design.

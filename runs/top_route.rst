@@ -136,7 +136,35 @@ A taller spine brings global routing close to timing, but not detailed routing.
 About 15,000 OR gates, lane registers and repeaters of the lane merge crowd two strips just inside the placement bands at any spine height, and every one of their nets climbs to M5 and M6: 97% of the 514,000 shorts on M6 lie in those strips.
 Global routing cannot see this, because it reports M6 at 28% use with only 483 tracks over.
 Allowing the buses on M3 to M6 or the lanes on M4 to M6 made the overflow five times worse.
-Next to try are spreading the lane-merge cells over the spine's height (a region or placement padding for them), and reserving M6 capacity in those strips at global routing so that placement sees the problem.
+A sample of 200,000 of those shorts put 99.6% of their net ends on the lanes' long trunks (nets whose cells span 60 um or more), and 1.4% on nets under 20 um, so it is the lanes' wires, not the OR gates' local wiring.
+In the global-route guides the strip rows carry M6 wire on 56 to 67% of their tracks, against 3 to 5% in the middle of the spine.
+
+Spreading the lane merge's cells did not help, on the 181 um floorplan at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow, first and after repair
+     - WNS and TNS after repair (ps)
+   * - none (the write-bus band trial above)
+     - 5,954 and 3,370
+     - -35.2 and -35.8
+   * - lane-merge cells padded by 8 sites a side
+     - 4,619 and 2,707
+     - -89.4 and -11,972
+   * - padded by 16 sites
+     - 13,469 and 9,779
+     - -374.8 and -481,771
+   * - lane merge in an 80 um middle band with the write-bus registers
+     - 20,889 and 11,524
+     - -162.6 and -22,690
+   * - M5 and M6 capacity halved in the two strips, global route only
+     - 266,704 and 205,410 (against the reduced capacity)
+     - +3.2 and 0
+
+The wires follow the cells, grow longer, and crowd the write-bus repeaters, while the fullest rows stay at 55 to 68%.
+Halving M5 and M6 in the strips brought them to 35 to 45% with setup met after repair, but the demand cannot leave the strips, so global routing reports a large overflow; a detailed route of that trial is the next run to make.
 
 What is open:
 

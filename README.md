@@ -32,7 +32,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | admission drops only above 90% occupancy | plan's placement bound | first bank drop at 97.5% with even filling, 97.6% with bursts in 12 of 24 and 24 of 48 slots | bench `even_fill`, `burst_period` (df89640) | met |
 | no control output unknown after reset | four-state simulation | none unknown in 982 cycles | `make reset_check` | met |
 | line and branch coverage | 90% | partition 100% and 100%; top 99.4% and 99.4% | partition sign-off; top coverage check | met |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 25 and 17 (8ed88b0); top 26 and 18 (c87e6a1) | sign-off mutant check | top met, partition open |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 17 (1510616); top 26 and 18 (c87e6a1) | sign-off mutant check | met |
 
 The SRAM views have a typical corner only, so every figure that includes an SRAM arc is an estimate.
 What is open stands in `signoff/pending`.
