@@ -121,14 +121,14 @@ A dash means the stage did not measure the figure.
    * - partition, whole sign-off run
      - 8ed88b0
      - sbuf_slice
-     - sign-off (OPEN on mutants)
+     - sign-off (OPEN on mutants, 25 of 30)
      - +0.7
      - 0
      - +6.7
      - 0
      - 0
      - 5,357
-     - ``signoff/sbuf_slice_8ed88b0.txt``
+     - ``mutants.rst``
    * - second review cases on the bench
      - d1f7b0e
      - both
@@ -184,3 +184,14 @@ A dash means the stage did not measure the figure.
      - 887,339
      - -
      - ``top_route.rst``
+   * - partition, whole sign-off run
+     - 0a87f9e
+     - sbuf_slice
+     - sign-off (PASS)
+     - +0.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,357
+     - ``signoff/sbuf_slice_0a87f9e.txt``

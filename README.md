@@ -7,7 +7,7 @@ The top level `sbuf_top` holds the stamper, the pipelined placement unit, the sp
 ![The partition sbuf_slice after routing](runs/pictures/sbuf_slice_final.png)
 
 The design is **not signed off**.
-The partition has been routed to GDS, and its whole sign-off run passes every check but mutants (25 of 30 caught, against 26).
+The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run at commit 0a87f9e gives SIGNOFF PASS (`runs/signoff/sbuf_slice_0a87f9e.txt`).
 The top has its designed clock tree and meets timing after it, but it does not route: the 140 um spine of the specification's floorplan has too few east-west tracks below M7 for the buses and lanes (`runs/top_route.rst`).
 So the top has no GDS and no sign-off run yet, and the RTL is not frozen.
 
@@ -17,7 +17,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +42.6 ps after the clock tree, -287.5 ps after global routing | partition sign-off (8ed88b0); top clock tree and global route (e066294) | partition met, top open |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +42.6 ps after the clock tree, -287.5 ps after global routing | partition sign-off (0a87f9e); top clock tree and global route (e066294) | partition met, top open |
 | hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.0 ps after the clock tree | as above | partition met, top open |
 | ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers, 10 to 14 ps skew | partition sign-off; top clock tree | top not timed on a routed layout |
 | scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its netlist after the clock tree | partition sign-off; `make scan_shift scan_shift_top` | partition met, top open until routed |
@@ -26,13 +26,13 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
 | top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers; does not route | top global and trial detailed routes | open |
 | SLVT share | at most 32% per level | partition 16.2%, top 0.0% (placed) | `make vt_share` | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top estimate 0.63% | partition sign-off (8ed88b0); top IR estimate | partition met, top estimate only |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top estimate 0.63% | partition sign-off (0a87f9e); top IR estimate | partition met, top estimate only |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
 | admission drops only above 90% occupancy | plan's placement bound | first bank drop at 97.5% with even filling, 97.6% with bursts in 12 of 24 and 24 of 48 slots | bench `even_fill`, `burst_period` (df89640) | met |
 | no control output unknown after reset | four-state simulation | none unknown in 982 cycles | `make reset_check` | met |
 | line and branch coverage | 90% | partition 100% and 100%; top 99.4% and 99.4% | partition sign-off; top coverage check | met |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 17 (1510616); top 26 and 18 (c87e6a1) | sign-off mutant check | met |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 17 (0a87f9e); top 26 and 18 (1510616) | sign-off mutant check | met |
 
 The SRAM views have a typical corner only, so every figure that includes an SRAM arc is an estimate.
 What is open stands in `signoff/pending`.
