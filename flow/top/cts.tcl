@@ -127,9 +127,9 @@ estimate_parasitics -placement
 # Each tap's tree is balanced against its own two partitions, but the
 # columns hold from about a hundred to over three thousand of the top's
 # registers, so the trees below the taps differ in depth. A quicker tap
-# gets buffers ahead of its tap buffer, one at a time, until the mean
-# clock arrival at every column's registers is within 8 ps, or 0.6 of one
-# buffer's delay, of the latest column's at the slow corner.
+# gets buffers ahead of its tap buffer, one at a time, while that narrows
+# the spread of the columns' mean clock arrivals at the slow corner, down
+# to 8 ps.
 proc tap_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -177,8 +177,15 @@ while {$padding < 40} {
     set step [expr {[lindex $means $last] - $before}]
   }
   set deficit [expr {$latest - [lindex $means $quickest]}]
-  if {$deficit < max(8.0, 0.6 * $step)} {
+  if {$deficit < 8.0} {
     break
+  }
+  # One more buffer must narrow the spread, or the taps leapfrog.
+  if {$step > 0.0} {
+    set trial [lreplace $means $quickest $quickest [expr {[lindex $means $quickest] + $step}]]
+    if {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial] >= $deficit} {
+      break
+    }
   }
   set tap [$block findInst clock_tap_$quickest]
   set input [$tap findITerm A]
@@ -198,6 +205,53 @@ while {$padding < 40} {
   estimate_parasitics -placement
 }
 puts "cts: $padding buffers even out the taps"
+
+# PARTITION CLOCK PINS
+# Below each tap the tree to the top's registers, which stand over the
+# whole spine, is about 100 ps slower than the partitions' own insertion
+# delay, and the partitions' pins hang near the tap. Each partition's
+# clock pin therefore gets buffers of its own, one at a time, until its
+# registers are clocked within half a buffer's delay of the mean of its
+# column's top registers at the slow corner. The insertion delay is the
+# one of the partition's slow timing view.
+set view [open $slice_views/sbuf_slice_slow.lib]
+regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} [read $view] -> insertion
+close $view
+puts "cts: partition insertion delay [format %.1f $insertion] ps"
+set partition_buffers 0
+dict for {port inst} $slices {
+  set column [expr {$port % 4}]
+  set pin [$inst findITerm core_clk]
+  set target [mean_arrival [lindex $tap_pins $column]]
+  set step 0.0
+  set chain 0
+  while {$chain < 12} {
+    set arrival [expr {[mean_arrival [list [get_pins [$inst getName]/core_clk]]] + $insertion}]
+    if {$chain == 1} {
+      set step [expr {$arrival - $before}]
+    }
+    set deficit [expr {$target - $arrival}]
+    if {$deficit < max(4.0, 0.5 * $step)} {
+      break
+    }
+    set source [$pin getNet]
+    set buffer [odb::dbInst_create $block $delay_buffer clock_${port}_delay_$chain]
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x [expr {$port < 4 ? $y - [um 3.0] : $y + [um 2.0]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    $pin disconnect
+    set net [odb::dbNet_create $block clock_${port}_delay_${chain}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set before $arrival
+    incr chain
+    incr partition_buffers
+    estimate_parasitics -placement
+  }
+  puts "cts: u_slice$port [format %.1f $arrival] ps against [format %.1f $target] ps, $chain buffers"
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement

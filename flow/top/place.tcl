@@ -139,6 +139,236 @@ foreach margin $margins {
   odb::dbBlockage_destroy $margin
 }
 
+# BIT ROWS
+# Each bit of a read lane and of a write bus gets a row of its own across
+# the spine, and every top cell on its path (lane merge gates, lane and
+# write-bus registers) moves to that row, keeping its x. Each bit's pins
+# have their own M3 or M5 track in every column, so its drops run straight
+# from the pins to its row, and its trunk runs along the row. Left to the
+# placer, these cells crowded two strips, and the trunks with them.
+# A north pin's drop runs down to its row and a south pin's up, and the
+# north and south copies of a pin share one track, so the rows of north
+# partitions' own buses and lanes lie in the upper half of the spine.
+proc is_block {inst} {
+  return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+}
+
+proc is_flop {inst} {
+  return [string match *DF* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Cells from a lane input pin back to the partitions' lane outputs.
+proc lane_bit_cells {iterm} {
+  set cells {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set inst [driver_of $net]
+    if {$inst eq "" || [is_block $inst] || [dict exists $cells $inst]} {
+      continue
+    }
+    dict set cells $inst 1
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || ([is_flop $inst] && [[$input getMTerm] getName] ne "D")} {
+        continue
+      }
+      lappend nets [$input getNet]
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Cells from a partition's write-bus output to the partitions' inputs.
+proc bus_bit_cells {iterm} {
+  set cells {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [is_block $inst] || [dict exists $cells $inst]} {
+        continue
+      }
+      if {[is_flop $inst] && [[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      dict set cells $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+set row_margin 4.0
+set bits 1024
+set row_step [expr {($spine_y1 - $spine_y0 - 2 * $row_margin) / $bits}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+proc bit_row_y {index offset} {
+  set y [expr {$::spine_y0 + $::row_margin + ($index + $offset) * $::row_step}]
+  return [expr {int(round(floor($y / $::row_height) * $::row_height * $::dbu))}]
+}
+
+# The x of the partition pins that a register's bit comes from and goes to,
+# through gates but not through other registers.
+proc pin_span_x {flop} {
+  set xs {}
+  set nets [list [[$flop findITerm D] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    set inst [driver_of $net]
+    if {$inst eq "" || [is_flop $inst]} {
+      continue
+    }
+    if {[is_block $inst]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          lappend xs [lindex [$iterm getAvgXY] 1]
+        }
+      }
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+  set nets {}
+  foreach output [$flop getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [is_flop $inst]} {
+        continue
+      }
+      if {[is_block $inst]} {
+        lappend xs [lindex [$load getAvgXY] 1]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $xs
+}
+
+# A register on a bit's path splits its two hops evenly: it stands midway
+# between the farthest partition pins before and after it.
+proc place_in_row {cell y} {
+  set x [lindex [$cell getLocation] 0]
+  if {[is_flop $cell]} {
+    set xs [pin_span_x $cell]
+    if {[llength $xs] > 0} {
+      set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    }
+  }
+  $cell setLocation $x $y
+}
+
+# The gates and buffers of a bit then move along its row to the median x
+# of the cells and pins that they connect to, a few rounds, so that no
+# inverter or buffer is left where the placer had it, away from the path.
+proc neighbour_x {cell} {
+  set xs {}
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $cell} {
+        continue
+      }
+      if {[is_block $inst]} {
+        lappend xs [lindex [$other getAvgXY] 1]
+      } else {
+        lappend xs [lindex [$inst getLocation] 0]
+      }
+    }
+  }
+  return [lsort -real $xs]
+}
+
+proc median {values} {
+  set count [llength $values]
+  set half [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $values $half]
+  }
+  return [expr {([lindex $values [expr {$half - 1}]] + [lindex $values $half]) / 2.0}]
+}
+
+proc straighten {cells} {
+  for {set round 0} {$round < 6} {incr round} {
+    foreach cell $cells {
+      if {[is_flop $cell]} {
+        continue
+      }
+      set xs [neighbour_x $cell]
+      if {[llength $xs] > 0} {
+        $cell setLocation [expr {round([median $xs])}] [lindex [$cell getLocation] 1]
+      }
+    }
+  }
+}
+
+set moved 0
+foreach {port inst} [partitions] {
+  set half_row [expr {$port < 4 ? $port + 4 : $port - 4}]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    set index [expr {$half_row * 128 + $bit}]
+    set lane_y [bit_row_y $index 0.25]
+    set cells [lane_bit_cells [$inst findITerm "spine_lane_in\[$bit\]"]]
+    foreach cell $cells {
+      place_in_row $cell $lane_y
+      incr moved
+    }
+    straighten $cells
+    set bus_y [bit_row_y $index 0.75]
+    set cells [bus_bit_cells [$inst findITerm "spine_wbus\[$bit\]"]]
+    foreach cell $cells {
+      place_in_row $cell $bus_y
+      incr moved
+    }
+    straighten $cells
+  }
+}
+puts "place: $moved lane and write-bus cells moved to their bit rows"
+
+# The edge bands have spread the other logic, and the bit rows cross them,
+# so they turn soft for the legalizer.
+foreach band $edge_bands {
+  $band setSoft
+}
+
 # SCAN CHAINS BY LOCATION
 # The top's own chains are the scan ports that reach no partition: all but
 # the last on core_clk, the last on ring_clk, so that no chain mixes clocks.
@@ -329,12 +559,7 @@ set_dont_touch spare_tie_low
 global_connect
 
 # DETAILED PLACEMENT
-# The edge bands hold taps, so they turn soft before the check. Later
-# stages may then put a few cells there.
 detailed_placement
-foreach band $edge_bands {
-  $band setSoft
-}
 check_placement -verbose
 
 # The reserve is closed again to later placement, and left open to the
