@@ -204,7 +204,7 @@ The specification's reason (at most two picks in flight) then reads three earlie
 We also checked, with no fault found:
 
 - The in-flight window. At the reduced size the oldest booking that a query can miss was picked 6 cycles before the merge, and a 5-cycle table fails (placement variant 1). At full size a booking can also wait up to 3 cycles in the write queue, which takes the window to 9 cycles before the merge, so the 12 cycles of the specification leave 3.
-- The write queue. A pair whose two picks fall in one partition puts two bookings in its queue at once, and a one-entry queue overflows (placement variant 5). With eight ports the worst case we found by hand is an empty buffer, the rotation start on the third bank of a partition, ports 4 to 7 in slot s and all eight ports in slot s + 1 to distinct outputs. That partition receives 2, 2, 2, 1 and 1 bookings in five consecutive cycles, its queue holds 4 entries at the start of a cycle, and the last booking is written in P + 5. Both limits of the specification are met with no margin.
+- The write queue. A pair whose two picks fall in one partition puts two bookings in its queue at once, and a one-entry queue overflows (placement variant 5). With eight ports we first took as the worst case an empty buffer, the rotation start on the third bank of a partition, ports 4 to 7 in slot s and all eight ports in slot s + 1 to distinct outputs. A probe of the RTL later showed that this case holds at most 2 bookings in any partition's queue, because at three banks no partition takes more than 4 bookings in 4 cycles. The two copies' waits can alternate, so the queue is not bounded by counting bookings, and a case of six cells on one partition's banks, followed by a batch whose pairs all ask for their departure slot, holds 4 bookings while a fifth enters. The bench runs that case at every rotation start. We have no proof of the deepest occupancy, and the window of 12 cycles above assumes a wait of at most 3 cycles in the queue, which this case was not measured against.
 - The stale-flag horizon. With one flag per slot, an output filled to a cap equal to the map depth keeps every booking visible. With one flag per word of four slots and a 16-slot map, a booking for slot 24 is written in cycle 48 into the word of slots 8 to 11, whose flag is set in the same cycle as slot 11 passes, and the booking is hidden 12 slots before its read (horizon variant 3). This is the failure of the design review's DR2 at reduced size.
 - Latency. With L = 5 a read request is due before the descriptor of the last iteration is appended (placement variant 6).
 

@@ -249,7 +249,8 @@ A read and a write of one word of one copy in the same cycle would return undefi
 Only when both heads would write the word that a query reads does one copy wait a cycle (the one ahead, or copy 1 when both are level).
 A booking stays in the queue until both copies hold it, and a query answer ORs in the queued bookings of its slot.
 A queued first booking of a stale slot also masks that slot's bits in the map.
-The worst case is eight bookings in four cycles, which leaves five in the queue.
+A partition takes at most two bookings a cycle, but the waits of the two copies can alternate, so that copy 1 writes only every other cycle, and counting alone gives no bound on the queue.
+The deepest case we have found holds four bookings while a fifth enters, and the assertions on the queue's room fire if it ever overflows.
 One stale flag per slot (1,024 flip-flops) is set in the first cycle of slot x + 1 for slot x, and masks that slot out of query answers.
 The first booking into a stale slot writes all four bits of the slot, its own set and the others cleared, and clears the flag.
 Departure slots therefore may lie up to 1,023 slots ahead, and the 1,024-cell output cap is the limit that binds.

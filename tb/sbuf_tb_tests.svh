@@ -555,6 +555,9 @@
   // departure slot minus batch slot
   localparam int narrow_leads [4][PORTS] = '{'{8, 8, 8, 9, 8, 9, 10, 11}, '{9, 8, 8, 8, 9, 9, 10, 9},
                                             '{9, 10, 10, 9, 10, 9, 10, 10}, '{10, 10, 8, 11, 10, 8, 8, 9}};
+  localparam int peak_outputs [5] = '{0, 1, 2, 2, 3};    // ports 0 to 4 in the third slot of the queue peak
+  localparam int peak_leads [5] = '{10, 10, 9, 10, 8};   // their departure slots minus batch slot
+  localparam int peak_ports [3] = '{0, 1, 3};
 
   function automatic void case_cell(string name, int p, longint slot, int phase, int dest, longint depart);
     script_cell(p, slot, phase, dest);
@@ -638,7 +641,7 @@
     sweep_cells = 0;
 
     // Each step runs three cases 11 or 12 slots apart, without waiting for their cells to leave, because no later
-    // case books a departure slot of an earlier one. A step of 35 slots moves the start by 11 banks, so 24 steps
+    // case books a departure slot of an earlier one. A step of 59 slots moves the start by 11 banks, so 24 steps
     // take every case to every start.
     for (int step = 0; step < BANK_COUNT; step++) begin
       k = (11 * step) % BANK_COUNT;
@@ -665,12 +668,26 @@
       case_cell("window edge", 7, s + 2, 3 - step % 4, a, s + 10);
       wait_script();
 
-      // write-queue peak: ports 4 to 7 in slot s and all eight ports in slot s + 1, to distinct outputs
+      // Booking queue peak: ports 2, 4 and 6 of slot s + 3 put three cells of slot s + 13 on the three banks of one
+      // partition, and ports 0, 1 and 3 of slot s + 4, whose batch starts on that partition's third bank, add three
+      // more. Every pair of slot s + 5 asks for slot s + 13 while those bookings wait, so the two map copies hold
+      // back in turn and the queue holds four bookings while a fifth enters. This needs slot s to start on the third
+      // bank of a partition, as 8 of the 24 steps do. The cell of port 5 in slot s, which leaves in slot s + 13, lies
+      // on the bank where slot s + 3 starts, 21 cells on, so the cells of that slot take the three banks above it.
       align_case((k + 23) % BANK_COUNT, s);
-      for (int p = 4; p < PORTS; p++)
-        case_cell("write queue peak", p, s, (p + step) % 4, (p + step) % PORTS, s + 8);
       for (int p = 0; p < PORTS; p++)
-        case_cell("write queue peak", p, s + 1, (p + step) % 4, (p + 2 * step + 1) % PORTS, s + 9);
+        case_cell("booking queue peak", p, s, (p + step) % 4, (7 + step) % PORTS, s + 8 + p);
+      for (int p = 0; p < PORTS; p++)
+        case_cell("booking queue peak", p, s + 1, (p + step) % 4, (p / 3 + step) % PORTS, s + 9 + p % 3);
+      for (int p = 0; p < 5; p++)
+        case_cell("booking queue peak", p, s + 2, (p + step) % 4, (peak_outputs[p] + step) % PORTS,
+                  s + 2 + peak_leads[p]);
+      for (int j = 0; j < 3; j++) begin
+        case_cell("booking queue peak", 2 * j + 2, s + 3, (2 * j + 2 + step) % 4, (j + step) % PORTS, s + 13);
+        case_cell("booking queue peak", peak_ports[j], s + 4, (peak_ports[j] + step) % 4, (j + step) % PORTS, s + 14);
+      end
+      for (int j = 0; j < 4; j++)
+        case_cell("booking queue peak", 2 * j, s + 5, (2 * j + step) % 4, (j + 3 + step) % PORTS, s + 13);
       wait_script();
     end
     wait_slots(LATENCY_SLOTS + 4);
