@@ -40,7 +40,7 @@ check_floorplan_fault: $(SLICE)/place_global.odb
 OWN_OUT := build/own_checks
 
 OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
-  vt_share vt_share_fault flat_timing flat_timing_fault
+  scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault
 
 # The routed top, as the top's layout leaves it.
 TOP_FINAL ?= $(TOP_BUILD)/final.odb
@@ -95,6 +95,28 @@ scan_shift_top_fault: $(SLICE)/final.odb $(TOP_FINAL)
 	! $(scan_shift_top_env) NETLIST=$(OWN_OUT)/scan_top_fault/swapped.v OUT_DIR=$(OWN_OUT)/scan_top_fault scripts/scan_shift.sh
 	grep '^FAIL  chain 33 ' $(OWN_OUT)/scan_top_fault/run.log
 	grep '^SCAN SHIFT FAIL 1 of 36 chains' $(OWN_OUT)/scan_top_fault/run.log
+
+# Every path from the scan inputs of the routed top, through the partitions'
+# netlists, ends on a scan flop's scan input or on a scan output, every scan
+# enable is held at 0 by scan_en at 0, and no chain mixes clocks. The fault
+# run takes a copy of the top's netlist whose first scan flop has scan_in[33]
+# on its data pin and its own data net on its scan enable.
+scan_ports: $(SLICE)/final.odb $(TOP_FINAL)
+	mkdir -p $(OWN_OUT)
+	python3 scripts/scan_ports.py $(TOP_FINAL_NETLIST) $(SLICE)/final.v > $(OWN_OUT)/scan_ports.log 2>&1 \
+	  || { cat $(OWN_OUT)/scan_ports.log; exit 1; }
+	grep -E '^(pass|SCAN PORTS)' $(OWN_OUT)/scan_ports.log
+
+scan_ports_fault: $(SLICE)/final.odb $(TOP_FINAL)
+	mkdir -p $(OWN_OUT)/scan_ports_fault
+	awk '/^ SDFH/ && !done { inside = 1 } \
+	  inside && match($$0, /\.D\([^)]*\)/) { data = substr($$0, RSTART + 3, RLENGTH - 4); sub(/\.D\([^)]*\)/, ".D(scan_in[33])") } \
+	  inside && data != "" && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(" data ")") } \
+	  inside && /\);$$/ { inside = 0; done = 1 } { print }' $(TOP_FINAL_NETLIST) > $(OWN_OUT)/scan_ports_fault/top.v
+	! cmp -s $(TOP_FINAL_NETLIST) $(OWN_OUT)/scan_ports_fault/top.v
+	! python3 scripts/scan_ports.py $(OWN_OUT)/scan_ports_fault/top.v $(SLICE)/final.v > $(OWN_OUT)/scan_ports_fault/run.log 2>&1
+	grep '^FAIL  scan_in\[33\] reaches other pins than scan inputs: .*/D (SDFH' $(OWN_OUT)/scan_ports_fault/run.log
+	grep '^FAIL  .*/SE is driven by ' $(OWN_OUT)/scan_ports_fault/run.log
 
 # The bench's beat-gap case must fire the ingress assertion on consecutive
 # beats, and a copy of the RTL whose assertion can never fail must not.

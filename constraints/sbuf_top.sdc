@@ -87,6 +87,18 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 }
 
+# In shift the scan enable holds every flop on its scan input, and no chain
+# mixes the two clocks, so no path between them is captured. The core tree
+# is 600 to 800 ps deeper than the ring tree, and hold across it would only
+# add buffers on paths that capture nothing, so shift keeps the functional
+# bound and drops hold, as in functional mode.
+if {$mode eq "shift"} {
+  set_max_delay 888.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_max_delay 888.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}
+
 # RESETS
 # Both resets are asynchronous outside and reach only their two-stage
 # synchronizers. The bound keeps the wire to them within one core cycle,
@@ -103,10 +115,39 @@ set_false_path -hold -from $resets
 
 # SCAN
 set test_in [get_ports {scan_en test_mode scan_in*}]
+# The top's last chain is stitched on ring_clk, and in every mode its
+# ports are timed against ring_clk (RING CHAIN below), so that the layout
+# repairs their hold. An input delay that counts from a reference pin
+# can't be replaced, so its scan input is left out of the core_clk delays.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set ring_scan_in "scan_in\[$ring_chain\]"
+set ring_scan_out "scan_out\[$ring_chain\]"
+set test_in [get_ports [lsearch -all -inline -not -exact [lmap port $test_in {get_full_name $port}] $ring_scan_in]]
 set_input_delay {*}$core_outside -max 400.0 $test_in
 set_input_delay {*}$core_outside -min 0.0 $test_in
 set_output_delay {*}$core_outside -max 400.0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
+# RING CHAIN
+# The tester shifts the last chain on ring_clk. Its output delays replace
+# the core_clk ones above.
+set_input_delay {*}$ring_outside -max 400.0 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_outside -max 400.0 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports $ring_scan_out]
+
+# SCAN IN THE FUNCTIONAL MODE
+# The scan inputs reach nothing but the scan flops' SI pins, whose checks
+# the library keeps whatever SE is, and the scan enable held low keeps
+# every flop on its D pin, so no scan input is ever captured. The scan
+# outputs carry only the chains' last flops, and the test ports are used
+# in shift alone. Setup on both is left out, and hold is kept as on any
+# clocked port. The own check scan_ports proves the structure on the top's
+# and the partition's netlists.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # SCAN IN THE LAYOUT MODE
 # The layout times one mode with the scan enable free. Shift runs at
