@@ -21,11 +21,15 @@ set slice_h [expr {[$master getHeight] / double($dbu)}]
 
 # DIE
 # Two rows of four partitions face a central spine, which carries the
-# 2,048 bus bits and the top's own logic. The spine takes the plan's upper
-# height, which leaves the most horizontal tracks on M4 and M6 for them.
+# 2,048 bus bits and the top's own logic. At 140 um the spine routed
+# globally with M4 and M6 at 47% and 59%, but the detailed router left
+# 437,502 violations over its whole height, on M4, M6 and the repeaters'
+# vias. 181.15 um gives M4 and M6 29% more tracks, and puts the partitions'
+# spine edges just below lines of the global router's grid, which their
+# pin access needs.
 set margin 10.0
 set channel 10.0
-set spine 140.0
+set spine 181.15
 set site_w 0.054
 set row_h 0.270
 set column_step [expr {$slice_w + $channel}]

@@ -22,6 +22,17 @@ route_clock_trunk [get_nets clock_*_net]
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The global routes put the columns' clocks up to 70 ps apart where the
+# placement estimates had them within 8 ps, so the taps and the partitions'
+# clock pins are balanced again, and the new buffers routed.
+balance_taps route_global
+balance_partition_pins route_global
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+
 # The routed tree moves the mean clock arrival, which the port budgets
 # count from, so the constraints are read again.
 read_constraints
