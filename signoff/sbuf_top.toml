@@ -111,25 +111,25 @@ reason = "scan flip-flops replace the plain ones after the floorplan and are sti
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_front.request"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the front end's request reaches the ring master through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_front.access_write", "u_ring_front.access_addr", "u_ring_front.access_data"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the access is held while the request is high and taken once the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_master.ack", "u_ring_master.busy"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the acknowledge and the busy flag reach the front end through two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_master.result"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the result is held while the acknowledge is high and taken once the synchronized acknowledge is seen"
 
 # RESETS
