@@ -4,6 +4,7 @@ Design review
 The plan was reviewed once before design work, from the requirements and the plan alone, by three reviews that each hunted one kind of failure: ordinary operation, limits and mode changes, and budgets.
 Each finding below gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it.
 A second review of the plan, again from the requirements and the plan alone, worked five more cases through it (DR9 to DR13). Each of them held for the plan, which left the behaviour open or took the other reading.
+The spine's change from 140 to 181.15 um, made after the 140 um spine failed detailed routing, was reviewed the same way (DR14 to DR16).
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +80,18 @@ A second review of the plan, again from the requirements and the plan alone, wor
      - medium
      - The start bank advances by the number of cells placed in each batch, so the filling does not depend on when bursts arrive.
      - Bench run ``test=burst_period``: bursts in 12 of every 24 slots and 24 of every 48, first bank drop at 90% of 3,072 cells or more.
+   * - DR14
+     - The read request crosses the spine in one hop with no register in the top. From ``u_slice0`` to a bank in ``u_slice7`` it runs about 870 um along the spine and 181 um across it, 41 um more than at 140 um, which costs 25 to 33 ps against the 633 ps of the spine budget, and an estimate from the lanes' earlier placed timing puts it 17 to 24 ps short.
+     - high
+     - Kept as one hop while routed timing meets it. Should it miss, the read request gets a register at mid-spine and is sent one cycle earlier, which the latency L of 8 slots allows.
+     - Global and detailed routing of the top: the worst read-request path in ``runs/top_route.rst``.
+   * - DR15
+     - A bit cannot have a routing track of its own: a write bus's source net and its near copy's output net, and a lane's column feeds and its output, overlap along the spine, so a bit needs two or three tracks, and at the worst cross-section the lanes take about 58% of M6 at 181.15 um (71% at 140 um).
+     - medium
+     - The bits get a y of their own for their cells, not a track, and the specification's Floorplan section says so and gives the track share.
+     - Detailed routing of the top (``runs/top_route.rst``).
+   * - DR16
+     - The specification still gave the 140 um spine and a 415 um die, and the flow's note on the spine edges and the global router's grid was not derived anywhere.
+     - low
+     - The Floorplan section gives the new die and derives the spine's height from its tracks.
+     - Documents only.

@@ -7,7 +7,7 @@ The ports, protocols and registers are in the interface note (mitre-sbuf interfa
 Block and pins
 --------------
 
-``sbuf_top`` is 1,170.0 x 415.0 um and is routed on M1 to M7.
+``sbuf_top`` is 1,170.0 x 456.0 um and is routed on M1 to M7.
 Ports 0 to 3 lie on the north edge and ports 4 to 7 on the south edge, each straight out from the pins of its partition, with the egress pins at the east end of the partition's span.
 The ring, clocks, resets and test ports lie on the west edge.
 A 40 x 40 um keep-out at the middle of the east edge is left for the chip's process and thermal monitor, and the block has no shape there on any layer.

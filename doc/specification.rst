@@ -361,7 +361,14 @@ The remaining 139 um holds four columns of small macros: the map pair low beside
 Every macro bottom lies on the M4 track grid and every pin edge on an M5 track.
 The partition routes on M1 to M6, supply included, with its supply pins on M6.
 
-The top is 1,170.0 by 415.0 um: two mirrored rows of four partitions (north R0, south MX) on a 140 um spine, with 10 um channels and 10 um margins.
+The top is 1,170.0 by 456.0 um: two mirrored rows of four partitions (north R0, south MX) on a 181.15 um spine, with 10 um channels and 10 um margins.
+The spine's height is set by its east-west tracks.
+At every cross-section about 1,024 write-bus bits, 1,024 to 1,280 lane bits and 300 control bits run east and west on M4 and M6, each repeated every 30 to 60 um with a via stack from M1, and a bit whose nets overlap along the spine takes two or three tracks.
+At the plan's 140 um the lanes took about 71% of M6 at the worst cross-section, and the detailed router left 437,502 violations over the whole spine.
+181.15 um brings that to about 58%.
+An earlier trial at 180 um failed on pin access at the north partitions' spine edge, and 181.15 um did not.
+Every bit of a read lane and of a write bus has a y of its own across the spine, 0.18 um apart.
+The top's cells on its path (lane merge gates, lane and write-bus registers and their buffers) stand at that y, the registers midway between the partition pins before and after them, so that the bit's drops run straight on its pins' own M3 or M5 tracks and its trunk along that y.
 Ports 0 to 3 lie on the north edge and 4 to 7 on the south edge, straight out from their partitions' pins.
 The ring, clocks, resets and test ports lie on the west edge.
 A 40 x 40 um keep-out at the middle of the east edge blocks placement and every routing layer.
