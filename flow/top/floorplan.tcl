@@ -24,9 +24,8 @@ set slice_h [expr {[$master getHeight] / double($dbu)}]
 # 2,048 bus bits and the top's own logic. At 140 um the spine routed
 # globally with M4 and M6 at 47% and 59%, but the detailed router left
 # 437,502 violations over its whole height, on M4, M6 and the repeaters'
-# vias. 181.15 um gives M4 and M6 29% more tracks, and puts the partitions'
-# spine edges just below lines of the global router's grid, which their
-# pin access needs.
+# vias. 181.15 um gives M4 and M6 29% more tracks. A trial at 180 um had
+# failed on pin access at the north partitions' spine edge.
 set margin 10.0
 set channel 10.0
 set spine 181.15
@@ -189,9 +188,11 @@ foreach bterm [$block getBTerms] {
   incr aligned
 }
 
-# Ring, clocks, resets and test ports enter at the spine's west end.
+# Ring, clocks, resets and test ports enter at the spine's west end, on
+# M4. On M6 the router left 27 shorts and spacing faults between these
+# pins and the supply straps that end at the west edge.
 set_io_pin_constraint -pin_names $west_ports -region "left:[expr {$spine_y0 + 2}]-[expr {$spine_y1 - 2}]"
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 puts "floorplan: $aligned cell bus ports aligned to their partitions, [llength $west_ports] on the west edge"
 
 # AREA

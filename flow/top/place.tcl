@@ -140,9 +140,9 @@ foreach margin $margins {
 }
 
 # BIT ROWS
-# Each bit of a read lane and of a write bus gets a row of its own across
-# the spine, and every top cell on its path (lane merge gates, lane and
-# write-bus registers) moves to that row, keeping its x. Each bit's pins
+# Each bit of a read lane and of a write bus gets a y of its own across
+# the spine, 0.18 um apart, and every top cell on its path (lane merge
+# gates, lane and write-bus registers) moves to that y, keeping its x. Each bit's pins
 # have their own M3 or M5 track in every column, so its drops run straight
 # from the pins to its row, and its trunk runs along the row. Left to the
 # placer, these cells crowded two strips, and the trunks with them.
