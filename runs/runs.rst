@@ -195,3 +195,25 @@ A dash means the stage did not measure the figure.
      - 0
      - 5,357
      - ``signoff/sbuf_slice_0a87f9e.txt``
+   * - top, bit rows on the 140 um spine (trial detailed route)
+     - 1533b83
+     - sbuf_top
+     - detailed route (failed)
+     - -59.7
+     - -857
+     - +9.1
+     - 2,725
+     - 437,502
+     - -
+     - ``top_route.rst``
+   * - top, 181.15 um spine, first detailed route
+     - fe044d5
+     - sbuf_top
+     - detailed route, 27 markers at west ports
+     - +5.1 (router's extraction)
+     - 0
+     - +0.7
+     - 0
+     - 27
+     - -
+     - ``top_route.rst``

@@ -1,8 +1,10 @@
 Top clock tree and routing
 ==========================
 
-The top was taken from placement through its clock tree and global routing with the flow of e066294 (``make top_route``), at SS and FF with the partition's views from its routed database.
-It meets timing after the clock tree and misses it after global routing, and it does not route in detail, so there is no routed database, GDS or sign-off run of the top yet.
+The top was first taken from placement through its clock tree and global routing with the flow of e066294 (``make top_route``), at SS and FF with the partition's views from its routed database.
+It met timing after the clock tree, missed it after global routing, and did not route in detail.
+The sections up to "What was open" record those runs.
+The last section, "Bit rows and a 181 um spine", records the runs that routed it.
 
 Clock tree
 ----------
@@ -166,10 +168,72 @@ Spreading the lane merge's cells did not help, on the 181 um floorplan at global
 The wires follow the cells, grow longer, and crowd the write-bus repeaters, while the fullest rows stay at 55 to 68%.
 Halving M5 and M6 in the strips brought them to 35 to 45% with setup met after repair, but the demand cannot leave the strips, so global routing reports a large overflow; a detailed route of that trial is the next run to make.
 
-What is open:
+What was open then:
 
 - The floorplan of the specification (1,170 x 415 um, a 140 um spine) does not route. The choices are a taller spine with the partitions aligned to the routing grid, fewer wires along the spine, or spreading the lane-merge logic, each of which changes the specification's floorplan or the RTL.
 - The power grid's straps stand 9 nm past the die at the top and bottom edges (1,981 shapes).
 - The GDS merge was tried on a placed DEF only (eight partition instances, the SRAMs as black boxes), and extraction in the finishing stage has not run on a clean route.
 - Flat timing on the global-routed top with estimated wires (``make flat_timing`` run against that database, four sessions of about 11 minutes and 6.4 GB each) puts the partitions' registers 58 to 71 ps before the top's at SS, against the 15 ps that the tree stage reports from the partitions' views, and the hops into the partitions miss setup by up to 207 ps. Hops into the top miss hold by up to 52 ps at FF.
 - In the functional mode the flat timing also times the scan-in paths at the core period and misses them by up to 1,752 ps, and in shift mode the ring to core crossing misses hold by up to 1,058 ps. Both are constraint questions for the top's sign-off modes.
+
+Bit rows and a 181 um spine
+---------------------------
+
+These runs started from a new build of both levels (the partition at the signed-off flow of 0a87f9e, unchanged since) and ran at 8 threads.
+
+The placer had put the lane merge's gates and registers in two strips of the spine, and their trunks crowded M6 there.
+We now give every bit of a read lane and of a write bus a y of its own across the spine, 0.18 um apart, and move every top cell on its path to that y after global placement, keeping its x.
+The bits of the north partitions' own buses and lanes take the upper half, because a north pin's drop runs down to its y and the south copy of the same pin, on the same track, runs up.
+A first run left the edge bands hard for the legalizer, which piled the cells of the outer bits at the bands' inner edges (8,806 cells between 160 and 165 um against about 2,000 in other 5 um bands), so the bands now turn soft once the bits are placed.
+
+That run's global route missed by 330.7 ps before repair, and its worst paths showed two faults that the bit rows had exposed:
+
+- A write-bus register stood midway but drove its inverter 54 to 318 um away, where the placer had left it, so the bit ran east to the inverter and back west. Registers now stand midway between the partition pins before and after them, and the bit's other cells move to the median x of what they connect to.
+- The tap balancing added 40 buffers ahead of the taps: once the four columns' means lay within one buffer's delay of each other, each buffer made another column the latest. It now stops when a buffer would not narrow the spread.
+
+The global routes also put the columns' clocks up to 70 ps apart (partition pins at 678.7 to 749.1 ps) where the placement estimates had them within 8 ps, so the tap and partition-pin balancing runs again after the first global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spine (um)
+     - global route, first pass overflow
+     - setup after global-route repair (ps)
+     - detailed route
+   * - committed flow before (e066294)
+     - 140.11
+     - 14,372 tracks
+     - -287.5
+     - 424,451 violations (trial)
+   * - bit rows, edge bands soft
+     - 140.11
+     - 75 tracks
+     - -256.4
+     - -
+   * - registers midway, gates at the median, tap pads stop
+     - 140.11
+     - 2,725 tracks over the adjusted capacity, all with free tracks
+     - -59.7
+     - 1,170,273 after the first pass, 437,502 when the router gave up (trial, start gate passed by hand)
+   * - clock columns balanced again on global routes
+     - 140.11
+     - 2,515 tracks over the adjusted capacity
+     - -37.4
+     - -
+   * - spine 181.15 um (fe044d5)
+     - 181.15
+     - 14,880 tracks over the adjusted capacity, all with free tracks
+     - -1.9 (start gate passed)
+     - 281,610 after the first pass, 16 to 28 from the sixth; 27 left
+
+At 140 um the detailed router's violations lay over the whole height of the spine, on M4 (144,214), M6 (129,273) and the vias V3 and V5, with M4 at 47% and M6 at 59% of the global router's resources.
+It reported 90,328 nets that met in far more places than its rounds could part.
+Each bit is repeated every 30 to 60 um, and every repeater takes its net down to M1 and back, so the spine's east-west tracks carry many more wire ends and vias than its trunks alone.
+A spine of 181.15 um (die 1,170.0 x 456.0 um) gives 29% more tracks, and M4 and M6 then stood at 37% and 49%.
+An earlier trial at 180 um had failed on pin access at the north partitions' spine edge (above), and this one did not.
+
+The 181.15 um run routed: 281,610 violations after the first pass, 50,217 after the fifth, then 16 to 28 in every later round.
+The 27 that stayed were all between west-edge ports on M6 (scan inputs and outputs, ring data) and the M6 supply straps that end at the die's west edge, so those ports now lie on M4 alone.
+After repair on extracted wires the router's timing gave +5.05 ps setup and +0.66 ps hold, and the finishing stage refused to extract a layout with 8 shorts (RCX-0577), so that run has no SPEF or GDS.
+
