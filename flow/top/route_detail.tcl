@@ -33,6 +33,7 @@ report_worst_slack -min
 keep_port_buffers
 # Repair on the routed top is for timing alone: slew and load limits took
 # more rounds than a run allows, and are left to the sign-off's report.
+source $::env(TOP_ROUTE_REPAIR)
 repair_routed_top $rules $setup_margin $hold_margin $route_options
 
 # CHECKS

@@ -7,11 +7,13 @@ TOP_NETLIST ?= $(TOP)/synth.v
 SLICE_VIEWS ?= $(SLICE)/views
 TOP_PLACE_HOOK ?= tools/top_place.tcl
 TOP_HOOKS ?= tools/top_hooks.tcl
+TOP_ROUTE_REPAIR ?= tools/top_route_repair.tcl
 TOP_SDC ?= constraints/sbuf_top.sdc
 TOP_FLOW_COMMON := flow/setup.tcl flow/top/setup.tcl $(TOP_SDC) $(LAYOUT_HOOKS) $(TOP_HOOKS) \
   $(SLICE_VIEWS)/sbuf_slice.lef $(SLICE_VIEWS)/sbuf_slice_slow.lib
 TOP_ENV := DESIGN=sbuf_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(SLICE_VIEWS) \
-  TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_HOOKS=$(TOP_HOOKS) BUILD_DIR=$(TOP_BUILD)
+  TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_HOOKS=$(TOP_HOOKS) \
+  TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) BUILD_DIR=$(TOP_BUILD)
 
 # $(call top_stage,SCRIPT): runs flow/SCRIPT.tcl and shows the end of its
 # log when it fails.
@@ -94,7 +96,7 @@ $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb flow/top/cts.tcl $(TOP_TREE_COMM
 	$(call stamp)
 $(TOP_BUILD)/route_global.inputs: $(TOP_BUILD)/cts.odb flow/top/route_global.tcl $(TOP_TREE_COMMON) FORCE
 	$(call stamp)
-$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/route_global.odb flow/top/route_detail.tcl $(TOP_TREE_COMMON) FORCE
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/route_global.odb flow/top/route_detail.tcl $(TOP_ROUTE_REPAIR) $(TOP_TREE_COMMON) FORCE
 	$(call stamp)
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb flow/top/finish.tcl $(TOP_TREE_COMMON) FORCE
 	$(call stamp)
