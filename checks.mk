@@ -11,9 +11,10 @@ ci:
 lock:
 	signoff lock
 
-# Bench on the RTL, mutants and the design description of each level.
+# Bench on the RTL, mutants and the design description of each level, and
+# coverage of all the RTL through the top's bench since the RTL freeze.
 function:
-	signoff run signoff/sbuf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/sbuf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/sbuf_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
 
 # Constraints and taps: the partition on its placed DEF, the top on its
@@ -137,10 +138,10 @@ beat_gap_fault:
 vt_share_run = DEF=$(1) $(if $(3),BLOCK_LEF=$(3)) $(call layout_script,scripts/vt_share.tcl) > $(2) 2>&1 \
   || { tail -n 5 $(2); exit 1; }
 
-vt_share: $(SLICE)/final.odb $(TOP_BUILD)/place.odb
+vt_share: $(SLICE)/final.odb $(TOP_FINAL)
 	mkdir -p $(OWN_OUT)
 	$(call vt_share_run,$(SLICE)/final.def,$(OWN_OUT)/vt_share_slice.log)
-	$(call vt_share_run,$(TOP_BUILD)/place.def,$(OWN_OUT)/vt_share_top.log,$(SLICE_VIEWS)/sbuf_slice.lef)
+	$(call vt_share_run,$(TOP_BUILD)/final.def,$(OWN_OUT)/vt_share_top.log,$(SLICE_VIEWS)/sbuf_slice.lef)
 	grep '^pass' $(OWN_OUT)/vt_share_slice.log
 	grep '^pass' $(OWN_OUT)/vt_share_top.log
 

@@ -40,7 +40,7 @@ signoff_step() {
 }
 
 step lock signoff lock
-signoff_step top_function signoff run signoff/sbuf_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+signoff_step top_function signoff run signoff/sbuf_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 signoff_step slice_function signoff run signoff/sbuf_slice.toml --only lock,design,bench --out build/ci/slice_function
 step slice_place_global make place_global
 step top_synthesis make views build/sbuf_top/synth.v
