@@ -2,6 +2,10 @@ Runs
 ====
 
 One row for each run that decided something.
+
+RTL freeze: the RTL of both levels is frozen at d1f7b0e, the last commit that changed ``rtl/``.
+The routed top met setup and hold with it on the router's extraction and in flat timing across both levels, the read request's single hop included (DR14).
+Later RTL changes need a reason from a report, a review or a failing test, and the landing checks measure coverage from here on.
 WNS and TNS are slow-corner setup, hold is the worst over the loaded corners, and area is the cell area without macros, taps and fill.
 A dash means the stage did not measure the figure.
 
@@ -217,3 +221,15 @@ A dash means the stage did not measure the figure.
      - 27
      - -
      - ``top_route.rst``
+   * - top, first clean route
+     - 1942ebf (route stage at 6 threads)
+     - sbuf_top
+     - GDS, sign-off run
+     - +5.4 (router's extraction), +5.9 flat
+     - 0
+     - +8.1 (router's extraction), +7.6 flat
+     - 0
+     - 0
+     - -
+     - ``top_route.rst``
+

@@ -237,3 +237,32 @@ The 181.15 um run routed: 281,610 violations after the first pass, 50,217 after 
 The 27 that stayed were all between west-edge ports on M6 (scan inputs and outputs, ring data) and the M6 supply straps that end at the die's west edge, so those ports now lie on M4 alone.
 After repair on extracted wires the router's timing gave +5.05 ps setup and +0.66 ps hold, and the finishing stage refused to extract a layout with 8 shorts (RCX-0577), so that run has no SPEF or GDS.
 
+With the west-edge ports on M4, the same flow routed clean: 344,954 violations after the first pass, 91,375 after the fifth and none from the sixth on.
+After the detailed route the extracted wires gave -4.43 ps setup and +6.30 ps hold, and the repair on them met setup in its first round.
+Its further rounds then worked on slew and load limits alone: in 28 rounds of 2 to 4 minutes the pins at or over a limit fell from 4,139 to 1,576 while setup stayed at +7.4 ps, and the stage had not ended after an hour, so we stopped it.
+The route stage now repairs timing alone, in at most three rounds, and leaves the limits to the sign-off's electrical report.
+That run, made from the same global route with the route stage at 6 threads where make runs it at 8, ended with no violation, 0 wiring faults, +5.38 ps setup and +8.08 ps hold, and 4,657 pins at or over a limit.
+The detailed router gave the same counts as at 8 threads in every pass that both runs made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the routed top
+     - result
+   * - detailed routing
+     - 0 violations, 0 wiring faults
+   * - setup and hold on the router's extraction
+     - +5.38 ps, +8.08 ps
+   * - flat timing, func SS (``make flat_timing``)
+     - setup +5.9 ps, hold +20.0 ps, 0 failing endpoints
+   * - flat timing, func FF
+     - setup +206.0 ps, hold +7.6 ps, 0 failing endpoints
+   * - clock arrival at SS, flat
+     - top registers 710.2 to 739.7 ps, partitions' registers 736.7 to 777.9 ps, 67.7 ps spread over all 57,488
+   * - scan shift of all 36 chains on the routed netlist (``make scan_shift_top``)
+     - pass, and its fault run fails as it must
+   * - scan inputs reach only scan inputs (``make scan_ports``)
+     - pass, and its fault run fails as it must
+
+The worst spine hop in flat timing is the read lanes into the top at +40.7 ps, and the read request's single hop, which the review of the spine's change expected to miss (DR14), has +90.3 ps.
+

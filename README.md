@@ -4,12 +4,13 @@ mitre-sbuf is the shared-memory cell buffer of eight 100G ports in a 25.6 Tb/s s
 Each 64-byte cell arrives as four 128-bit beats, is stored in one of 24 payload banks spread over eight partitions, and leaves on its output in the slot that an output-queued switch would have used.
 The top level `sbuf_top` holds the stamper, the pipelined placement unit, the spine and the register ring master, around eight copies of one hardened partition, `sbuf_slice`.
 
-![The partition sbuf_slice after routing](runs/pictures/sbuf_slice_final.png)
+![The top sbuf_top after routing, with its M2 to M7 wires](runs/pictures/sbuf_top_final.png)
 
 The design is **not signed off**.
-The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run at commit 0a87f9e gives SIGNOFF PASS (`runs/signoff/sbuf_slice_0a87f9e.txt`).
-The top has its designed clock tree and meets timing after it, but it does not route: the 140 um spine of the specification's floorplan has too few east-west tracks below M7 for the buses and lanes (`runs/top_route.rst`).
-So the top has no GDS and no sign-off run yet, and the RTL is not frozen.
+The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e and again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`).
+The top `sbuf_top` is routed to GDS with the flow of 1942ebf, on a 181.15 um spine (die 1,170.0 x 456.0 um), with no routing violation and +5.4 ps setup and +8.1 ps hold on the router's extraction.
+Its whole sign-off run is recorded in `runs/signoff/sbuf_top_1942ebf.txt`, and what it leaves open stands in `signoff/pending` (`runs/top_route.rst`).
+The RTL is frozen at d1f7b0e (`runs/runs.rst`): later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -17,22 +18,22 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +42.6 ps after the clock tree, -287.5 ps after global routing | partition sign-off (0a87f9e); top clock tree and global route (e066294) | partition met, top open |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.0 ps after the clock tree | as above | partition met, top open |
-| ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers, 10 to 14 ps skew | partition sign-off; top clock tree | top not timed on a routed layout |
-| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its netlist after the clock tree | partition sign-off; `make scan_shift scan_shift_top` | partition met, top open until routed |
-| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget); partition met | partition sign-off | top not timed on a routed layout |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.4 ps on the router's extraction, +5.9 ps flat across both levels in functional mode | partition sign-off (0a87f9e, again on the build of 1942ebf); top route and `make flat_timing` (1942ebf) | partition met; top met by the layout and flat timing, its sign-off run open |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.1 ps on the router's extraction, +7.6 ps flat in functional mode | as above | partition met; top met by the layout and flat timing, its sign-off run open |
+| ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes | partition sign-off; top route (1942ebf) | top sign-off run open |
+| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`) | partition sign-off; `make scan_shift scan_shift_top scan_ports` (1942ebf) | partition met; top met by the own checks, its sign-off run open |
+| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; met by the routed top's layout timing | partition sign-off; top route (1942ebf) | partition met; top sign-off run open |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
-| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers; does not route | top global and trial detailed routes | open |
-| SLVT share | at most 32% per level | partition 16.2%, top 0.0% (placed) | `make vt_share` | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top estimate 0.63% | partition sign-off (0a87f9e); top IR estimate | partition met, top estimate only |
+| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation | top route (1942ebf) | met |
+| SLVT share | at most 32% per level | partition 16.2%; top 0.0% on its placement, not yet counted on its routed layout | `make vt_share` | partition met, top open |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top estimate 0.63% on the 140 um spine's placement | partition sign-off (0a87f9e); top IR estimate | partition met, top estimate only |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
 | admission drops only above 90% occupancy | plan's placement bound | first bank drop at 97.5% with even filling, 97.6% with bursts in 12 of 24 and 24 of 48 slots | bench `even_fill`, `burst_period` (df89640) | met |
 | no control output unknown after reset | four-state simulation | none unknown in 982 cycles | `make reset_check` | met |
 | line and branch coverage | 90% | partition 100% and 100%; top 99.4% and 99.4% | partition sign-off; top coverage check | met |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 17 (0a87f9e); top 26 and 18 (1510616) | sign-off mutant check | met |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 17 (0a87f9e); top 26 and 18 (1510616, again on 1942ebf with the new booking-queue case) | sign-off mutant check | met |
 
 The SRAM views have a typical corner only, so every figure that includes an SRAM arc is an estimate.
 What is open stands in `signoff/pending`.
@@ -64,11 +65,11 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make ci` | the landing checks; this is the project's test command |
 | `make gds views` | the partition from RTL to GDS, with its LEF and per-corner Liberty |
 | `make top` | the top from RTL to placement, with its reports and pictures |
-| `make top_route` | the top's clock tree, global routing and detailed routing, which stops at its start gate today |
+| `make top_route top_gds` | the top's clock tree, global and detailed routing, finishing and GDS |
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
-| `make reset_check beat_gap scan_shift scan_shift_top vt_share flat_timing` | the project's own checks, each with a `_fault` target that must fail |
+| `make reset_check beat_gap scan_shift scan_shift_top scan_ports vt_share flat_timing` | the project's own checks, each with a `_fault` target that must fail |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the own checks |
 
-`make ci` runs the lock check, the bench and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check and the floorplan check, and ends with a line `N passed, N failed`.
+`make ci` runs the lock check, the bench, coverage and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check and the floorplan check, and ends with a line `N passed, N failed`.
