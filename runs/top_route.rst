@@ -266,3 +266,9 @@ The detailed router gave the same counts as at 8 threads in every pass that both
 
 The worst spine hop in flat timing is the read lanes into the top at +40.7 ps, and the read request's single hop, which the review of the spine's change expected to miss (DR14), has +90.3 ps.
 
+The top's first whole sign-off run on this layout (``runs/signoff/sbuf_top_1942ebf.txt``) passed lock, design, bench, coverage, size and mutants.
+Structure, equivalence, RTL, gate-level simulation and antenna failed only on open-item rows under which nothing failed any more, and those rows are gone.
+OpenROAD's check_placement stopped with an index fault (899 against 716) and gave no verdict, which stands as a tool fault; the layout tool's own check_placement in the finishing stage found nothing.
+The run was then stopped by the machine's out-of-memory killer, with 26.8 GB in its own process while a landing-check run and flat timing ran beside it, during its timing sessions, which run one at a time at about 15 minutes each.
+So the top has no sign-off verdict yet, and the next run must have the machine to itself.
+

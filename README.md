@@ -9,7 +9,9 @@ The top level `sbuf_top` holds the stamper, the pipelined placement unit, the sp
 The design is **not signed off**.
 The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e and again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`).
 The top `sbuf_top` is routed to GDS with the flow of 1942ebf, on a 181.15 um spine (die 1,170.0 x 456.0 um), with no routing violation and +5.4 ps setup and +8.1 ps hold on the router's extraction.
-Its whole sign-off run is recorded in `runs/signoff/sbuf_top_1942ebf.txt`, and what it leaves open stands in `signoff/pending` (`runs/top_route.rst`).
+Its first whole sign-off run passed lock, design, bench, coverage, size, mutants and, but for stale open-item rows, structure, equivalence, RTL, gate-level simulation and antenna, and was then stopped by the machine's memory limit, so the top has no sign-off verdict yet (`runs/signoff/sbuf_top_1942ebf.txt`).
+OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
+What is open stands in `signoff/pending` (`runs/top_route.rst`).
 The RTL is frozen at d1f7b0e (`runs/runs.rst`): later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
@@ -26,7 +28,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
 | top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation | top route (1942ebf) | met |
-| SLVT share | at most 32% per level | partition 16.2%; top 0.0% on its placement, not yet counted on its routed layout | `make vt_share` | partition met, top open |
+| SLVT share | at most 32% per level | partition 16.2%; top 19.6% of 78,468 cells on its routed layout | `make vt_share` (1942ebf) | met |
 | static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top estimate 0.63% on the 140 um spine's placement | partition sign-off (0a87f9e); top IR estimate | partition met, top estimate only |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
