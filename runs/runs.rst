@@ -224,7 +224,7 @@ A dash means the stage did not measure the figure.
    * - top, first clean route
      - 1942ebf (route stage at 6 threads)
      - sbuf_top
-     - GDS, sign-off run
+     - GDS; sign-off run stopped for memory
      - +5.4 (router's extraction), +5.9 flat
      - 0
      - +8.1 (router's extraction), +7.6 flat

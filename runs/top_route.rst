@@ -257,6 +257,8 @@ The detailed router gave the same counts as at 8 threads in every pass that both
      - setup +5.9 ps, hold +20.0 ps, 0 failing endpoints
    * - flat timing, func FF
      - setup +206.0 ps, hold +7.6 ps, 0 failing endpoints
+   * - flat timing, shift SS and FF
+     - setup +559.6 ps and +736.7 ps, hold +20.0 ps and +7.6 ps, 0 failing endpoints
    * - clock arrival at SS, flat
      - top registers 710.2 to 739.7 ps, partitions' registers 736.7 to 777.9 ps, 67.7 ps spread over all 57,488
    * - scan shift of all 36 chains on the routed netlist (``make scan_shift_top``)

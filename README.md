@@ -23,7 +23,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.4 ps on the router's extraction, +5.9 ps flat across both levels in functional mode | partition sign-off (0a87f9e, again on the build of 1942ebf); top route and `make flat_timing` (1942ebf) | partition met; top met by the layout and flat timing, its sign-off run open |
 | hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.1 ps on the router's extraction, +7.6 ps flat in functional mode | as above | partition met; top met by the layout and flat timing, its sign-off run open |
 | ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes | partition sign-off; top route (1942ebf) | top sign-off run open |
-| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`) | partition sign-off; `make scan_shift scan_shift_top scan_ports` (1942ebf) | partition met; top met by the own checks, its sign-off run open |
+| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`); flat timing in shift passes at SS and FF | partition sign-off; `make scan_shift scan_shift_top scan_ports` (1942ebf) | partition met; top met by the own checks, its sign-off run open |
 | cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; met by the routed top's layout timing | partition sign-off; top route (1942ebf) | partition met; top sign-off run open |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
