@@ -274,3 +274,5 @@ OpenROAD's check_placement stopped with an index fault (899 against 716) and gav
 The run was then stopped by the machine's out-of-memory killer, with 26.8 GB in its own process while a landing-check run and flat timing ran beside it, during its timing sessions, which run one at a time at about 15 minutes each.
 So the top has no sign-off verdict yet, and the next run must have the machine to itself.
 
+
+The picture ``runs/pictures/sbuf_top_final.png`` is the routed top drawn by ``make top_routed_picture`` (``build/sbuf_top/final.png``), scaled to 1,200 pixels wide.
