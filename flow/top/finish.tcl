@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
-load_top_stage route
+load_top_stage eco
 
 # FILL
 # Fillers alone close the rows, as in the partition.

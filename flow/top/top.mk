@@ -80,11 +80,12 @@ $(TOP_BUILD)/ir_report.txt: $(TOP_BUILD)/ir.inputs
 # From the clock tree on both corners are loaded, with the partition's fast
 # view beside its slow one, so that hold is repaired at the fast corner,
 # and the stages run on the routing thread count.
-.PHONY: top_routed top_cts top_route_global top_route top_finish top_gds top_routed_picture
+.PHONY: top_routed top_cts top_route_global top_route top_eco top_finish top_gds top_routed_picture
 top_routed: top_gds top_routed_picture
 top_cts: $(TOP_BUILD)/cts.odb
 top_route_global: $(TOP_BUILD)/route_global.odb
 top_route: $(TOP_BUILD)/route.odb
+top_eco: $(TOP_BUILD)/eco.odb
 top_finish: $(TOP_BUILD)/final.odb
 top_gds: $(TOP_BUILD)/final.gds
 top_routed_picture: $(TOP_BUILD)/final.png
@@ -98,7 +99,9 @@ $(TOP_BUILD)/route_global.inputs: $(TOP_BUILD)/cts.odb flow/top/route_global.tcl
 	$(call stamp)
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/route_global.odb flow/top/route_detail.tcl $(TOP_ROUTE_REPAIR) $(TOP_TREE_COMMON) FORCE
 	$(call stamp)
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb flow/top/finish.tcl $(TOP_TREE_COMMON) FORCE
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb flow/top/eco.tcl $(TOP_ROUTE_REPAIR) $(TOP_TREE_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb flow/top/finish.tcl $(TOP_TREE_COMMON) FORCE
 	$(call stamp)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
@@ -107,6 +110,9 @@ $(TOP_BUILD)/route_global.odb: $(TOP_BUILD)/route_global.inputs
 	$(call top_tree_stage,top/route_global)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call top_tree_stage,top/route_detail)
+# The scripted ECO mends what the routed repair leaves (flow/top/eco.tcl).
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call top_tree_stage,top/eco)
 # The final database comes with its DEF, netlist, SPEF and SDC.
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
 	$(call top_tree_stage,top/finish)

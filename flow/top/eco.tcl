@@ -1,0 +1,154 @@
+source [file dirname [info script]]/setup.tcl
+
+# ECO ON THE ROUTED TOP
+# The routed top kept 35 pins past their library's slew limit: synthesis
+# leaves one tie-low and one tie-high cell for the whole top, and these
+# two carry the partitions' port numbers (spine_port) to all eight
+# partitions across the die. Each load gets its own tie cell beside it.
+# Any other input past its limit gets a buffer midway from its driver:
+# on the routed top of 1942ebf two lane-merge pins of one bit, on wires
+# of about 180 um each. repair_design is not used here: on the routed top
+# it buffered 4,533 nets for crosstalk, which no limit asks for. The cells
+# that are new or that legalization moves are routed again, with their
+# nets, and every other wire stays as it was.
+set ::clock_tree_built 1
+load_top_stage route
+set_routing_layers -signal M2-M7 -clock M4-M6
+set rules $platform/rcx_patterns.rules
+set route_options [list -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
+
+proc limit_report {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  return [llength [limit_pins $file]]
+}
+
+# The pins of a limit report, each once.
+proc limit_pins {file} {
+  set handle [open $file]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  close $handle
+  return [dict keys $pins]
+}
+
+# A buffer before a load pin, midway between it and its driver. Tie nets
+# are left to repair_tie_fanout, and a driver's own pin is reported.
+proc buffer_far_load {name index} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    return 0
+  }
+  if {[get_property $pin direction] ne "input"} {
+    puts "eco: $name is a driver's pin and is left as it is"
+    return 0
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x0 y0
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x1 y1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location $location \
+    -buffer_name eco_limit_buf$index -net_name eco_limit_net$index
+  puts "eco: buffer before $name at $location um"
+  return 1
+}
+
+extract_for_timing $rules
+read_constraints
+set before [limit_report $build/eco_limits_before.rpt]
+puts "eco: $before pins past a slew, load or fanout limit before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+
+# Cell locations and masters before the change, to find what the repair
+# and legalization change.
+proc cell_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set block [ord::get_db_block]
+set origin {}
+foreach inst [$block getInsts] {
+  dict set origin [$inst getName] [cell_state $inst]
+}
+
+global_route -start_incremental
+foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 1 $port
+}
+set index 0
+foreach name [limit_pins $build/eco_limits_before.rpt] {
+  incr index [buffer_far_load $name $index]
+}
+detailed_placement
+
+# Every net of a moved or new cell loses its wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $origin $name] && [dict get $origin $name] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route {*}$route_options -verbose 1
+
+# HOLD INTO THE PARTITIONS
+# The sign-off's timing of the routed top of 1942ebf at FF put five
+# paths from ingress ports into partition pins 0.9 to 1.4 ps short of
+# hold, where this tool's extraction gave the worst of them +11.3 ps.
+# The sign-off's extraction puts about 8% more capacitance on the clock
+# trunks, and the port's reference register and the partition's clock
+# pin hang on different taps, so the two disagree by up to 12.7 ps on
+# such paths. Paths into the partitions are therefore repaired here with
+# 10 ps more hold uncertainty at the partitions' clock pins, in this
+# session only; the constraints written with the final database are the
+# committed ones.
+set partition_hold_extra 10.0
+extract_for_timing $rules
+read_constraints
+# 8 ps is the constraints' hold uncertainty.
+set hold_uncertainty [expr {8.0 + $partition_hold_extra}]
+set_clock_uncertainty -hold $hold_uncertainty [get_pins u_slice*/core_clk]
+puts "eco: hold uncertainty at the partitions' clock pins $hold_uncertainty ps"
+report_worst_slack -min
+source $::env(TOP_ROUTE_REPAIR)
+repair_routed_top $rules $setup_margin $hold_margin $route_options
+
+# CHECKS
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $build/eco_check.rpt
+set opens [wiring_faults]
+set markers [routing_markers $build/eco_drc.rpt]
+puts "eco: $opens wiring faults, $markers routing rule markers"
+if {$opens || $markers} {
+  error "eco: the changed nets did not route clean"
+}
+save_stage eco
+
+# REPORTS
+extract_for_timing $rules
+read_constraints
+set after [limit_report $build/eco_limits_after.rpt]
+puts "eco: $after pins past a slew, load or fanout limit after the ECO, against $before before"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
