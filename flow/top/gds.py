@@ -9,9 +9,23 @@ platform = os.environ["PLATFORM_DIR"]
 design = os.environ["DESIGN"]
 definition = os.environ["DEF"]
 output = os.environ["GDS"]
-slice_lef = os.environ["SLICE_LEF"]
+# The LEF reader takes a relative path from the DEF's folder, so every
+# path is made absolute. Without the partition's abstract the reader makes
+# an empty stand-in cell and places the mirrored copies one partition
+# height too low.
+slice_lef = os.path.abspath(os.environ["SLICE_LEF"])
 slice_gds = os.environ["SLICE_GDS"]
 black_boxes = re.compile(os.environ.get("BLACK_BOXES", "^$"))
+
+
+def fail(message):
+    """Stops with the message and exit status 1, which sys.exit with a
+    message does not give inside KLayout."""
+    print(message, file=sys.stderr, flush=True)
+    sys.stdout.flush()
+    os._exit(1)
+
+
 cell_library = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # LEF AND LAYER MAP
@@ -45,7 +59,7 @@ partition = db.Layout()
 partition.read(slice_gds)
 partition_top = partition.cell("sbuf_slice")
 if partition_top is None:
-    sys.exit(f"gds: {slice_gds} holds no sbuf_slice")
+    fail(f"gds: {slice_gds} holds no sbuf_slice")
 for cell in partition.each_cell():
     if cell_library.search(cell.name):
         cell.clear()
@@ -69,13 +83,40 @@ missing = [name for name in empty if not black_boxes.search(name)]
 for name in sorted(set(empty) - set(missing)):
     print(f"gds: {name} has no layout and stays a black box")
 if missing:
-    sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
+    fail(f"gds: no layout for {', '.join(sorted(missing))}")
 orphans = [cell.name for cell in result.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if orphans:
-    sys.exit(f"gds: cells outside the hierarchy: {', '.join(sorted(orphans))}")
+    fail(f"gds: cells outside the hierarchy: {', '.join(sorted(orphans))}")
 placed = result.cell("sbuf_slice")
 if placed is None or placed.is_empty():
-    sys.exit("gds: the partition has no layout")
+    fail("gds: the partition has no layout")
+
+# PLACEMENT CHECK
+# Each copy of the partition must cover its outline from the abstract's
+# SIZE, placed as the DEF places it, inside the die.
+with open(slice_lef) as handle:
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", handle.read(), re.M)
+if size is None:
+    fail(f"gds: {slice_lef} gives no SIZE")
+outline = db.DBox(0, 0, float(size.group(1)), float(size.group(2)))
+die = None
+with open(definition) as handle:
+    for line in handle:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        area = re.match(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if area:
+            die = db.DBox(*(int(value) / units for value in area.groups()))
+            break
+if die is None:
+    fail(f"gds: {definition} gives no DIEAREA")
+for instance in result.cell(design).each_inst():
+    if instance.cell.name != "sbuf_slice":
+        continue
+    box = instance.dcplx_trans * outline
+    if not die.contains(box.p1) or not die.contains(box.p2):
+        fail(f"gds: a partition copy lies at {box}, outside the die {die}")
+    print(f"gds: partition copy at {box}")
 
 result.write(output)
 print(f"gds: wrote {output} with {result.cells()} cells")
