@@ -139,8 +139,12 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken by a two-stage synchronizer in its own domain"
 
+# SCAN INPUTS
+# The functional mode leaves setup from the scan inputs out, so they count
+# as asynchronous there. They reach only the scan flops' SI pins, which
+# the scan enable, held low in that mode, keeps from ever being captured.
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers' first stages take their scan input, and the resets are held inactive by the tester"
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in functional mode the scan enable is held low, so no flop takes its SI pin, and the scan inputs reach nothing else (the own check scan_ports on the routed netlists of both levels)"
