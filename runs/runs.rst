@@ -233,3 +233,25 @@ A dash means the stage did not measure the figure.
      - -
      - ``top_route.rst``
 
+   * - top, second sign-off run, stopped for memory
+     - 1942ebf
+     - sbuf_top
+     - sign-off: 11 checks passed; crossings, LVS, FF hold and slew found faults
+     - met at FF and in shift at SS
+     - 0
+     - -1.4 (FF, five ingress-to-partition paths)
+     - -
+     - -
+     - -
+     - ``top_route.rst``
+   * - top, ECO stage on the routed database
+     - c887113
+     - sbuf_top
+     - GDS; no pin past a limit
+     - +5.4 (router's extraction)
+     - 0
+     - +8.1 (router's extraction)
+     - 0
+     - 0
+     - -
+     - ``top_route.rst``

@@ -276,3 +276,49 @@ So the top has no sign-off verdict yet, and the next run must have the machine t
 
 
 The picture ``runs/pictures/sbuf_top_final.png`` is the routed top drawn by ``make top_routed_picture`` (``build/sbuf_top/final.png``), scaled to 1,200 pixels wide.
+
+Second sign-off run and the ECO stage
+-------------------------------------
+
+The second whole sign-off run on the layout of 1942ebf had the machine to itself (``runs/signoff/sbuf_top_1942ebf_run2.txt``).
+It passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, mutants and grid, and was stopped after 2 h 4 min by the machine's out-of-memory killer, with the sign-off's own process at 45.3 GB of the machine's 47 GB, while its timing sessions (one at a time, 25 to 32 minutes each, up to 19 GB) and its DRC windows ran.
+So the top still has no sign-off verdict.
+The checks it did finish found five faults, each now mended:
+
+- Crossings: the functional mode times the scan inputs without setup, so the check took them as asynchronous and found 32 crossings from them into the partitions' scan inputs with no entry. They are now listed as static in that mode, with the reason that the scan enable is held low there, so no flop takes its SI pin, and that the scan inputs reach nothing else (``make scan_ports``). A shift-mode entry for the resets matched nothing, since the check does not search the shift mode, and is gone.
+- LVS: the GDS held the four mirrored partitions one partition height too low. The GDS merge read the partition's abstract by a path relative to the DEF's folder, found none, and placed the MX copies as cells of no height. The path is now absolute, and the merge checks that each copy covers its outline inside the die; with the abstract taken away, that check fails as it must.
+- Placement: OpenROAD's check_placement stops with an index out of range (899 against 716). The top has rows only in the spine and in the narrow bands above and below the partitions, 713 of the 1,689 row positions, and the same command on a copy of the layout with rows added in the gaps under the partitions ran to the end with no fault. The crash comes from row sets that leave out whole bands, so it stays open as a tool fault, and the layout tool's own check_placement in the finishing stage stands in.
+- Electrical (from the timing reports of the sessions that ended): 35 pins at FF and 37 at SS were past their slew limit, by up to 1.97 ns. Synthesis leaves one tie-low and one tie-high cell for the whole top, and these two carry the partitions' port numbers (``spine_port``) and ``node_in_done`` to all eight partitions and to eight top registers across the die. The two others were a lane-merge bit whose register, inverter and OR gate stood 180 um apart each.
+- Hold: at FF in the functional mode five paths from ingress ports into partition pins missed hold by 0.9 to 1.4 ps, where the router's extraction gave them +11.3 to +12.3 ps. The sign-off's extraction puts about 8% more capacitance on the clock trunks (28.2 against 26.0 fF on the first trunk buffer), so its FF clock latencies run about 15% longer, and the port's reference register and the partition's clock pin hang on different taps (reference at 577.8 ps against 505.3 ps, partition clock pin at 529.2 ps against 444.0 ps). Shift mode at SS met setup and hold.
+
+Rerouting the whole top for these would take over an hour, so the route stage's database now goes through a scripted ECO stage (``flow/top/eco.tcl``, ``make top_eco``) before finishing:
+
+- each load of the two tie nets gets its own tie cell beside it (33 cells);
+- every other input past a limit gets a buffer midway from its driver (the two lane-merge pins);
+- only the cells that are new or that legalization moved, and their nets, are routed again (37 nets), and the router leaves every other wire as it was;
+- hold into the partitions is then repaired on extracted wires with 10 ps more hold uncertainty at the partitions' clock pins, in that session only (447 hold buffers, one round kept);
+- the stage stops on any wiring fault or routing marker, and reports the limits before and after.
+
+An earlier version of the stage called repair_design for the two lane-merge pins; on the routed top it buffered 4,533 nets against crosstalk, which no limit asks for, and it was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, router's extraction
+     - route stage (1942ebf)
+     - ECO stage (c887113)
+   * - pins past a slew, load or fanout limit
+     - 35
+     - 0
+   * - setup, worst and total
+     - +5.38 ps, 0
+     - +5.42 ps, 0
+   * - hold, worst and total
+     - +8.08 ps, 0
+     - +8.07 ps, 0
+   * - worst hold into a partition from an ingress port at FF
+     - +11.3 ps
+     - at least +18 ps (repaired with the 10 ps more in hand)
+   * - routing violations, wiring faults
+     - 0, 0
+     - 0, 0

@@ -8,8 +8,9 @@ The top level `sbuf_top` holds the stamper, the pipelined placement unit, the sp
 
 The design is **not signed off**.
 The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e and again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`).
-The top `sbuf_top` is routed to GDS with the flow of 1942ebf, on a 181.15 um spine (die 1,170.0 x 456.0 um), with no routing violation and +5.4 ps setup and +8.1 ps hold on the router's extraction.
-Its first whole sign-off run passed lock, design, bench, coverage, size, mutants and, but for stale open-item rows, structure, equivalence, RTL, gate-level simulation and antenna, and was then stopped by the machine's memory limit, so the top has no sign-off verdict yet (`runs/signoff/sbuf_top_1942ebf.txt`).
+The top `sbuf_top` is routed to GDS: the flow of 1942ebf routes it on a 181.15 um spine (die 1,170.0 x 456.0 um) with no routing violation, and a scripted ECO stage on the routed database (c887113) gives each partition port number its own tie cell, buffers two long lane-merge wires and adds 447 hold buffers into the partitions, leaving no pin past a limit and +5.4 ps setup and +8.1 ps hold on the router's extraction.
+The top has no sign-off verdict yet.
+Its second whole sign-off run, on the layout of 1942ebf and alone on the machine, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, mutants and grid, found the faults that the ECO stage, the GDS merge (54cdc18) and the crossing list (25ba8e0) now mend, and was stopped after two hours by the machine's memory limit (`runs/signoff/sbuf_top_1942ebf_run2.txt`).
 OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
 What is open stands in `signoff/pending` (`runs/top_route.rst`).
 The RTL is frozen at d1f7b0e (`runs/runs.rst`): later RTL changes need a reason from a report, a review or a failing test.
@@ -20,8 +21,8 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.4 ps on the router's extraction, +5.9 ps flat across both levels in functional mode | partition sign-off (0a87f9e, again on the build of 1942ebf); top route and `make flat_timing` (1942ebf) | partition met; top met by the layout and flat timing, its sign-off run open |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.1 ps on the router's extraction, +7.6 ps flat in functional mode | as above | partition met; top met by the layout and flat timing, its sign-off run open |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.4 ps on the router's extraction (route of 1942ebf and ECO of c887113), +5.9 ps flat across both levels in functional mode (1942ebf) | partition sign-off (0a87f9e, again on the build of 1942ebf); top route, ECO stage and `make flat_timing` | partition met; top met by the layout and flat timing, its sign-off run open |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.1 ps on the router's extraction (c887113), +7.6 ps flat in functional mode (1942ebf); the sign-off's timing of 1942ebf missed by 1.4 ps on five ingress-to-partition paths, which the ECO stage repairs with 10 ps more in hand | as above; top sign-off run of 1942ebf | partition met; top open |
 | ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes | partition sign-off; top route (1942ebf) | top sign-off run open |
 | scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`); flat timing in shift passes at SS and FF | partition sign-off; `make scan_shift scan_shift_top scan_ports` (1942ebf) | partition met; top met by the own checks, its sign-off run open |
 | cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; met by the routed top's layout timing | partition sign-off; top route (1942ebf) | partition met; top sign-off run open |
@@ -67,7 +68,7 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make ci` | the landing checks; this is the project's test command |
 | `make gds views` | the partition from RTL to GDS, with its LEF and per-corner Liberty |
 | `make top` | the top from RTL to placement, with its reports and pictures |
-| `make top_route top_gds` | the top's clock tree, global and detailed routing, finishing and GDS |
+| `make top_route top_gds` | the top's clock tree, global and detailed routing, the ECO stage on the routed database, finishing and GDS |
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
