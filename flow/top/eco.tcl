@@ -5,12 +5,14 @@ source [file dirname [info script]]/setup.tcl
 # leaves one tie-low and one tie-high cell for the whole top, and these
 # two carry the partitions' port numbers (spine_port) to all eight
 # partitions across the die. Each load gets its own tie cell beside it.
-# Any other input past its limit gets a buffer midway from its driver:
-# on the routed top of 1942ebf two lane-merge pins of one bit, on wires
-# of about 180 um each. repair_design is not used here: on the routed top
-# it buffered 4,533 nets for crosstalk, which no limit asks for. The cells
-# that are new or that legalization moves are routed again, with their
-# nets, and every other wire stays as it was.
+# Any other input whose slew is over 90% of its limit gets a buffer midway
+# from its driver: the sign-off's extraction reads slews a few percent
+# above this tool's (321.6 ps against 316.4 ps on one lane-merge pin of
+# c887113). repair_design is not used here: on the routed top it buffered
+# 4,533 nets for crosstalk, which no limit asks for. The cells that are
+# new or that legalization moves are routed again, with their nets, and
+# every other wire stays as it was. Hold is then repaired with more in
+# hand (HOLD below).
 set ::clock_tree_built 1
 load_top_stage route
 set_routing_layers -signal M2-M7 -clock M4-M6
@@ -57,10 +59,15 @@ proc buffer_far_load {name index} {
   return 1
 }
 
+# The library limit of the cells' slew is 320 ps; the ECO aims at 90%.
+set eco_max_slew [expr {0.9 * 320.0}]
 extract_for_timing $rules
 read_constraints
 set before [limit_report $build/eco_limits_before.rpt]
 puts "eco: $before pins past a slew, load or fanout limit before the ECO"
+set_max_transition $eco_max_slew [current_design]
+set near [limit_report $build/eco_limits_near.rpt]
+puts "eco: $near pins past a limit or over $eco_max_slew ps of slew before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -80,7 +87,7 @@ foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   repair_tie_fanout -separation 1 $port
 }
 set index 0
-foreach name [limit_pins $build/eco_limits_before.rpt] {
+foreach name [limit_pins $build/eco_limits_near.rpt] {
   incr index [buffer_far_load $name $index]
 }
 detailed_placement
@@ -109,24 +116,24 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route {*}$route_options -verbose 1
 
-# HOLD INTO THE PARTITIONS
-# The sign-off's timing of the routed top of 1942ebf at FF put five
-# paths from ingress ports into partition pins 0.9 to 1.4 ps short of
-# hold, where this tool's extraction gave the worst of them +11.3 ps.
-# The sign-off's extraction puts about 8% more capacitance on the clock
-# trunks, and the port's reference register and the partition's clock
-# pin hang on different taps, so the two disagree by up to 12.7 ps on
-# such paths. Paths into the partitions are therefore repaired here with
-# 10 ps more hold uncertainty at the partitions' clock pins, in this
-# session only; the constraints written with the final database are the
-# committed ones.
-set partition_hold_extra 10.0
+# HOLD
+# The sign-off's timing at FF found hold misses where this tool's
+# extraction had repaired to its 8 ps margin: on the top of 1942ebf five
+# ingress-to-partition paths at -0.9 to -1.4 ps (+11.3 ps and more here),
+# and on the top of c887113, after 10 ps more at the partitions' clock
+# pins, a scan path between two top registers on different taps at
+# -0.1 ps (+8.1 ps here). Its extraction puts about 8% more capacitance on
+# the clock trunks, so its FF clock latencies run longer and the taps
+# disagree by up to 13 ps between the two. Hold is therefore repaired here
+# with 10 ps more hold uncertainty on both clocks, in this session only;
+# the constraints written with the final database are the committed ones.
+set hold_extra 10.0
 extract_for_timing $rules
 read_constraints
 # 8 ps is the constraints' hold uncertainty.
-set hold_uncertainty [expr {8.0 + $partition_hold_extra}]
-set_clock_uncertainty -hold $hold_uncertainty [get_pins u_slice*/core_clk]
-puts "eco: hold uncertainty at the partitions' clock pins $hold_uncertainty ps"
+set hold_uncertainty [expr {8.0 + $hold_extra}]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {core_clk ring_clk}]
+puts "eco: hold uncertainty $hold_uncertainty ps"
 report_worst_slack -min
 source $::env(TOP_ROUTE_REPAIR)
 repair_routed_top $rules $setup_margin $hold_margin $route_options
@@ -148,6 +155,9 @@ extract_for_timing $rules
 read_constraints
 set after [limit_report $build/eco_limits_after.rpt]
 puts "eco: $after pins past a slew, load or fanout limit after the ECO, against $before before"
+set_max_transition $eco_max_slew [current_design]
+set near_after [limit_report $build/eco_limits_near_after.rpt]
+puts "eco: $near_after pins past a limit or over $eco_max_slew ps of slew after the ECO, against $near before"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
