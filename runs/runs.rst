@@ -255,3 +255,25 @@ A dash means the stage did not measure the figure.
      - 0
      - -
      - ``top_route.rst``
+   * - top, partial sign-off run (timing, crossings, placement)
+     - c887113
+     - sbuf_top
+     - sign-off, partial: crossings pass, 34 of 36 slack items
+     - +4.2
+     - 0
+     - -0.09 (FF, one scan path)
+     - -
+     - -
+     - -
+     - ``top_route.rst``
+   * - top, ECO stage with 10 ps more hold in hand
+     - 7d20e2c
+     - sbuf_top
+     - GDS; flat timing met; no pin over 90% of its slew limit
+     - +5.5 (router's extraction), +2.1 flat
+     - 0
+     - +17.7 (router's extraction), +7.6 flat
+     - 0
+     - 0
+     - -
+     - ``top_route.rst``

@@ -275,7 +275,7 @@ The run was then stopped by the machine's out-of-memory killer, with 26.8 GB in 
 So the top has no sign-off verdict yet, and the next run must have the machine to itself.
 
 
-The picture ``runs/pictures/sbuf_top_final.png`` is the routed top drawn by ``make top_routed_picture`` (``build/sbuf_top/final.png``), scaled to 1,200 pixels wide.
+The picture ``runs/pictures/sbuf_top_final.png`` is the routed top after the ECO stage of 7d20e2c, drawn by ``make top_routed_picture`` (``build/sbuf_top/final.png``) and scaled to 1,200 pixels wide (ImageMagick's ``convert -resize 1200x``).
 
 Second sign-off run and the ECO stage
 -------------------------------------
@@ -291,15 +291,27 @@ The checks it did finish found five faults, each now mended:
 - Electrical (from the timing reports of the sessions that ended): 35 pins at FF and 37 at SS were past their slew limit, by up to 1.97 ns. Synthesis leaves one tie-low and one tie-high cell for the whole top, and these two carry the partitions' port numbers (``spine_port``) and ``node_in_done`` to all eight partitions and to eight top registers across the die. The two others were a lane-merge bit whose register, inverter and OR gate stood 180 um apart each.
 - Hold: at FF in the functional mode five paths from ingress ports into partition pins missed hold by 0.9 to 1.4 ps, where the router's extraction gave them +11.3 to +12.3 ps. The sign-off's extraction puts about 8% more capacitance on the clock trunks (28.2 against 26.0 fF on the first trunk buffer), so its FF clock latencies run about 15% longer, and the port's reference register and the partition's clock pin hang on different taps (reference at 577.8 ps against 505.3 ps, partition clock pin at 529.2 ps against 444.0 ps). Shift mode at SS met setup and hold.
 
-Rerouting the whole top for these would take over an hour, so the route stage's database now goes through a scripted ECO stage (``flow/top/eco.tcl``, ``make top_eco``) before finishing:
+Rerouting the whole top for these would take over an hour, so the route stage's database now goes through a scripted ECO stage (``flow/top/eco.tcl``, ``make top_eco``) before finishing.
+Its first version (c887113):
 
-- each load of the two tie nets gets its own tie cell beside it (33 cells);
-- every other input past a limit gets a buffer midway from its driver (the two lane-merge pins);
-- only the cells that are new or that legalization moved, and their nets, are routed again (37 nets), and the router leaves every other wire as it was;
-- hold into the partitions is then repaired on extracted wires with 10 ps more hold uncertainty at the partitions' clock pins, in that session only (447 hold buffers, one round kept);
-- the stage stops on any wiring fault or routing marker, and reports the limits before and after.
+- gave each load of the two tie nets its own tie cell beside it (33 cells);
+- gave every other input past a limit a buffer midway from its driver (the two lane-merge pins);
+- routed again only the cells that were new or that legalization moved, and their nets (37 nets), so that the router left every other wire as it was;
+- then repaired hold into the partitions on extracted wires with 10 ps more hold uncertainty at the partitions' clock pins, in that session only (447 hold buffers);
+- stops on any wiring fault or routing marker, and reports the limits before and after.
 
-An earlier version of the stage called repair_design for the two lane-merge pins; on the routed top it buffered 4,533 nets against crosstalk, which no limit asks for, and it was stopped.
+An earlier try called repair_design for the two lane-merge pins; on the routed top it buffered 4,533 nets against crosstalk, which no limit asks for, and it was stopped.
+
+A partial sign-off run on the layout of c887113 (``--only slack,electrical,clocks,crossings,placement``, 4 cores, ``runs/signoff/sbuf_top_c887113_partial.txt``) then found:
+
+- crossings pass, with the scan inputs listed as static in the functional mode;
+- placement: the same crash of OpenROAD's check_placement;
+- at FF in the functional mode no pin past a limit and setup met, but one hold miss of -0.1 ps, on a scan path between two top registers clocked from different taps (launch at 576.5 ps, capture at 671.8 ps), which this tool's extraction had repaired to +8.1 ps; 32 endpoints lay under +5 ps, 17 of them in the partitions;
+- at SS in the shift mode setup and hold met, and one lane-merge pin at 321.6 ps of slew against 320, where this tool read 316.4 ps;
+- at TT in the functional mode setup and hold met.
+
+So the difference between the two extractions is not limited to paths into the partitions, and a limit reached within a few percent is not safe.
+The second version of the stage (7d20e2c) buffers every input over 90% of its slew limit (five more lane-merge pins; one driver's own pin over 288 ps is reported and left), and repairs hold with 10 ps more hold uncertainty on both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -307,18 +319,54 @@ An earlier version of the stage called repair_design for the two lane-merge pins
    * - figure, router's extraction
      - route stage (1942ebf)
      - ECO stage (c887113)
+     - ECO stage (7d20e2c)
    * - pins past a slew, load or fanout limit
      - 35
+     - 0
+     - 0
+   * - pins over 288 ps of slew or past a limit
+     - 41
+     - -
      - 0
    * - setup, worst and total
      - +5.38 ps, 0
      - +5.42 ps, 0
+     - +5.52 ps, 0
    * - hold, worst and total
      - +8.08 ps, 0
      - +8.07 ps, 0
-   * - worst hold into a partition from an ingress port at FF
-     - +11.3 ps
-     - at least +18 ps (repaired with the 10 ps more in hand)
+     - +17.71 ps, 0
+   * - hold buffers added by the stage
+     - -
+     - 447
+     - 671
    * - routing violations, wiring faults
      - 0, 0
      - 0, 0
+     - 0, 0
+
+The partition's own GDS merge (``flow/gds.py``) still ends its failed checks with a message that KLayout drops with exit status 0; it is left as it is until the partition's next sign-off run, since a new partition GDS would need one.
+
+Own checks on the layout of 7d20e2c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the routed top after the ECO stage
+     - result
+   * - flat timing, func SS (``make flat_timing``)
+     - setup +2.1 ps, hold +20.0 ps, 0 failing endpoints
+   * - flat timing, func FF
+     - setup +202.7 ps, hold +7.6 ps, 0 failing endpoints
+   * - flat timing, shift SS and FF
+     - setup +559.6 ps and +736.7 ps, hold +20.0 ps and +7.6 ps, 0 failing endpoints
+   * - scan shift of all 36 chains on the routed netlist (``make scan_shift_top``)
+     - pass
+   * - scan inputs reach only scan inputs (``make scan_ports``)
+     - pass
+   * - SLVT share (``make vt_share``)
+     - 19.4% of 79,173 cells
+
+Flat setup at SS fell from +5.9 ps to +2.1 ps: the worst paths are now ingress ports into the partitions' beat registers, on which the ECO stage put hold buffers.
+The fault runs of these checks were not run again on this layout.
+The whole sign-off run on this layout is the next run, alone on the machine and with 4 cores; LVS, DRC, power, IR drop, routing, clocks and the levels check have not yet given a verdict on the top.

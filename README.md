@@ -4,13 +4,14 @@ mitre-sbuf is the shared-memory cell buffer of eight 100G ports in a 25.6 Tb/s s
 Each 64-byte cell arrives as four 128-bit beats, is stored in one of 24 payload banks spread over eight partitions, and leaves on its output in the slot that an output-queued switch would have used.
 The top level `sbuf_top` holds the stamper, the pipelined placement unit, the spine and the register ring master, around eight copies of one hardened partition, `sbuf_slice`.
 
-![The top sbuf_top after routing, with its M2 to M7 wires](runs/pictures/sbuf_top_final.png)
+![The top sbuf_top after routing and its ECO stage (7d20e2c), with its M2 to M7 wires](runs/pictures/sbuf_top_final.png)
 
 The design is **not signed off**.
 The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e and again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`).
-The top `sbuf_top` is routed to GDS: the flow of 1942ebf routes it on a 181.15 um spine (die 1,170.0 x 456.0 um) with no routing violation, and a scripted ECO stage on the routed database (c887113) gives each partition port number its own tie cell, buffers two long lane-merge wires and adds 447 hold buffers into the partitions, leaving no pin past a limit and +5.4 ps setup and +8.1 ps hold on the router's extraction.
+The top `sbuf_top` is routed to GDS: the flow of 1942ebf routes it on a 181.15 um spine (die 1,170.0 x 456.0 um) with no routing violation, and a scripted ECO stage on the routed database (7d20e2c) gives each partition port number its own tie cell, buffers seven long lane-merge inputs and repairs hold with 10 ps more in hand (671 buffers), leaving no pin over 90% of its slew limit, +5.5 ps setup and +17.7 ps hold on the router's extraction, and flat timing across both levels met in both modes at SS and FF.
 The top has no sign-off verdict yet.
 Its second whole sign-off run, on the layout of 1942ebf and alone on the machine, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, mutants and grid, found the faults that the ECO stage, the GDS merge (54cdc18) and the crossing list (25ba8e0) now mend, and was stopped after two hours by the machine's memory limit (`runs/signoff/sbuf_top_1942ebf_run2.txt`).
+A partial run on the first ECO's layout (c887113) passed crossings and 34 of 36 slack items (setup at SS +4.2 ps) and found a hold miss of 0.09 ps at FF and one pin 1.6 ps over its slew limit, which the second ECO (7d20e2c) repairs with more in hand (`runs/signoff/sbuf_top_c887113_partial.txt`); that layout has not been through the sign-off yet.
 OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
 What is open stands in `signoff/pending` (`runs/top_route.rst`).
 The RTL is frozen at d1f7b0e (`runs/runs.rst`): later RTL changes need a reason from a report, a review or a failing test.
@@ -21,15 +22,15 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.4 ps on the router's extraction (route of 1942ebf and ECO of c887113), +5.9 ps flat across both levels in functional mode (1942ebf) | partition sign-off (0a87f9e, again on the build of 1942ebf); top route, ECO stage and `make flat_timing` | partition met; top met by the layout and flat timing, its sign-off run open |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +8.1 ps on the router's extraction (c887113), +7.6 ps flat in functional mode (1942ebf); the sign-off's timing of 1942ebf missed by 1.4 ps on five ingress-to-partition paths, which the ECO stage repairs with 10 ps more in hand | as above; top sign-off run of 1942ebf | partition met; top open |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.5 ps on the router's extraction and +2.1 ps flat across both levels in functional mode (7d20e2c); +4.2 ps in the sign-off's partial run on c887113 | partition sign-off (0a87f9e, again on the build of 1942ebf); top ECO stage, `make flat_timing` and partial sign-off run | partition met; top met by the layout, flat timing and the partial run, its whole sign-off run open |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +17.7 ps on the router's extraction and +7.6 ps flat in functional mode (7d20e2c); the sign-off missed by 1.4 ps on 1942ebf and by 0.09 ps on c887113, which the ECO stage of 7d20e2c repairs with 10 ps more in hand on every path | as above; top sign-off runs of 1942ebf and c887113 | partition met; top open |
 | ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes | partition sign-off; top route (1942ebf) | top sign-off run open |
-| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`); flat timing in shift passes at SS and FF | partition sign-off; `make scan_shift scan_shift_top scan_ports` (1942ebf) | partition met; top met by the own checks, its sign-off run open |
+| scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`); flat timing in shift passes at SS and FF | partition sign-off; `make scan_shift scan_shift_top scan_ports flat_timing` (7d20e2c) | partition met; top met by the own checks, its sign-off run open |
 | cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; met by the routed top's layout timing | partition sign-off; top route (1942ebf) | partition met; top sign-off run open |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
 | top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation | top route (1942ebf) | met |
-| SLVT share | at most 32% per level | partition 16.2%; top 19.6% of 78,468 cells on its routed layout | `make vt_share` (1942ebf) | met |
+| SLVT share | at most 32% per level | partition 16.2%; top 19.4% of 79,173 cells on its routed layout | `make vt_share` (7d20e2c) | met |
 | static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top estimate 0.63% on the 140 um spine's placement | partition sign-off (0a87f9e); top IR estimate | partition met, top estimate only |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
