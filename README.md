@@ -11,7 +11,7 @@ The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off r
 The top `sbuf_top` is routed to GDS: the flow of 1942ebf routes it on a 181.15 um spine (die 1,170.0 x 456.0 um) with no routing violation, and a scripted ECO stage on the routed database (7d20e2c) gives each partition port number its own tie cell, buffers seven long lane-merge inputs and repairs hold with 10 ps more in hand (671 buffers), leaving no pin over 90% of its slew limit, +5.5 ps setup and +17.7 ps hold on the router's extraction, and flat timing across both levels met in both modes at SS and FF.
 The top has no sign-off verdict yet.
 Its second whole sign-off run, on the layout of 1942ebf and alone on the machine, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, mutants and grid, found the faults that the ECO stage, the GDS merge (54cdc18) and the crossing list (25ba8e0) now mend, and was stopped after two hours by the machine's memory limit (`runs/signoff/sbuf_top_1942ebf_run2.txt`).
-A partial run on the first ECO's layout (c887113) passed crossings and 34 of 36 slack items (setup at SS +4.2 ps) and found a hold miss of 0.09 ps at FF and one pin 1.6 ps over its slew limit, which the second ECO (7d20e2c) repairs with more in hand (`runs/signoff/sbuf_top_c887113_partial.txt`); that layout has not been through the sign-off yet.
+A partial run on the first ECO's layout (c887113) passed crossings, clocks and 34 of 36 slack items (setup at SS +4.2 ps) and found a hold miss of 0.09 ps at FF and one pin 1.6 ps over its slew limit, which the second ECO (7d20e2c) repairs with more in hand (`runs/signoff/sbuf_top_c887113_partial.txt`); that layout has not been through the sign-off yet.
 OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
 What is open stands in `signoff/pending` (`runs/top_route.rst`).
 The RTL is frozen at d1f7b0e (`runs/runs.rst`): later RTL changes need a reason from a report, a review or a failing test.
