@@ -158,3 +158,4 @@ FORCE:
 
 include flow/top/top.mk
 include checks.mk
+include eco/eco.mk

@@ -161,6 +161,10 @@ A cell whose departure slot comes while no credit is held waits in a holding buf
 A cell that finds the holding buffer full, with no cell leaving it at that slot boundary, is dropped and counted in the output's egress drop register.
 Cells of one output leave in the order of their departure slots, which is the order of their arrival slots and, within one arrival slot, of their ingress ports.
 
+In the B revision port 7's egress bus and credit pass one register each in the top.
+A first beat at port 7 then comes one cycle later, in phase 3, a credit pulse in cycle c lets the buffer start a cell whose first beat is at the port in cycle c + 10 or later, and the neighbour returns each credit within 22 cycles of the cell's first beat.
+The mitre-sbuf specification gives the B revision in full.
+
 Admission and drops
 -------------------
 

@@ -1,0 +1,47 @@
+source [file dirname [info script]]/../flow/top/setup.tcl
+
+# ROUTING OF THE B REVISION'S CHANGE
+# The nets that the edit stage left with global routes only are routed in
+# detail, and hold is repaired on extracted wires with the base revision
+# ECO's 10 ps more hold uncertainty (flow/top/eco.tcl), in this session
+# only.
+set ::clock_tree_built 1
+load_top_stage edit
+set_routing_layers -signal M2-M7 -clock M4-M6
+set rules $platform/rcx_patterns.rules
+set route_options [list -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
+detailed_route {*}$route_options -verbose 1
+
+# HOLD
+extract_for_timing $rules
+read_constraints
+report_worst_slack -max
+report_worst_slack -min
+set hold_uncertainty [expr {8.0 + 10.0}]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {core_clk ring_clk}]
+source $::env(TOP_ROUTE_REPAIR)
+repair_routed_top $rules $setup_margin $hold_margin $route_options
+
+# CHECKS
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $build/eco_check.rpt
+set opens [wiring_faults]
+set markers [routing_markers $build/eco_drc.rpt]
+puts "route: $opens wiring faults, $markers routing rule markers"
+if {$opens || $markers} {
+  error "route: the changed nets did not route clean"
+}
+save_stage eco
+
+# REPORTS
+extract_for_timing $rules
+read_constraints
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_limits.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -through [get_pins {egress7_*}] -format full_clock_expanded > $build/eco_port7_paths.rpt
+report_checks -path_delay max -to [get_ports {egress7_*}] -format full_clock_expanded >> $build/eco_port7_paths.rpt
+report_checks -path_delay min -to [get_ports {egress7_*}] -format full_clock_expanded >> $build/eco_port7_paths.rpt
