@@ -42,6 +42,12 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -through [get_pins {egress7_*}] -format full_clock_expanded > $build/eco_port7_paths.rpt
-report_checks -path_delay max -to [get_ports {egress7_*}] -format full_clock_expanded >> $build/eco_port7_paths.rpt
-report_checks -path_delay min -to [get_ports {egress7_*}] -format full_clock_expanded >> $build/eco_port7_paths.rpt
+set outputs [get_ports {egress7_valid egress7_first egress7_data[*]}]
+set credit [get_ports egress7_credit]
+set slice_pins [get_pins {u_slice7/egress_*}]
+report_checks -path_delay max -through $slice_pins -format full_clock_expanded > $build/eco_port7_paths.rpt
+report_checks -path_delay min -through $slice_pins -format full_clock_expanded >> $build/eco_port7_paths.rpt
+report_checks -path_delay max -to $outputs -format full_clock_expanded >> $build/eco_port7_paths.rpt
+report_checks -path_delay min -to $outputs -format full_clock_expanded >> $build/eco_port7_paths.rpt
+report_checks -path_delay max -from $credit -format full_clock_expanded >> $build/eco_port7_paths.rpt
+report_checks -path_delay min -from $credit -format full_clock_expanded >> $build/eco_port7_paths.rpt
