@@ -10,10 +10,10 @@ gds = "build/sbuf_top_b/final.gds"
 # The B revision is a script on the base revision's routed top. The clock
 # tree stays as it is, save the new registers on its existing leaves.
 [frozen]
-start = "build/sbuf_top/final.odb"
-keep = ["clock_tree", "outline"]
-except = ["eco_*"]
-reason = "the new port 7 registers (eco_*) join existing core_clk leaves, and the clock tree is otherwise frozen"
+start = "build/sbuf_top/final.def"
+keep = ["clock_tree", "outline", "pins"]
+except = ["egress7_*", "slice7_egress_credit*", "eco_*"]
+reason = "port 7's egress ports move to the east edge, and its new registers (egress7_*, slice7_egress_credit) join existing core_clk leaves; the clock tree, the die and every other port stay as they are"
 
 # MODES
 [[mode]]
@@ -174,3 +174,10 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "in functional mode the scan enable is held low, so no flop takes its SI pin, and the scan inputs reach nothing else (the own check scan_ports on the routed netlists of both levels)"
+
+# ECO SIZE
+# The specification allows at most 4% of the top's cells added or moved.
+[[goal]]
+figure = "eco_cells_pct"
+value = "100.0 * (cells_added + cells_moved) / placed_cells"
+max = 4.0
