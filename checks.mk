@@ -190,6 +190,8 @@ flat_timing_fault: $(SLICE)/final.odb $(TOP_FINAL)
 # TOP_GDS_TARGETS.
 SIGNOFF_OUT := build/signoff
 TOP_GDS_TARGETS ?= $(TOP_BUILD)/final.gds
+# On all 15 cores the top's run outgrew the machine's 47 GB after two hours.
+SIGNOFF_CORES ?= 4
 
 .PHONY: signoff
 signoff:
@@ -197,7 +199,7 @@ signoff:
 	$(MAKE) $(TOP_GDS_TARGETS)
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed.txt
 	for level in sbuf_slice sbuf_top; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.log || echo $$level >> $(SIGNOFF_OUT)/failed.txt; \
 	done
