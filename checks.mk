@@ -190,7 +190,7 @@ flat_timing_fault: $(SLICE)/final.odb $(TOP_FINAL)
 # TOP_GDS_TARGETS.
 SIGNOFF_OUT := build/signoff
 TOP_GDS_TARGETS ?= $(TOP_BUILD)/final.gds
-# On all 15 cores the top's run outgrew the machine's 47 GB after two hours.
+# On 4 cores the top's timing sessions, up to 20 GB each, run one at a time.
 SIGNOFF_CORES ?= 4
 
 .PHONY: signoff

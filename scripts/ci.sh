@@ -42,6 +42,8 @@ signoff_step() {
 step lock signoff lock
 signoff_step top_function signoff run signoff/sbuf_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 signoff_step slice_function signoff run signoff/sbuf_slice.toml --only lock,design,bench --out build/ci/slice_function
+step top_b_sources make eco_sources
+signoff_step top_b_function signoff run signoff/sbuf_top_b.toml --only lock,design,bench --out build/ci/top_b_function
 step slice_place_global make place_global
 step top_synthesis make views build/sbuf_top/synth.v
 step slice_equivalence make equiv
