@@ -183,11 +183,11 @@ flat_timing_fault: $(SLICE)/final.odb $(TOP_FINAL)
 	grep '^FAIL  parasitics: .* loaded drivers unannotated' $(FLAT_OUT)_fault/func_SS/summary.txt
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on the partition
-# and then the top, and the own checks. Each step runs even when an earlier
-# one failed, and the target fails unless every level reads SIGNOFF PASS and
-# every own check passes. The top's layout targets are named by
-# TOP_GDS_TARGETS.
+# Every level from its sources to GDS, the sign-off command on the
+# partition, the top and the B revision, and the own checks. Each step runs
+# even when an earlier one failed, and the target fails unless every level
+# reads SIGNOFF PASS and every own check passes. The top's layout targets
+# are named by TOP_GDS_TARGETS.
 SIGNOFF_OUT := build/signoff
 TOP_GDS_TARGETS ?= $(TOP_BUILD)/final.gds
 # On 4 cores the top's timing sessions, up to 20 GB each, run one at a time.
@@ -197,13 +197,14 @@ SIGNOFF_CORES ?= 4
 signoff:
 	$(MAKE) gds views
 	$(MAKE) $(TOP_GDS_TARGETS)
+	$(MAKE) eco_sources eco_gds
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed.txt
-	for level in sbuf_slice sbuf_top; do \
+	for level in sbuf_slice sbuf_top sbuf_top_b; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.log || echo $$level >> $(SIGNOFF_OUT)/failed.txt; \
 	done
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) eco_equiv eco_equiv_fault eco_checks; do \
 	  if $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
 	    echo "$$check: pass"; \
 	  else \
