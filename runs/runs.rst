@@ -277,3 +277,36 @@ A dash means the stage did not measure the figure.
      - 0
      - -
      - ``top_route.rst``
+   * - top, third whole sign-off run, 4 cores
+     - 7d20e2c
+     - sbuf_top
+     - sign-off, stopped by the memory limit after 2 h 8 min in its DRC windows; passed up to mutants, timing sessions at SS and TT ended
+     - +4.7
+     - -
+     - +17.2 (TT); FF not run
+     - -
+     - 221,617 markers in 186 of 1,086 windows, classes the partition also shows, plus V6.M7.AUX.2
+     - -
+     - ``top_route.rst``
+   * - top, layout checks of the sign-off (macros, placement, grid, routing, power, IR drop)
+     - 7d20e2c
+     - sbuf_top
+     - sign-off, partial: macros, grid, power pass; IR drop 3.15% VDD and 4.11% VSS (at most 2%); routing stopped after 3 strips
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_route.rst``
+   * - B revision ECO on the base revision's final top
+     - 0af3ec0
+     - sbuf_top
+     - GDS; equivalent to the patched RTL; flat timing met in the functional mode
+     - +5.6 (router's extraction), +2.4 flat
+     - 0
+     - +18.1 (router's extraction), +7.6 flat
+     - 0
+     - 0
+     - -
+     - ``eco_b.rst``

@@ -370,3 +370,54 @@ Own checks on the layout of 7d20e2c:
 Flat setup at SS fell from +5.9 ps to +2.1 ps: the worst paths are now ingress ports into the partitions' beat registers, on which the ECO stage put hold buffers.
 The fault runs of these checks were not run again on this layout.
 The whole sign-off run on this layout is the next run, alone on the machine and with 4 cores; LVS, DRC, power, IR drop, routing and the levels check have not yet given a verdict on the top.
+
+Third sign-off run: the DRC's markers outgrow the sign-off
+----------------------------------------------------------
+
+The whole sign-off run on the layout of 7d20e2c had the machine to itself for its first half hour and ran with 4 cores (``runs/signoff/sbuf_top_7d20e2c_run3.txt``).
+It passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, crossings and mutants, gave the known tool fault in placement, and finished the timing sessions at SS and TT in both modes.
+After 2 h 8 min the machine's out-of-memory killer stopped it, with the sign-off's own process at 47.9 GB, while its DRC windows ran, so the run gave no verdict.
+
+Its process held 25.7 GB through the timing sessions, which took up to 20 GB each on top of that.
+Once the DRC windows began to report, it grew from 28 GB to 46.7 GB in seven minutes.
+By then 186 of the 1,086 windows had reported 221,617 markers, about 1,200 a window.
+These are the classes that the partition's DRC also reports and that its sign-off passed (42,800 markers in its 73 windows), V5.M6.AUX.2 first (128,879), then V4.M5.AUX.2, V2.M3.AUX.2, M4.S.5, M5.S.5, LIG.S.4-5 and a few others, with one class more: V6.M7.AUX.2 (11,136), on the top's M6 to M7 vias, which the partition does not have.
+At that rate the whole top brings about 1.3 million markers, which the sign-off holds in memory.
+So its DRC cannot judge this top on this machine, and the item stands as a tool fault.
+Whether V6.M7.AUX.2 lies within a stock block's classes is not known yet.
+
+The timing sessions that ended gave these worst slacks (``timing/MODE/CORNER/sta.tsv``; no verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - func SS
+     - +4.7 ps
+     - +27.0 ps
+   * - func TT
+     - +132.7 ps
+     - +17.2 ps
+   * - shift SS
+     - +569.9 ps
+     - +27.0 ps
+   * - shift TT
+     - +682.8 ps
+     - +17.2 ps
+
+The FF sessions, where the partial run on c887113 missed hold by 0.09 ps, did not start.
+
+Layout checks of the sign-off alone
+-----------------------------------
+
+A run of the layout checks alone on the same layout (``--only macros,placement,grid,routing,power,ir``, 4 cores, ``runs/signoff/sbuf_top_7d20e2c_layout.txt``) kept the sign-off's own process at about 21 GB, beside sessions of up to 19 GB.
+
+- Macros, grid and power pass. Power counts each partition with the 132.4 mW of its own run, 1.12 W for the top in all.
+- Placement gives the same tool fault as before.
+- IR drop fails: 3.15% on VDD at ``u_slice3`` and 4.11% on VSS at ``u_slice1``, against the top's 2%. The check draws each partition's current at one point, the middle of its outline, and the drop there sets the figure: on VDD 2.88% at ``u_slice0`` and ``u_slice4``, 1.66% at ``u_slice2`` and ``u_slice6`` and 1.24% at ``u_slice1`` and ``u_slice5``, while no top cell drops more than 0.93% (``clock_centre``). The check fed each net only over the top's supply pins, the ends of the M7 straps at the north and south edges (118 pin shapes on VDD, 113 on VSS), because the sign-off configuration gives no feed points. The plan and the flow's own estimate (``make top_ir``, 0.63% on the 140 um spine's placement) take the chip grid's feed points on the M7 straps at a 21.6 um pitch, which the configuration must list as ``power.sources``.
+- Routing gave no verdict: its check reads the routed layout back in vertical strips of about 81 um and had reached the third strip (x 197 to 278 um) after 2 h 20 min, when the run was stopped so that this work could land. The strips it ended report OpenROAD DRC markers that the router's own check did not: 10, 7 and 35, of minimum width on M3 and M5 (12 to 13 nm pieces at y 269.92 and 290.93 um), end-of-line keep-out and spacing on M4 to M6, and corner spacing. Their cause is not known yet.
+
+The IR drop is the next work on the top: the chip grid's feed points go into the sign-off configuration, and the check runs again; if the drop at the partitions still passes 2%, the M7 straps over them come next.
+

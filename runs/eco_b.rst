@@ -1,0 +1,109 @@
+B revision ECO
+==============
+
+The B revision moves port 7's egress bus and credit input from the south edge to the east edge below the keep-out and puts one ``core_clk`` register on each, between ``u_slice7`` and the die edge (mitre-sbuf specification, B revision).
+The RTL and bench changes are patches in ``eco/``, which ``make eco_sources`` applies to a copy.
+The layout change is a script on the base revision's final database, the layout of 7d20e2c, so the base revision's scripts stay as they are.
+
+Patches
+-------
+
+``eco/rtl.patch`` adds the two register stages to ``sbuf_top``.
+Valid, first and credit are cleared by the top's core reset, the data register has no reset.
+``eco/bench.patch`` gives the bench port 7's new timing: first beat in phase 3 and one cycle later, a credit 10 cycles ahead of the start it allows, and a neighbour that returns each credit within 22 cycles.
+It adds an exact-edge credit case to the directed run, a credit in the last cycle of a core reset and in the first cycle after it to the core reset run, and lone cells to output 7 at the end of the two runs at the admission bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL
+     - result
+   * - patched
+     - patched
+     - 12 of 12 runs pass, 4.000 cycles per cell in the workload
+   * - patched
+     - base
+     - 0 of 12 runs pass (cells of output 7 start in phase 2)
+   * - base
+     - patched
+     - 2 of 12 runs pass (the two that send nothing to output 7)
+
+The bench was also run against a copy with the credit register left out of the reset, which fails the core reset run (node 7's credit count reads 1 after a credit in the last reset cycle), and against copies with longer credit paths, of which 11 cycles fails the directed and workload runs and 10 passes.
+
+Layout
+------
+
+``eco/edit.tcl`` (``make eco_edit``) reads the base revision's final database, removes the fill, and locks every cell, so that legalization moves only what the edit adds or moves.
+
+- The 131 registers are scan flip-flops in a block of eight columns in the reserve, next to the drivers of the two clock leaves that already clock the 32 spare flops there (a BUFx12 and a BUFx8). No clock buffer is added, moved or resized.
+- Each of the 130 partition outputs drives a new BUFx4 in the south band beside its pin, which drives the 140 um up to its register. The register's inverted output drives an inverter, and that drives the port buffer, which moves to the port.
+- The credit port's buffer moves to the port and drives an AND gate with the reset and the register. The four hold buffers that stood between the old port and the partition pin are gone, since the register now ends that path, and an INVx4 drives the 140 um down to the partition pin.
+- The reset comes from the top's core reset tree, 534 um away at the spine's centre, through three new repeaters.
+- Four new buffers take the scan enable from the net of the nearest top register to the new registers.
+- The registers join chain 34 between ``u_placer.column_pick_port[22]`` and ``u_placer.column_pick_port[20]``, the link nearest the reserve, the credit register first. Each register with its output inverter keeps the polarity, so the chain still passes its pattern unchanged, 131 shifts later.
+- The 131 ports go onto M4 on the east edge, 0.48 um apart from y 139.5 to 201.9 um, below the keep-out that starts at 208.0 um, in the order of their partition pins.
+
+Legalization moved no new cell more than 0.2 um.
+``eco/route.tcl`` (``make eco_route``) routes the 669 nets that lost their wires and repairs hold on extracted wires with the base ECO stage's 18 ps of hold uncertainty.
+The base revision's finishing stage and GDS merge then give the final database, netlist, SPEF and GDS (``make eco_finish eco_gds``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision (7d20e2c)
+     - B revision
+   * - setup, router's extraction
+     - +5.5 ps
+     - +5.6 ps
+   * - hold, router's extraction
+     - +17.7 ps
+     - +18.1 ps
+   * - routing violations, wiring faults
+     - 0, 0
+     - 0, 0
+   * - setup on port 7's new register paths
+     - -
+     - +421 ps (worst, from ``u_slice7`` to ``egress7_data[119]``)
+
+Cells against the base revision's final DEF, fill and taps left out, counted from the two DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - added
+     - 424: 131 scan flip-flops, 131 inverters, 3 AND gates, 137 BUFx4 (130 partition output drivers, 4 scan enable, 3 reset repeaters), 22 hold buffers
+   * - removed
+     - 4 hold buffers on the old credit path
+   * - moved
+     - 131 port buffers
+   * - resized by the routed repair
+     - 18, none of them in the clock tree
+   * - added or moved, against the specification's 4%
+     - 555 of 79,181, 0.70%
+
+The partition is unchanged, so its share is 0% and the eight instances stay one master.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equivalence of the final netlist with the patched RTL (``make eco_equiv``), partitions as black boxes, scan enable and test mode low
+     - equivalent
+   * - the same with the base revision's final netlist (``make eco_equiv_fault``)
+     - not equivalent, first at ``egress7_data[102]``, as it must be
+   * - scan inputs reach only scan inputs (``make eco_checks``)
+     - pass
+   * - shift of all 36 chains on the final netlist, chain 34 with the new registers
+     - pass
+   * - flat timing across both levels at SS and FF in both modes
+     - functional mode met: SS setup +2.4 ps and hold +20.0 ps, FF setup +202.3 ps and hold +7.6 ps; the shift mode was stopped to leave the machine's memory to a sign-off run and has not been run
+
+Not run yet: flat timing in the shift mode, the B revision's sign-off run (``signoff/sbuf_top_b.toml``, with the frozen clock tree, outline and ports, and the 4% goal), its fault runs of the own checks, and the sign-off's DRC on its GDS, which the base revision's top cannot complete either (``top_route.rst``).

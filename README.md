@@ -9,11 +9,13 @@ The top level `sbuf_top` holds the stamper, the pipelined placement unit, the sp
 The design is **not signed off**.
 The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e and again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`).
 The top `sbuf_top` is routed to GDS: the flow of 1942ebf routes it on a 181.15 um spine (die 1,170.0 x 456.0 um) with no routing violation, and a scripted ECO stage on the routed database (7d20e2c) gives each partition port number its own tie cell, buffers seven long lane-merge inputs and repairs hold with 10 ps more in hand (671 buffers), leaving no pin over 90% of its slew limit, +5.5 ps setup and +17.7 ps hold on the router's extraction, and flat timing across both levels met in both modes at SS and FF.
-The top has no sign-off verdict yet.
-Its second whole sign-off run, on the layout of 1942ebf and alone on the machine, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, mutants and grid, found the faults that the ECO stage, the GDS merge (54cdc18) and the crossing list (25ba8e0) now mend, and was stopped after two hours by the machine's memory limit (`runs/signoff/sbuf_top_1942ebf_run2.txt`).
-A partial run on the first ECO's layout (c887113) passed crossings, clocks and 34 of 36 slack items (setup at SS +4.2 ps) and found a hold miss of 0.09 ps at FF and one pin 1.6 ps over its slew limit, which the second ECO (7d20e2c) repairs with more in hand (`runs/signoff/sbuf_top_c887113_partial.txt`); that layout has not been through the sign-off yet.
+The top has no sign-off verdict yet, and on this machine its whole run cannot end.
+Its third whole run, on the layout of 7d20e2c, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, crossings and mutants, and its timing sessions at SS and TT ended with setup +4.7 ps and hold +17.2 ps or more; then its DRC windows began to report, about 1,200 markers each of the classes that the partition's DRC also reports and its sign-off passes, and the sign-off's own process grew to 47.9 GB and was stopped by the machine's memory limit (`runs/signoff/sbuf_top_7d20e2c_run3.txt`).
+The top's DRC is therefore listed as a tool fault.
+A run of the layout checks alone on the same layout passed macros, grid and power and found the static IR drop over the top's 2%: 3.15% on VDD and 4.11% on VSS at the middle of a partition, where the check draws its current, with the top fed only over its supply pins at the die's edges, since the sign-off configuration does not yet list the chip grid's feed points; its routing check had not ended after 2 h 20 min and was stopped (`runs/signoff/sbuf_top_7d20e2c_layout.txt`).
 OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
 What is open stands in `signoff/pending` (`runs/top_route.rst`).
+The B revision, port 7's egress bus and credit moved to the east edge with a register each, is a patch of the RTL and bench in `eco/` and a script on the base revision's routed top (`make eco_gds`): it routes clean, adds or moves 0.70% of the top's cells and none of the clock tree's, passes its bench, its equivalence with the patched RTL and the own scan checks, and meets flat timing in the functional mode; its sign-off run has not been made (`runs/eco_b.rst`).
 The RTL is frozen at d1f7b0e (`runs/runs.rst`): later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
@@ -31,7 +33,11 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
 | top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation | top route (1942ebf) | met |
 | SLVT share | at most 32% per level | partition 16.2%; top 19.4% of 79,173 cells on its routed layout | `make vt_share` (7d20e2c) | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top estimate 0.63% on the 140 um spine's placement | partition sign-off (0a87f9e); top IR estimate | partition met, top estimate only |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top 3.15% (VDD, at `u_slice3`) and 4.11% (VSS, at `u_slice1`) | partition sign-off (0a87f9e); top layout checks of the sign-off (7d20e2c) | partition met; top missed |
+| B revision: port 7's egress pins | east edge below the keep-out, partition pins unmoved | 131 ports on M4 at the east edge, y 139.5 to 201.9 um, below the keep-out from 208.0 um; one partition master | B layout (0af3ec0) | met, sign-off run open |
+| B revision: budgets and latency | 444 ps on every cell bus port, up to two more cycles on port 7 | constrained at 444 ps; one register each on egress and credit, bench passes with port 7's new timing; flat timing func SS setup +2.4 ps, func FF hold +7.6 ps | B bench, `make eco_checks` (0af3ec0) | met in the functional mode, shift and sign-off open |
+| B revision: frozen clock tree and ECO size | no clock buffer added, moved or resized; at most 4% of the top's and 1% of the partition's cells added or moved | no clock cell changed; 131 registers on the two existing spare-flop leaves and in chain 34; 555 of 79,181 top cells (0.70%), partition 0% | B layout (0af3ec0), DEF comparison (`runs/eco_b.rst`) | met, sign-off's frozen check open |
+| B revision: equivalence | ECO proved equal to the patched RTL | equivalent; the base netlist against the patched RTL is not | `make eco_equiv eco_equiv_fault` | met |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
 | admission drops only above 90% occupancy | plan's placement bound | first bank drop at 97.5% with even filling, 97.6% with bursts in 12 of 24 and 24 of 48 slots | bench `even_fill`, `burst_period` (df89640) | met |
