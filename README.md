@@ -24,7 +24,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.5 ps on the router's extraction and +2.1 ps flat across both levels in functional mode (7d20e2c); +4.2 ps in the sign-off's partial run on c887113 | partition sign-off (0a87f9e, again on the build of 1942ebf); top ECO stage, `make flat_timing` and partial sign-off run | partition met; top met by the layout, flat timing and the partial run, its whole sign-off run open |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.5 ps on the router's extraction and +2.1 ps flat across both levels in functional mode (7d20e2c); +4.2 ps in the sign-off's partial run on c887113, +4.7 ps in the SS session of its third whole run on 7d20e2c (stopped before its verdict) | partition sign-off (0a87f9e, again on the build of 1942ebf); top ECO stage, `make flat_timing`, partial and third sign-off runs | partition met; top met by the layout, flat timing and the partial run, its whole sign-off run open |
 | hold at FF | 8 ps uncertainty | partition +6.7 ps; top +17.7 ps on the router's extraction and +7.6 ps flat in functional mode (7d20e2c); the sign-off missed by 1.4 ps on 1942ebf and by 0.09 ps on c887113, which the ECO stage of 7d20e2c repairs with 10 ps more in hand on every path | as above; top sign-off runs of 1942ebf and c887113 | partition met; top open |
 | ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes | partition sign-off; top route (1942ebf) | top sign-off run open |
 | scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`); flat timing in shift passes at SS and FF | partition sign-off; `make scan_shift scan_shift_top scan_ports flat_timing` (7d20e2c) | partition met; top met by the own checks, its sign-off run open |
