@@ -1,4 +1,4 @@
-include = "signoff/sbuf_top.limits.toml"
+include = ["signoff/sbuf_top.limits.toml", "signoff/sbuf_top.sources.toml"]
 design = "designs/sbuf_top_b.json"
 
 [files]
