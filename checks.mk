@@ -41,7 +41,8 @@ check_floorplan_fault: $(SLICE)/place_global.odb
 OWN_OUT := build/own_checks
 
 OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
-  scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault ir_sources ir_sources_fault
+  scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault ir_sources ir_sources_fault \
+  drc_windows drc_windows_fault
 
 # The routed top, as the top's layout leaves it.
 TOP_FINAL ?= $(TOP_BUILD)/final.odb
@@ -138,6 +139,24 @@ ir_sources_fault: $(TOP_FINAL)
 	  > $(OWN_OUT)/ir_sources_fault/run.log 2>&1
 	cat $(OWN_OUT)/ir_sources_fault/run.log
 	grep '^ir_sources: FAIL VDD: 0 points of the DEF missing from .*, 2[0-9] points there not on an M7 stripe' $(OWN_OUT)/ir_sources_fault/run.log
+
+# The top's DRC, while the sign-off's own cannot end on this machine: the
+# flow's deck, flat, on 36 windows of 10 um of the top's GDS (half of them
+# in the spine's band, where the top's own cells and wires are), failing on
+# any rule outside scripts/drc_allowed.txt. The fault run puts a 30 nm wide
+# M4 bar into one window of the partition's GDS and must fail on M4.W.5.
+DRC_WINDOWS_JOBS ?= 3
+drc_windows: $(TOP_BUILD)/final.gds
+	python3 scripts/drc_windows.py --gds $(TOP_BUILD)/final.gds --top sbuf_top --allow scripts/drc_allowed.txt \
+	  --out $(OWN_OUT)/drc_windows --windows 36 --seed 1 --spine 141.0:314.0 --jobs $(DRC_WINDOWS_JOBS) \
+	  > $(OWN_OUT)/drc_windows.log 2>&1 || { cat $(OWN_OUT)/drc_windows.log; exit 1; }
+	grep -v ' 0 markers inside' $(OWN_OUT)/drc_windows.log | grep -v '^  window'
+
+drc_windows_fault: $(SLICE)/final.gds
+	mkdir -p $(OWN_OUT)
+	! python3 scripts/drc_windows.py --gds $(SLICE)/final.gds --top sbuf_slice --allow scripts/drc_allowed.txt \
+	  --out $(OWN_OUT)/drc_windows_fault --windows 1 --seed 1 --inject M4 > $(OWN_OUT)/drc_windows_fault.log 2>&1
+	grep '^FAIL  rule M4.W.5: ' $(OWN_OUT)/drc_windows_fault.log
 
 # The bench's beat-gap case must fire the ingress assertion on consecutive
 # beats, and a copy of the RTL whose assertion can never fail must not.
