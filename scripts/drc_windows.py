@@ -13,6 +13,12 @@ where the layout does not.
         --allow scripts/drc_allowed.txt --out build/own_checks/drc_windows \
         --windows 36 --seed 1 --jobs 3 [--spine 141.0:314.0] [--inject M4]
 
+The deck's latch-up rule ACTIVE.LUP.1 looks 30 um around each device for a
+tap, which a narrow cut leaves out: where a window breaks it, that window is
+checked again cut with a margin of 32 um (--confirm-margin), and only what
+the wide cut still shows inside the window fails. Every other rule outside
+the allowed list fails at once.
+
 Windows are drawn at random (seeded) over the die; with --spine LOW:HIGH
 half of them lie in that band of y, where the top's own cells and wires are.
 --inject M4 adds a 30 nm wide M4 bar in the first window, for the fault run.
@@ -33,6 +39,10 @@ import klayout.db as db
 
 DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "drc", "asap7.lydrc")
 M4 = (40, 0)
+# Rules of the deck that look further than a window's margin: ACTIVE.LUP.1
+# sizes each device's active by 30 um to find a tap. Every other rule of the
+# deck reaches under 1 um.
+LONG_REACH = {"ACTIVE.LUP.1"}
 
 
 def read_allowed(path):
@@ -139,8 +149,10 @@ def main():
     ap.add_argument("--margin", type=float, default=2.0)
     ap.add_argument("--seed", type=int, default=1)
     ap.add_argument("--jobs", type=int, default=3)
+    ap.add_argument("--confirm-margin", type=float, default=32.0)
     ap.add_argument("--spine")
     ap.add_argument("--inject")
+    ap.add_argument("--reuse", action="store_true", help="keep the reports of windows already checked in --out")
     args = ap.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
@@ -155,21 +167,30 @@ def main():
     die = top.dbbox()
     boxes = pick_windows(die, args.windows, args.size, args.margin, args.seed, spine)
     jobs = []
+    todo = []
     for k, box in enumerate(boxes):
         gds = os.path.join(args.out, f"window{k}.gds")
+        job = (k, box, gds, os.path.join(args.out, f"window{k}.lyrdb"), os.path.join(args.out, f"window{k}.log"))
+        jobs.append(job)
+        if args.reuse and os.path.exists(job[3]):
+            continue
+        for stale in job[2:4]:
+            if os.path.exists(stale):
+                os.remove(stale)
         cut(layout, top, box, args.margin, gds, args.inject == "M4" and k == 0)
-        jobs.append((k, box, gds, os.path.join(args.out, f"window{k}.lyrdb"), os.path.join(args.out, f"window{k}.log")))
+        todo.append(job)
     del layout
 
     deck = flat_deck(args.out)
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        codes = list(pool.map(lambda j: run_deck(deck, j[2], j[3], j[4]), jobs))
+        ran = dict(zip((j[0] for j in todo), pool.map(lambda j: run_deck(deck, j[2], j[3], j[4]), todo)))
+    codes = [ran.get(j[0], 0) for j in jobs]
 
     failed = 0
     counted = collections.Counter()
     at_edge = collections.Counter()
-    places = collections.defaultdict(list)
-    rules_seen = set()
+    suspects = collections.defaultdict(set)
+    direct = collections.defaultdict(list)
     for (k, box, gds, report, log), code in zip(jobs, codes):
         if code != 0 or not os.path.exists(report):
             print(f"FAIL  window{k} {box}: the deck exited {code} or wrote no report; see {log}")
@@ -182,11 +203,12 @@ def main():
             failed += 1
             continue
         for rule, where in found:
-            rules_seen.add(rule)
             if box.contains(where.p1) and box.contains(where.p2):
                 counted[rule] += 1
-                if len(places[rule]) < 3:
-                    places[rule].append(f"window{k} {where}")
+                if rule not in allowed and rule in LONG_REACH:
+                    suspects[k].add(rule)
+                elif rule not in allowed:
+                    direct[rule].append(f"window{k} {where}")
             else:
                 at_edge[rule] += 1
     print(f"windows: {len(jobs)} of {args.size} um with {args.margin} um margins, seed {args.seed}, "
@@ -196,10 +218,42 @@ def main():
     for rule in sorted(set(counted) | set(at_edge)):
         verdict = "allowed" if rule in allowed else "NOT ALLOWED"
         print(f"{rule}: {counted[rule]} markers inside the windows, {at_edge[rule]} in the margins (not counted); {verdict}")
-    for rule in sorted(counted):
-        if rule not in allowed:
-            print(f"FAIL  rule {rule}: {counted[rule]} markers, e.g. {'; '.join(places[rule])}")
-            failed += 1
+
+    for rule in sorted(direct):
+        print(f"FAIL  rule {rule}: {len(direct[rule])} markers, e.g. {'; '.join(direct[rule][:3])}")
+        failed += 1
+
+    # The long-reaching rule, again with the wide margin.
+    if suspects:
+        layout = db.Layout()
+        layout.read(args.gds)
+        top = layout.cell(args.top)
+        confirm = []
+        for k in sorted(suspects):
+            box = jobs[k][1]
+            gds = os.path.join(args.out, f"wide{k}.gds")
+            cut(layout, top, box, args.confirm_margin, gds, args.inject == "M4" and k == 0)
+            confirm.append((k, box, gds, os.path.join(args.out, f"wide{k}.lyrdb"), os.path.join(args.out, f"wide{k}.log")))
+        del layout
+        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+            codes = list(pool.map(lambda j: run_deck(deck, j[2], j[3], j[4]), confirm))
+        for (k, box, gds, report, log), code in zip(confirm, codes):
+            if code != 0 or not os.path.exists(report):
+                print(f"FAIL  wide cut of window{k} {box}: the deck exited {code} or wrote no report; see {log}")
+                failed += 1
+                continue
+            still = collections.defaultdict(list)
+            for rule, where in markers(report):
+                if rule in suspects[k] and box.contains(where.p1) and box.contains(where.p2):
+                    still[rule].append(where)
+            for rule in sorted(suspects[k]):
+                if still[rule]:
+                    print(f"FAIL  rule {rule}: {len(still[rule])} markers in window{k} with a {args.confirm_margin} um margin, "
+                          f"e.g. {'; '.join(str(w) for w in still[rule][:3])}")
+                    failed += 1
+                else:
+                    print(f"note  rule {rule}: its markers in window{k} are gone with a {args.confirm_margin} um margin "
+                          f"(the narrow cut left out what the rule looks for)")
     print("DRC WINDOWS " + ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)
 
