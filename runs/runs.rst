@@ -310,3 +310,36 @@ A dash means the stage did not measure the figure.
      - 0
      - -
      - ``eco_b.rst``
+   * - top, IR drop with the chip grid's feed points (power and IR checks alone)
+     - 7d20e2c
+     - sbuf_top
+     - sign-off, partial: power passes; first VDD solution 5.65% at ``u_slice3`` (at most 2%); stopped before VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_route.rst``
+   * - top, own DRC in 36 windows (``make drc_windows``)
+     - 7d20e2c
+     - sbuf_top
+     - pass: 8,581 markers, all of allowed rules
+     - -
+     - -
+     - -
+     - -
+     - 0 outside the allowed rules
+     - -
+     - ``top_route.rst``
+   * - top, timing and levels checks of the sign-off alone
+     - 7d20e2c
+     - sbuf_top
+     - sign-off, partial: every timing check and levels pass; placement tool fault
+     - +4.7
+     - 0
+     - +1.5 (FF)
+     - -
+     - -
+     - -
+     - ``top_route.rst``

@@ -421,3 +421,80 @@ A run of the layout checks alone on the same layout (``--only macros,placement,g
 
 The IR drop is the next work on the top: the chip grid's feed points go into the sign-off configuration, and the check runs again; if the drop at the partitions still passes 2%, the M7 straps over them come next.
 
+
+IR drop with the chip grid's feed points
+----------------------------------------
+
+``scripts/ir_sources.py`` reads the M7 stripes of VDD and VSS from the routed top's DEF and writes one feed point on each stripe at every multiple of 21.6 um in y, where the chip grid's M8 straps of that net cross it (2,407 points on VDD, 2,390 on VSS), into ``signoff/sbuf_top.sources.toml``, which the top's and the B revision's configurations include.
+``make ir_sources`` holds that file to both final DEFs; its fault run, with one VDD stripe taken out of a copy of the grid, fails on the 22 points of that stripe.
+
+The power and IR checks alone on the layout of 7d20e2c with these points (``--only power,ir``, 4 cores, ``runs/signoff/sbuf_top_7d20e2c_ir.txt``) passed power again (1.12 W, 132.4 mW a partition) and wrote a first VDD solution after 1 h 18 min; the check then began to solve VDD a second time, and the run was stopped after 1 h 36 min so that the timing checks could have the machine.
+That solution gives a worse drop than the edge-fed one: 5.65% at ``u_slice3`` (3.15% before) and 3.35 to 5.44% at the other partitions, while no top cell drops more than 0.99%.
+
+The check draws each partition's current, 189 mA, into the partition's M6 pin stripes (0.288 um wide, 24 a net) at the middle x of its outline, and from there it runs along the stripes to the nearest M7 straps of the net, up the V6 arrays and along M7 to the feed points.
+In the edge-fed solution every stripe of ``u_slice1`` carried the same 7.2 mA and the M7 straps next to the partitions' middles carried none; with the feed points, the stripes next to a feed point carry up to 14.7 mA and the rest less.
+For ``u_slice1``, whose middle lies 0.69 um from a VDD strap, the path of a loaded stripe then reads about 2 ohm (28.9 mV at 14.7 mA), against 1.2 ohm (8.7 mV at 7.2 mA) for the edge-fed path, which ran along far more metal.
+So the check's feed points bring a resistance of their own that the edge pins, full-width strap ends, do not; where it comes from in the solver has not been found.
+Either way, most of the drop lies within a few microns of each partition's middle, so the candidates are M7 straps of both nets right over each partition's middle and wider pin stripes in the partition; each is a change of the grid and a new route of the top, not yet made.
+
+Own DRC in windows
+------------------
+
+The sign-off's DRC cannot end on this top (see the third run), so ``make drc_windows`` stands in: ``scripts/drc_windows.py`` cuts 36 windows of 10 um from the top's GDS with 2 um margins (seed 1, half of them in the spine's band from y 141 to 314 um), runs the flow's KLayout deck for ASAP7 on each, flat and on one thread, counts only markers wholly inside the window, and fails on any rule that ``scripts/drc_allowed.txt`` does not list: the 12 rules of the partition's signed-off DRC and V6.M7.AUX.2, the same via-array rule one layer up.
+Only the latch-up rule ACTIVE.LUP.1 looks further than the margin (30 um); where a window breaks it, that window is cut again with a 32 um margin and only what remains fails.
+A window whose deck writes no report fails.
+Its fault run puts a 30 nm wide M4 bar into one window of the partition's GDS and fails on M4.W.5.
+
+Two points came out of building it.
+The deck as shipped runs hierarchically in 1 mm tiles; on a window cut by KLayout's clip it reported hundreds of M5.W.5 and M5.S.2 markers on router patches that the flat run, which merges each via cell with its wire, does not.
+And KLayout's ``delete_cell_rec`` on a clip also deleted the via cells that the die shares with it, so that later windows lost their vias; the script prunes only the clip.
+
+The first full run on the top, before the wide-margin pass existed, found only allowed rules inside its windows, except two ACTIVE.LUP.1 markers in one window over ``u_slice7``.
+``make drc_windows`` with the script of 7a73642 then passed on the layout of 7d20e2c (``runs/signoff/sbuf_top_7d20e2c_drc_windows.txt``): 36 windows, 26 of them in the spine's band, 8,581 markers inside them, all of allowed rules (V4.M5.AUX.2 3,901, V2.M3.AUX.2 2,276, V5.M6.AUX.2 1,126, V6.M7.AUX.2 556, M1.S.2 257, LIG.S.4-5 198, M4.S.5 169, M5.S.5 90, M4.S.3 and M4.S.4 8), and the two ACTIVE.LUP.1 markers gone with the 32 um margin.
+The narrow windows took 20 minutes on 3 cores, the wide cut 58 minutes on one.
+It samples about 0.7% of the die, where the sign-off would check a fifth, and its wide-margin pass has had no fault run of its own.
+
+The third run's non-stock markers
+---------------------------------
+
+The sign-off's DRC windows of the third run had also reported 358 M4.W.5, 90 GCUT.AUX.1 and 25 V1.M2.EN.2 markers, rules that the stock list of the sign-off does not cover.
+All 473 lie within 0.3 um of their window's edge.
+At the first of them (x 932.641 to 932.681 um, y 218.448 um) the window holds the VIA34 landing of ``net39528`` but not its M4 wire, which begins at x 932.649 um inside the window and runs east out of it; the full GDS has the wire, and the merged metal there is 1.9 um long.
+
+Routing check markers examined
+------------------------------
+
+At the three places of the layout run's first strip that were examined (``net69898`` on M3 at y 269.92 um, ``net96135`` and ``_08667_`` on M5 at y 290.93 um, ``net96222`` on M4 at y 256.94 um), the marked pieces are the router's patches and via enclosures, and the GDS's merged metal there is continuous and breaks no width or spacing.
+The router's own checker on the final database finds no marker in a 20 x 50 um box around them (x 70 to 90, y 250 to 300 um).
+OpenROAD's checker, run on the sign-off's own export of the layout in the same box, reports five others (end-of-line and spacing on M5 of ``net101775`` at y 288.75 um), inside M5 that the GDS has as one piece from y 288.692 to 288.803 um.
+The cause is not settled; the whole routing check needs more than 8 h on this top.
+
+Timing checks alone
+-------------------
+
+The timing group and the levels check alone on the layout of 7d20e2c (``--only timing,levels,placement``, 4 cores, 2 h 47 min, ``runs/signoff/sbuf_top_7d20e2c_timing.txt``) passed every check they ran: corners, parasitics, slack, clocks, electrical, SDC, constrained paths, exceptions and levels.
+The four checks that read FAIL in its log failed only on the open items then on file for them, which the sign-off asks to remove once nothing else fails; they are removed.
+Placement gave the known tool fault again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - func SS
+     - +4.7 ps (``u_stamper.pair_slot[69]``)
+     - +27.0 ps
+   * - func TT
+     - +132.7 ps
+     - +17.2 ps
+   * - func FF
+     - +193.1 ps
+     - +1.5 ps (``u_stamper.bank_free[5]``, scan input)
+   * - shift SS, TT, FF
+     - +569.9, +682.8, +741.1 ps
+     - +27.0, +17.2, +1.5 ps
+
+Clock skew 43.3 ps, insertion 808 ps at SS, clock slew 43.8 ps at most, port skew 17.4 ps at most; no pin over its slew or capacitance limit (worst slew 294.6 ps of 320 at SS).
+The partial run on c887113 missed hold at FF by 0.09 ps; the ECO stage of 7d20e2c leaves 1.5 ps, on a scan-input path of the stamper, which the flat timing of both levels read as +7.6 ps.
+The timing sessions ran beside the own DRC windows and, from 07:32 UTC, the LVS check alone; the sign-off's process held 7.4 GB and its sessions up to 19.9 GB.

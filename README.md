@@ -10,9 +10,13 @@ The design is **not signed off**.
 The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e and again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`).
 The top `sbuf_top` is routed to GDS: the flow of 1942ebf routes it on a 181.15 um spine (die 1,170.0 x 456.0 um) with no routing violation, and a scripted ECO stage on the routed database (7d20e2c) gives each partition port number its own tie cell, buffers seven long lane-merge inputs and repairs hold with 10 ps more in hand (671 buffers), leaving no pin over 90% of its slew limit, +5.5 ps setup and +17.7 ps hold on the router's extraction, and flat timing across both levels met in both modes at SS and FF.
 The top has no sign-off verdict yet, and on this machine its whole run cannot end.
-Its third whole run, on the layout of 7d20e2c, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, crossings and mutants, and its timing sessions at SS and TT ended with setup +4.7 ps and hold +17.2 ps or more; then its DRC windows began to report, about 1,200 markers each of the classes that the partition's DRC also reports and its sign-off passes, and the sign-off's own process grew to 47.9 GB and was stopped by the machine's memory limit (`runs/signoff/sbuf_top_7d20e2c_run3.txt`).
+Its third whole run, on the layout of 7d20e2c, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, crossings and mutants; then its DRC windows began to report, about 1,200 markers each of rules that stock blocks break too, and the sign-off's own process grew to 47.9 GB and was stopped by the machine's memory limit (`runs/signoff/sbuf_top_7d20e2c_run3.txt`).
+A run of the timing checks and the levels check alone on the same layout then passed every one of them: corners, parasitics, slack, clocks, electrical, SDC, constrained paths, exceptions and levels, with setup +4.7 ps at SS and hold +1.5 ps at FF, both modes, clock skew 43 ps and clock slew 44 ps (`runs/signoff/sbuf_top_7d20e2c_timing.txt`).
 The top's DRC is therefore listed as a tool fault.
-A run of the layout checks alone on the same layout passed macros, grid and power and found the static IR drop over the top's 2%: 3.15% on VDD and 4.11% on VSS at the middle of a partition, where the check draws its current, with the top fed only over its supply pins at the die's edges, since the sign-off configuration does not yet list the chip grid's feed points; its routing check had not ended after 2 h 20 min and was stopped (`runs/signoff/sbuf_top_7d20e2c_layout.txt`).
+A run of the layout checks alone on the same layout passed macros, grid and power and found the static IR drop over the top's 2% with the top fed only over its supply pins at the die's edges: 3.15% on VDD and 4.11% on VSS at the middle of a partition, where the check draws its current (`runs/signoff/sbuf_top_7d20e2c_layout.txt`).
+With the chip grid's feed points on the M7 straps (`signoff/sbuf_top.sources.toml`, written from the routed DEF by `scripts/ir_sources.py`), the check's first VDD solution reads worse, 5.65% at `u_slice3`, and the run was stopped before VSS (`runs/signoff/sbuf_top_7d20e2c_ir.txt`): most of the drop lies on the partitions' M6 pin stripes next to their middles, and a change of the top's grid is open (`runs/top_route.rst`).
+The routing check reads the layout back in 81 um strips and needs more than 8 h on this top; the markers of its first strips lie on metal that the GDS has in one piece, and their cause is not settled.
+An own DRC check in 36 windows (`make drc_windows`) stands in for the sign-off's DRC: it passes on the layout of 7d20e2c, with only the rules that the partition's signed-off DRC also shows, and V6.M7.AUX.2 for the same via arrays one layer up, inside its windows (`runs/signoff/sbuf_top_7d20e2c_drc_windows.txt`); it samples about 0.7% of the die.
 OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
 What is open stands in `signoff/pending` (`runs/top_route.rst`).
 The B revision, port 7's egress bus and credit moved to the east edge with a register each, is a patch of the RTL and bench in `eco/` and a script on the base revision's routed top (`make eco_gds`): it routes clean, adds or moves 0.70% of the top's cells and none of the clock tree's, passes its bench, its equivalence with the patched RTL and the own scan checks, and meets flat timing in the functional mode; its sign-off run has not been made (`runs/eco_b.rst`).
@@ -24,16 +28,16 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.5 ps on the router's extraction and +2.1 ps flat across both levels in functional mode (7d20e2c); +4.2 ps in the sign-off's partial run on c887113, +4.7 ps in the SS session of its third whole run on 7d20e2c (stopped before its verdict) | partition sign-off (0a87f9e, again on the build of 1942ebf); top ECO stage, `make flat_timing`, partial and third sign-off runs | partition met; top met by the layout, flat timing and the partial run, its whole sign-off run open |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +17.7 ps on the router's extraction and +7.6 ps flat in functional mode (7d20e2c); the sign-off missed by 1.4 ps on 1942ebf and by 0.09 ps on c887113, which the ECO stage of 7d20e2c repairs with 10 ps more in hand on every path | as above; top sign-off runs of 1942ebf and c887113 | partition met; top open |
-| ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes | partition sign-off; top route (1942ebf) | top sign-off run open |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.5 ps on the router's extraction and +2.1 ps flat across both levels in functional mode (7d20e2c); +4.7 ps in the sign-off's timing checks on 7d20e2c | partition sign-off (0a87f9e, again on the build of 1942ebf); top ECO stage, `make flat_timing`, the sign-off's timing checks alone (7d20e2c) | partition met; top met, its whole sign-off run open |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +17.7 ps on the router's extraction and +7.6 ps flat in functional mode (7d20e2c); the sign-off missed by 1.4 ps on 1942ebf and by 0.09 ps on c887113, which the ECO stage of 7d20e2c repairs; the sign-off's timing checks on 7d20e2c give +1.5 ps (a scan input in `u_stamper`, both modes) | as above; top sign-off runs of 1942ebf and c887113, its timing checks alone (7d20e2c) | partition met; top met, with 1.5 ps in hand, its whole sign-off run open |
+| ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes; port skew 3.5 ps at most | partition sign-off; top route (1942ebf); the top's crossings (third run) and timing checks (7d20e2c) | met, the top's whole sign-off run open |
 | scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`); flat timing in shift passes at SS and FF | partition sign-off; `make scan_shift scan_shift_top scan_ports flat_timing` (7d20e2c) | partition met; top met by the own checks, its sign-off run open |
-| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; met by the routed top's layout timing | partition sign-off; top route (1942ebf) | partition met; top sign-off run open |
+| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; the top's output setup +38.8 ps at SS (`egress4_data[59]`) | partition sign-off; the top's timing checks alone (7d20e2c) | met at the 444 ps budget, the top's whole sign-off run open |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
 | top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation | top route (1942ebf) | met |
 | SLVT share | at most 32% per level | partition 16.2%; top 19.4% of 79,173 cells on its routed layout | `make vt_share` (7d20e2c) | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top 3.15% (VDD, at `u_slice3`) and 4.11% (VSS, at `u_slice1`) | partition sign-off (0a87f9e); top layout checks of the sign-off (7d20e2c) | partition met; top missed |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top fed at its edge pins 3.15% (VDD, at `u_slice3`) and 4.11% (VSS, at `u_slice1`); top fed at the chip grid's points every 21.6 um on M7: 5.65% (VDD, at `u_slice3`), VSS not solved | partition sign-off (0a87f9e); top layout checks of the sign-off (7d20e2c), its IR check alone with the feed points (7d20e2c, configuration of bcd281c, stopped after the VDD solution) | partition met; top missed |
 | B revision: port 7's egress pins | east edge below the keep-out, partition pins unmoved | 131 ports on M4 at the east edge, y 139.5 to 201.9 um, below the keep-out from 208.0 um; one partition master | B layout (0af3ec0) | met, sign-off run open |
 | B revision: budgets and latency | 444 ps on every cell bus port, up to two more cycles on port 7 | constrained at 444 ps; one register each on egress and credit, bench passes with port 7's new timing; flat timing func SS setup +2.4 ps, func FF hold +7.6 ps | B bench, `make eco_checks` (0af3ec0) | met in the functional mode, shift and sign-off open |
 | B revision: frozen clock tree and ECO size | no clock buffer added, moved or resized; at most 4% of the top's and 1% of the partition's cells added or moved | no clock cell changed; 131 registers on the two existing spare-flop leaves and in chain 34; 555 of 79,181 top cells (0.70%), partition 0% | B layout (0af3ec0), DEF comparison (`runs/eco_b.rst`) | met, sign-off's frozen check open |
@@ -79,7 +83,7 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
-| `make reset_check beat_gap scan_shift scan_shift_top scan_ports vt_share flat_timing` | the project's own checks, each with a `_fault` target that must fail |
+| `make reset_check beat_gap scan_shift scan_shift_top scan_ports vt_share flat_timing ir_sources drc_windows` | the project's own checks, each with a `_fault` target that must fail |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the own checks |
 
 `make ci` runs the lock check, the bench, coverage and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check and the floorplan check, and ends with a line `N passed, N failed`.
