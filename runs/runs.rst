@@ -343,3 +343,14 @@ A dash means the stage did not measure the figure.
      - -
      - -
      - ``top_route.rst``
+   * - top, LVS check of the sign-off alone
+     - 7d20e2c
+     - sbuf_top
+     - sign-off, partial: LVS passes (no open of 91,408 nets, no short, 2,282 ports labelled)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_route.rst``

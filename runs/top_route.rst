@@ -498,3 +498,10 @@ Placement gave the known tool fault again.
 Clock skew 43.3 ps, insertion 808 ps at SS, clock slew 43.8 ps at most, port skew 17.4 ps at most; no pin over its slew or capacitance limit (worst slew 294.6 ps of 320 at SS).
 The partial run on c887113 missed hold at FF by 0.09 ps; the ECO stage of 7d20e2c leaves 1.5 ps, on a scan-input path of the stamper, which the flat timing of both levels read as +7.6 ps.
 The timing sessions ran beside the own DRC windows and, from 07:32 UTC, the LVS check alone; the sign-off's process held 7.4 GB and its sessions up to 19.9 GB.
+
+LVS alone
+---------
+
+The LVS check alone on the layout of 7d20e2c (``--only lvs``, 4 cores, 45 min, its process at up to 20.7 GB; ``runs/signoff/sbuf_top_7d20e2c_lvs.txt``) passed every item: the GDS holds every wire, via, pin and cell of the database, no n-well lacks a tap, no device shape is drawn over a cell, all 2,282 ports carry their label, and no short and none of the 91,408 nets is open.
+The kit has no LVS deck, so the check traces metal and vias to the cells' pins and extracts no device; the partitions are traced to their pins and not checked inside, where their own sign-off run passed LVS.
+Its one FAIL was the open item then on file for LVS, which is removed.

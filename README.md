@@ -13,6 +13,7 @@ The top has no sign-off verdict yet, and on this machine its whole run cannot en
 Its third whole run, on the layout of 7d20e2c, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, crossings and mutants; then its DRC windows began to report, about 1,200 markers each of rules that stock blocks break too, and the sign-off's own process grew to 47.9 GB and was stopped by the machine's memory limit (`runs/signoff/sbuf_top_7d20e2c_run3.txt`).
 The top's DRC is therefore listed as a tool fault.
 A run of the timing checks and the levels check alone on the same layout then passed every one of them: corners, parasitics, slack, clocks, electrical, SDC, constrained paths, exceptions and levels, with setup +4.7 ps at SS and hold +1.5 ps at FF, both modes, clock skew 43 ps and clock slew 44 ps (`runs/signoff/sbuf_top_7d20e2c_timing.txt`).
+LVS alone on the same layout passed too: no open among 91,408 nets, no short, every port labelled (`runs/signoff/sbuf_top_7d20e2c_lvs.txt`).
 A run of the layout checks alone on the same layout passed macros, grid and power and found the static IR drop over the top's 2% with the top fed only over its supply pins at the die's edges: 3.15% on VDD and 4.11% on VSS at the middle of a partition, where the check draws its current (`runs/signoff/sbuf_top_7d20e2c_layout.txt`).
 With the chip grid's feed points on the M7 straps (`signoff/sbuf_top.sources.toml`, written from the routed DEF by `scripts/ir_sources.py`), the check's first VDD solution reads worse, 5.65% at `u_slice3`, and the run was stopped before VSS (`runs/signoff/sbuf_top_7d20e2c_ir.txt`): most of the drop lies on the partitions' M6 pin stripes next to their middles, and a change of the top's grid is open (`runs/top_route.rst`).
 The routing check reads the layout back in 81 um strips and needs more than 8 h on this top; the markers of its first strips lie on metal that the GDS has in one piece, and their cause is not settled.
