@@ -416,7 +416,7 @@ A run of the layout checks alone on the same layout (``--only macros,placement,g
 
 - Macros, grid and power pass. Power counts each partition with the 132.4 mW of its own run, 1.12 W for the top in all.
 - Placement gives the same tool fault as before.
-- IR drop fails: 3.15% on VDD at ``u_slice3`` and 4.11% on VSS at ``u_slice1``, against the top's 2%. The check draws each partition's current at one point, the middle of its outline, and the drop there sets the figure: on VDD 2.88% at ``u_slice0`` and ``u_slice4``, 1.66% at ``u_slice2`` and ``u_slice6`` and 1.24% at ``u_slice1`` and ``u_slice5``, while no top cell drops more than 0.93% (``clock_centre``). The check fed each net only over the top's supply pins, the ends of the M7 straps at the north and south edges (118 pin shapes on VDD, 113 on VSS), because the sign-off configuration gives no feed points. The plan and the flow's own estimate (``make top_ir``, 0.63% on the 140 um spine's placement) take the chip grid's feed points on the M7 straps at a 21.6 um pitch, which the configuration must list as ``power.sources``.
+- IR drop fails: 3.15% on VDD at ``u_slice3`` and 4.11% on VSS at ``u_slice1``, against the top's 2%. The check draws each partition's current at one point, the middle of its outline, and the drop there sets the figure: on VDD 2.88% at ``u_slice0`` and ``u_slice4``, 1.66% at ``u_slice2`` and ``u_slice6`` and 1.24% at ``u_slice1`` and ``u_slice5``, while no top cell drops more than 0.93% (``clock_centre``). The check fed each net over the top's supply pins (118 pin shapes on VDD, 113 on VSS), because the sign-off configuration gave no feed points. These pins are the M7 straps themselves, in lengths of 140 to 208 um, not only their ends at the north and south edges, as this record first read them; so the check held the whole M7 grid at the supply (see the feed-point run below). The plan and the flow's own estimate (``make top_ir``, 0.63% on the 140 um spine's placement) take the chip grid's feed points on the M7 straps at a 21.6 um pitch, which the configuration must list as ``power.sources``.
 - Routing gave no verdict: its check reads the routed layout back in vertical strips of about 81 um and had reached the third strip (x 197 to 278 um) after 2 h 20 min, when the run was stopped so that this work could land. The strips it ended report OpenROAD DRC markers that the router's own check did not: 10, 7 and 35, of minimum width on M3 and M5 (12 to 13 nm pieces at y 269.92 and 290.93 um), end-of-line keep-out and spacing on M4 to M6, and corner spacing. Their cause is not known yet.
 
 The IR drop is the next work on the top: the chip grid's feed points go into the sign-off configuration, and the check runs again; if the drop at the partitions still passes 2%, the M7 straps over them come next.
@@ -432,10 +432,11 @@ The power and IR checks alone on the layout of 7d20e2c with these points (``--on
 That solution gives a worse drop than the edge-fed one: 5.65% at ``u_slice3`` (3.15% before) and 3.35 to 5.44% at the other partitions, while no top cell drops more than 0.99%.
 
 The check draws each partition's current, 189 mA, into the partition's M6 pin stripes (0.288 um wide, 24 a net) at the middle x of its outline, and from there it runs along the stripes to the nearest M7 straps of the net, up the V6 arrays and along M7 to the feed points.
-In the edge-fed solution every stripe of ``u_slice1`` carried the same 7.2 mA and the M7 straps next to the partitions' middles carried none; with the feed points, the stripes next to a feed point carry up to 14.7 mA and the rest less.
-For ``u_slice1``, whose middle lies 0.69 um from a VDD strap, the path of a loaded stripe then reads about 2 ohm (28.9 mV at 14.7 mA), against 1.2 ohm (8.7 mV at 7.2 mA) for the edge-fed path, which ran along far more metal.
-So the check's feed points bring a resistance of their own that the edge pins, full-width strap ends, do not; where it comes from in the solver has not been found.
-Either way, most of the drop lies within a few microns of each partition's middle, so the candidates are M7 straps of both nets right over each partition's middle and wider pin stripes in the partition; each is a change of the grid and a new route of the top, not yet made.
+In the edge-fed solution every stripe of ``u_slice1`` carried the same 7.2 mA and the M7 straps carried none: the top's supply pins in its DEF are not only the strap ends but the M7 straps themselves, in lengths of 140 to 208 um, so the check then held the whole M7 grid at the supply and measured only the partitions' side (M6 and V6).
+With the feed points the M7 straps carry current too, and the figure counts the whole path.
+With the kit's resistances that the check uses (M6 0.38 and M7 0.401 ohm a square, 8.2 ohm a V6 cut), the path of a loaded stripe of ``u_slice1``, whose middle lies 0.69 um from a VDD strap, reads about 1.5 ohm: 0.9 ohm of M6 (0.69 um of a 0.288 um stripe), 0.3 ohm of V6 (28 cuts) and 0.34 ohm of M7 to a feed point 0.46 um away; at up to 14.7 mA a stripe that gives most of the 28.9 mV seen there.
+So the drop is local: the check's point current at each partition's middle and the thin M6 stripes between it and the nearest M7 strap set it, and at ``u_slice3``, 2.6 um from its nearest VDD strap, it is worst.
+The candidates are M7 straps of both nets right over each partition's middle, more M7 straps near it, and wider pin stripes in the partition; each is a change of the grid and a new route of the top, not yet made.
 
 Own DRC in windows
 ------------------

@@ -14,8 +14,8 @@ Its third whole run, on the layout of 7d20e2c, passed lock, design, bench, cover
 The top's DRC is therefore listed as a tool fault.
 A run of the timing checks and the levels check alone on the same layout then passed every one of them: corners, parasitics, slack, clocks, electrical, SDC, constrained paths, exceptions and levels, with setup +4.7 ps at SS and hold +1.5 ps at FF, both modes, clock skew 43 ps and clock slew 44 ps (`runs/signoff/sbuf_top_7d20e2c_timing.txt`).
 LVS alone on the same layout passed too: no open among 91,408 nets, no short, every port labelled (`runs/signoff/sbuf_top_7d20e2c_lvs.txt`).
-A run of the layout checks alone on the same layout passed macros, grid and power and found the static IR drop over the top's 2% with the top fed only over its supply pins at the die's edges: 3.15% on VDD and 4.11% on VSS at the middle of a partition, where the check draws its current (`runs/signoff/sbuf_top_7d20e2c_layout.txt`).
-With the chip grid's feed points on the M7 straps (`signoff/sbuf_top.sources.toml`, written from the routed DEF by `scripts/ir_sources.py`), the check's first VDD solution reads worse, 5.65% at `u_slice3`, and the run was stopped before VSS (`runs/signoff/sbuf_top_7d20e2c_ir.txt`): most of the drop lies on the partitions' M6 pin stripes next to their middles, and a change of the top's grid is open (`runs/top_route.rst`).
+A run of the layout checks alone on the same layout passed macros, grid and power and found the static IR drop over the top's 2% with the top fed over its supply pins, which are its M7 straps, so that the whole M7 grid stood at the supply: 3.15% on VDD and 4.11% on VSS at the middle of a partition, where the check draws its current (`runs/signoff/sbuf_top_7d20e2c_layout.txt`).
+With the chip grid's feed points on the M7 straps (`signoff/sbuf_top.sources.toml`, written from the routed DEF by `scripts/ir_sources.py`), the check's first VDD solution, which now counts the M7 straps too, reads 5.65% at `u_slice3`, and the run was stopped before VSS (`runs/signoff/sbuf_top_7d20e2c_ir.txt`): the drop lies within a few microns of each partition's middle, on its M6 pin stripes, the V6 arrays and the M7 straps next to it, and a change of the top's grid is open (`runs/top_route.rst`).
 The routing check reads the layout back in 81 um strips and needs more than 8 h on this top; the markers of its first strips lie on metal that the GDS has in one piece, and their cause is not settled.
 An own DRC check in 36 windows (`make drc_windows`) stands in for the sign-off's DRC: it passes on the layout of 7d20e2c, with only the rules that the partition's signed-off DRC also shows, and V6.M7.AUX.2 for the same via arrays one layer up, inside its windows (`runs/signoff/sbuf_top_7d20e2c_drc_windows.txt`); it samples about 0.7% of the die.
 OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
@@ -38,7 +38,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
 | top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation | top route (1942ebf) | met |
 | SLVT share | at most 32% per level | partition 16.2%; top 19.4% of 79,173 cells on its routed layout | `make vt_share` (7d20e2c) | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top fed at its edge pins 3.15% (VDD, at `u_slice3`) and 4.11% (VSS, at `u_slice1`); top fed at the chip grid's points every 21.6 um on M7: 5.65% (VDD, at `u_slice3`), VSS not solved | partition sign-off (0a87f9e); top layout checks of the sign-off (7d20e2c), its IR check alone with the feed points (7d20e2c, configuration of bcd281c, stopped after the VDD solution) | partition met; top missed |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top fed over its M7 straps as pins 3.15% (VDD, at `u_slice3`) and 4.11% (VSS, at `u_slice1`); top fed at the chip grid's points every 21.6 um on M7: 5.65% (VDD, at `u_slice3`), VSS not solved | partition sign-off (0a87f9e); top layout checks of the sign-off (7d20e2c), its IR check alone with the feed points (7d20e2c, configuration of bcd281c, stopped after the VDD solution) | partition met; top missed |
 | B revision: port 7's egress pins | east edge below the keep-out, partition pins unmoved | 131 ports on M4 at the east edge, y 139.5 to 201.9 um, below the keep-out from 208.0 um; one partition master | B layout (0af3ec0) | met, sign-off run open |
 | B revision: budgets and latency | 444 ps on every cell bus port, up to two more cycles on port 7 | constrained at 444 ps; one register each on egress and credit, bench passes with port 7's new timing; flat timing func SS setup +2.4 ps, func FF hold +7.6 ps | B bench, `make eco_checks` (0af3ec0) | met in the functional mode, shift and sign-off open |
 | B revision: frozen clock tree and ECO size | no clock buffer added, moved or resized; at most 4% of the top's and 1% of the partition's cells added or moved | no clock cell changed; 131 registers on the two existing spare-flop leaves and in chain 34; 555 of 79,181 top cells (0.70%), partition 0% | B layout (0af3ec0), DEF comparison (`runs/eco_b.rst`) | met, sign-off's frozen check open |
