@@ -42,7 +42,7 @@ OWN_OUT := build/own_checks
 
 OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
   scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault ir_sources ir_sources_fault \
-  drc_windows drc_windows_fault
+  drc_windows drc_windows_fault drc_windows_wide_fault
 
 # The routed top, as the top's layout leaves it.
 TOP_FINAL ?= $(TOP_BUILD)/final.odb
@@ -157,6 +157,16 @@ drc_windows_fault: $(SLICE)/final.gds
 	! python3 scripts/drc_windows.py --gds $(SLICE)/final.gds --top sbuf_slice --allow scripts/drc_allowed.txt \
 	  --out $(OWN_OUT)/drc_windows_fault --windows 1 --seed 1 --inject M4 > $(OWN_OUT)/drc_windows_fault.log 2>&1
 	grep '^FAIL  rule M4.W.5: ' $(OWN_OUT)/drc_windows_fault.log
+
+# The wide-margin pass must fail a device with no tap in reach: an n-type
+# device drawn into a window over one of the partition's SRAMs, which its
+# GDS leaves empty, checked again with a margin that stays over the SRAM.
+drc_windows_wide_fault: $(SLICE)/final.gds
+	mkdir -p $(OWN_OUT)
+	! python3 scripts/drc_windows.py --gds $(SLICE)/final.gds --top sbuf_slice --allow scripts/drc_allowed.txt \
+	  --out $(OWN_OUT)/drc_windows_wide_fault --windows 1 --at 4.5,60 --inject LUP --confirm-margin 1.5 \
+	  > $(OWN_OUT)/drc_windows_wide_fault.log 2>&1
+	grep '^FAIL  rule ACTIVE.LUP.1: 1 markers in window0 with a 1.5 um margin' $(OWN_OUT)/drc_windows_wide_fault.log
 
 # The bench's beat-gap case must fire the ingress assertion on consecutive
 # beats, and a copy of the RTL whose assertion can never fail must not.

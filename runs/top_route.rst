@@ -453,7 +453,8 @@ And KLayout's ``delete_cell_rec`` on a clip also deleted the via cells that the 
 The first full run on the top, before the wide-margin pass existed, found only allowed rules inside its windows, except two ACTIVE.LUP.1 markers in one window over ``u_slice7``.
 ``make drc_windows`` with the script of 7a73642 then passed on the layout of 7d20e2c (``runs/signoff/sbuf_top_7d20e2c_drc_windows.txt``): 36 windows, 26 of them in the spine's band, 8,581 markers inside them, all of allowed rules (V4.M5.AUX.2 3,901, V2.M3.AUX.2 2,276, V5.M6.AUX.2 1,126, V6.M7.AUX.2 556, M1.S.2 257, LIG.S.4-5 198, M4.S.5 169, M5.S.5 90, M4.S.3 and M4.S.4 8), and the two ACTIVE.LUP.1 markers gone with the 32 um margin.
 The narrow windows took 20 minutes on 3 cores, the wide cut 58 minutes on one.
-It samples about 0.7% of the die, where the sign-off would check a fifth, and its wide-margin pass has had no fault run of its own.
+It samples about 0.7% of the die, where the sign-off would check a fifth.
+``make drc_windows_wide_fault`` draws an n-type device into a window over one of the partition's SRAMs, which its GDS leaves empty, and checks it again with a 1.5 um margin that stays over the SRAM; the wide-margin pass fails it on ACTIVE.LUP.1.
 
 The third run's non-stock markers
 ---------------------------------

@@ -21,7 +21,10 @@ the allowed list fails at once.
 
 Windows are drawn at random (seeded) over the die; with --spine LOW:HIGH
 half of them lie in that band of y, where the top's own cells and wires are.
---inject M4 adds a 30 nm wide M4 bar in the first window, for the fault run.
+--inject M4 adds a 30 nm wide M4 bar in the first window, for the fault run;
+--inject LUP adds an n-type device (active, gate, n-select) with no tap in
+reach, for the fault run of the wide-margin pass, whose window --at X,Y puts
+over an SRAM, which the GDS leaves empty.
 The verdict line is DRC WINDOWS PASS or DRC WINDOWS FAIL; a window whose
 deck run fails or writes no report fails the check.
 """
@@ -39,6 +42,7 @@ import klayout.db as db
 
 DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "drc", "asap7.lydrc")
 M4 = (40, 0)
+ACTIVE, GATE, NSELECT = (11, 0), (7, 0), (12, 0)
 # Rules of the deck that look further than a window's margin: ACTIVE.LUP.1
 # sizes each device's active by 30 um to find a tap. Every other rule of the
 # deck reaches under 1 um.
@@ -74,9 +78,14 @@ def cut(layout, top, box, margin, path, inject):
     region = box.enlarged(margin, margin).to_itype(layout.dbu)
     index = layout.clip(top.cell_index(), region)
     clip = layout.cell(index)
-    if inject:
-        bar = db.DBox(box.center().x, box.center().y, box.center().x + 0.030, box.center().y + 0.024)
+    x, y = box.center().x, box.center().y
+    if inject == "M4":
+        bar = db.DBox(x, y, x + 0.030, y + 0.024)
         clip.shapes(layout.layer(*M4)).insert(bar.to_itype(layout.dbu))
+    elif inject == "LUP":
+        for layer, shape in ((ACTIVE, db.DBox(x, y, x + 0.216, y + 0.108)), (GATE, db.DBox(x + 0.097, y - 0.05, x + 0.119, y + 0.158)),
+                             (NSELECT, db.DBox(x - 0.05, y - 0.1, x + 0.266, y + 0.208))):
+            clip.shapes(layout.layer(*layer)).insert(shape.to_itype(layout.dbu))
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.select_cell(index)
@@ -152,6 +161,7 @@ def main():
     ap.add_argument("--confirm-margin", type=float, default=32.0)
     ap.add_argument("--spine")
     ap.add_argument("--inject")
+    ap.add_argument("--at", help="X,Y: the first window's lower left corner in um, in place of a drawn one")
     ap.add_argument("--reuse", action="store_true", help="keep the reports of windows already checked in --out")
     args = ap.parse_args()
     args.out = os.path.abspath(args.out)
@@ -166,6 +176,9 @@ def main():
         sys.exit(f"DRC WINDOWS FAIL: {args.gds} has no cell {args.top}")
     die = top.dbbox()
     boxes = pick_windows(die, args.windows, args.size, args.margin, args.seed, spine)
+    if args.at:
+        x, y = map(float, args.at.split(","))
+        boxes[0] = db.DBox(x, y, x + args.size, y + args.size)
     jobs = []
     todo = []
     for k, box in enumerate(boxes):
@@ -177,7 +190,7 @@ def main():
         for stale in job[2:4]:
             if os.path.exists(stale):
                 os.remove(stale)
-        cut(layout, top, box, args.margin, gds, args.inject == "M4" and k == 0)
+        cut(layout, top, box, args.margin, gds, args.inject if k == 0 else None)
         todo.append(job)
     del layout
 
@@ -232,7 +245,7 @@ def main():
         for k in sorted(suspects):
             box = jobs[k][1]
             gds = os.path.join(args.out, f"wide{k}.gds")
-            cut(layout, top, box, args.confirm_margin, gds, args.inject == "M4" and k == 0)
+            cut(layout, top, box, args.confirm_margin, gds, args.inject if k == 0 else None)
             confirm.append((k, box, gds, os.path.join(args.out, f"wide{k}.lyrdb"), os.path.join(args.out, f"wide{k}.log")))
         del layout
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
