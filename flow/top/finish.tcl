@@ -1,7 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
-load_top_stage eco
+# The B revision finishes its own ECO's database.
+set from eco
+if {[info exists ::env(FINISH_FROM)]} {
+  set from $::env(FINISH_FROM)
+}
+load_top_stage $from
 
 # FILL
 # Fillers alone close the rows, as in the partition.

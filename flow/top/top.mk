@@ -80,12 +80,13 @@ $(TOP_BUILD)/ir_report.txt: $(TOP_BUILD)/ir.inputs
 # From the clock tree on both corners are loaded, with the partition's fast
 # view beside its slow one, so that hold is repaired at the fast corner,
 # and the stages run on the routing thread count.
-.PHONY: top_routed top_cts top_route_global top_route top_eco top_finish top_gds top_routed_picture
+.PHONY: top_routed top_cts top_route_global top_route top_eco top_grid top_finish top_gds top_routed_picture
 top_routed: top_gds top_routed_picture
 top_cts: $(TOP_BUILD)/cts.odb
 top_route_global: $(TOP_BUILD)/route_global.odb
 top_route: $(TOP_BUILD)/route.odb
 top_eco: $(TOP_BUILD)/eco.odb
+top_grid: $(TOP_BUILD)/grid.odb
 top_finish: $(TOP_BUILD)/final.odb
 top_gds: $(TOP_BUILD)/final.gds
 top_routed_picture: $(TOP_BUILD)/final.png
@@ -101,7 +102,9 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/route_global.odb flow/top/route_detail.t
 	$(call stamp)
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb flow/top/eco.tcl $(TOP_ROUTE_REPAIR) $(TOP_TREE_COMMON) FORCE
 	$(call stamp)
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb flow/top/finish.tcl $(TOP_TREE_COMMON) FORCE
+$(TOP_BUILD)/grid.inputs: $(TOP_BUILD)/eco.odb flow/top/grid.tcl $(TOP_TREE_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/grid.odb flow/top/finish.tcl $(TOP_TREE_COMMON) FORCE
 	$(call stamp)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
@@ -113,9 +116,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 # The scripted ECO mends what the routed repair leaves (flow/top/eco.tcl).
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call top_tree_stage,top/eco)
+# M7 bands over the partitions' middles for the static drop (flow/top/grid.tcl).
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.inputs
+	$(call top_tree_stage,top/grid)
 # The final database comes with its DEF, netlist, SPEF and SDC.
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
-	$(call top_tree_stage,top/finish)
+	FINISH_FROM=grid $(call top_tree_stage,top/finish)
 
 # GDS
 # The partition's GDS stands in for all eight copies, and the SRAMs inside
