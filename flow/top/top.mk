@@ -76,6 +76,15 @@ $(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/place.odb flow/top/ir.tcl $(TOP_FLOW_COMMON
 $(TOP_BUILD)/ir_report.txt: $(TOP_BUILD)/ir.inputs
 	$(call top_stage,top/ir)
 
+# On the routed top, a resistor network of each partition's pin stripes and
+# the M7 straps over it (scripts/ir_estimate.py) stands for the sign-off's
+# drop analysis in seconds.
+.PHONY: top_ir_estimate
+top_ir_estimate: $(TOP_BUILD)/final.odb
+	OPENBLAS_NUM_THREADS=4 python3 scripts/ir_estimate.py $(TOP_BUILD)/final.def \
+	  $(SLICE_VIEWS)/sbuf_slice.lef signoff/sbuf_top.sources.toml > $(TOP_BUILD)/ir_estimate.txt
+	tail -n 1 $(TOP_BUILD)/ir_estimate.txt
+
 # CLOCK TREE AND ROUTING
 # From the clock tree on both corners are loaded, with the partition's fast
 # view beside its slow one, so that hold is repaired at the fast corner,
