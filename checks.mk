@@ -42,7 +42,7 @@ OWN_OUT := build/own_checks
 
 OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
   scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault ir_sources ir_sources_fault \
-  drc_windows drc_windows_fault drc_windows_wide_fault
+  drc_windows drc_windows_fault drc_windows_wide_fault drc_windows_grid drc_windows_grid_fault
 
 # The routed top, as the top's layout leaves it.
 TOP_FINAL ?= $(TOP_BUILD)/final.odb
@@ -167,6 +167,29 @@ drc_windows_wide_fault: $(SLICE)/final.gds
 	  --out $(OWN_OUT)/drc_windows_wide_fault --windows 1 --at 4.5,60 --inject LUP --confirm-margin 1.5 \
 	  > $(OWN_OUT)/drc_windows_wide_fault.log 2>&1
 	grep '^FAIL  rule ACTIVE.LUP.1: 1 markers in window0 with a 1.5 um margin' $(OWN_OUT)/drc_windows_wide_fault.log
+
+# The M7 bands over the partitions (flow/top/grid.tcl) touched M6 to M7
+# alone: windows of those layers (with M8 and the vias between) over the
+# bands' ends, where the top's straps are cut back, and over their middle,
+# in the first and last column of partitions.
+GRID_LAYERS := 60/0,65/0,70/0,75/0,80/0
+GRID_WINDOWS := 141.0,5.0 150.0,5.0 141.0,132.5 150.0,313.6 141.0,441.0 150.0,441.0 145.0,380.0 \
+  1011.0,5.0 1020.0,132.5 1011.0,313.6 1020.0,441.0 1015.0,70.0
+
+drc_windows_grid: $(TOP_BUILD)/final.gds
+	python3 scripts/drc_windows.py --gds $(TOP_BUILD)/final.gds --top sbuf_top --allow scripts/drc_allowed.txt \
+	  --out $(OWN_OUT)/drc_windows_grid --windows $(words $(GRID_WINDOWS)) $(addprefix --at ,$(GRID_WINDOWS)) \
+	  --layers $(GRID_LAYERS) --jobs $(DRC_WINDOWS_JOBS) > $(OWN_OUT)/drc_windows_grid.log 2>&1 \
+	  || { cat $(OWN_OUT)/drc_windows_grid.log; exit 1; }
+	grep -v '^  window' $(OWN_OUT)/drc_windows_grid.log
+
+# A 20 nm M7 bar between two of the top's straps must fail M7.W.1.
+drc_windows_grid_fault: $(TOP_BUILD)/final.gds
+	mkdir -p $(OWN_OUT)
+	! python3 scripts/drc_windows.py --gds $(TOP_BUILD)/final.gds --top sbuf_top --allow scripts/drc_allowed.txt \
+	  --out $(OWN_OUT)/drc_windows_grid_fault --windows 1 --at 199.7,375.0 --layers $(GRID_LAYERS) --inject M7 \
+	  > $(OWN_OUT)/drc_windows_grid_fault.log 2>&1
+	grep '^FAIL  rule M7.W.1: ' $(OWN_OUT)/drc_windows_grid_fault.log
 
 # The bench's beat-gap case must fire the ingress assertion on consecutive
 # beats, and a copy of the RTL whose assertion can never fail must not.

@@ -24,7 +24,11 @@ half of them lie in that band of y, where the top's own cells and wires are.
 --inject M4 adds a 30 nm wide M4 bar in the first window, for the fault run;
 --inject LUP adds an n-type device (active, gate, n-select) with no tap in
 reach, for the fault run of the wide-margin pass, whose window --at X,Y puts
-over an SRAM, which the GDS leaves empty.
+over an SRAM, which the GDS leaves empty. Repeated, --at places the first
+windows in turn, as the check of the M7 bands over the partitions does.
+--layers keeps only the given GDS layers in each window (that check keeps
+M6 to M8 and their vias, which the bands' edit alone touched), and
+--inject M7 adds a 20 nm wide M7 bar for its fault run.
 The verdict line is DRC WINDOWS PASS or DRC WINDOWS FAIL; a window whose
 deck run fails or writes no report fails the check.
 """
@@ -42,6 +46,7 @@ import klayout.db as db
 
 DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "drc", "asap7.lydrc")
 M4 = (40, 0)
+M7 = (70, 0)
 ACTIVE, GATE, NSELECT = (11, 0), (7, 0), (12, 0)
 # Rules of the deck that look further than a window's margin: ACTIVE.LUP.1
 # sizes each device's active by 30 um to find a tap. Every other rule of the
@@ -74,7 +79,7 @@ def pick_windows(die, count, size, margin, seed, spine):
     return boxes
 
 
-def cut(layout, top, box, margin, path, inject):
+def cut(layout, top, box, margin, path, inject, layers=None):
     region = box.enlarged(margin, margin).to_itype(layout.dbu)
     index = layout.clip(top.cell_index(), region)
     clip = layout.cell(index)
@@ -82,6 +87,9 @@ def cut(layout, top, box, margin, path, inject):
     if inject == "M4":
         bar = db.DBox(x, y, x + 0.030, y + 0.024)
         clip.shapes(layout.layer(*M4)).insert(bar.to_itype(layout.dbu))
+    elif inject == "M7":
+        bar = db.DBox(x, y, x + 0.020, y + 0.300)
+        clip.shapes(layout.layer(*M7)).insert(bar.to_itype(layout.dbu))
     elif inject == "LUP":
         for layer, shape in ((ACTIVE, db.DBox(x, y, x + 0.216, y + 0.108)), (GATE, db.DBox(x + 0.097, y - 0.05, x + 0.119, y + 0.158)),
                              (NSELECT, db.DBox(x - 0.05, y - 0.1, x + 0.266, y + 0.208))):
@@ -89,6 +97,11 @@ def cut(layout, top, box, margin, path, inject):
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.select_cell(index)
+    if layers:
+        options.deselect_all_layers()
+        for info in layout.layer_infos():
+            if (info.layer, info.datatype) in layers:
+                options.add_layer(layout.layer(info), info)
     clip.name = top.name
     layout.write(path, options)
     layout.prune_cell(index, -1)  # the clip and its own clipped cells; cells the die still uses stay
@@ -161,13 +174,17 @@ def main():
     ap.add_argument("--confirm-margin", type=float, default=32.0)
     ap.add_argument("--spine")
     ap.add_argument("--inject")
-    ap.add_argument("--at", help="X,Y: the first window's lower left corner in um, in place of a drawn one")
+    ap.add_argument("--layers", help="GDS layers to keep, as L/D,L/D: the rest is left out of every window")
+    ap.add_argument("--at", action="append", default=[],
+                    help="X,Y: a window's lower left corner in um, in place of a drawn one; "
+                         "repeated, it places the first windows in turn")
     ap.add_argument("--reuse", action="store_true", help="keep the reports of windows already checked in --out")
     args = ap.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     allowed = read_allowed(args.allow)
     spine = tuple(map(float, args.spine.split(":"))) if args.spine else None
+    layers = {tuple(map(int, item.split("/"))) for item in args.layers.split(",")} if args.layers else None
 
     layout = db.Layout()
     layout.read(args.gds)
@@ -176,9 +193,11 @@ def main():
         sys.exit(f"DRC WINDOWS FAIL: {args.gds} has no cell {args.top}")
     die = top.dbbox()
     boxes = pick_windows(die, args.windows, args.size, args.margin, args.seed, spine)
-    if args.at:
-        x, y = map(float, args.at.split(","))
-        boxes[0] = db.DBox(x, y, x + args.size, y + args.size)
+    if len(args.at) > len(boxes):
+        sys.exit(f"DRC WINDOWS FAIL: {len(args.at)} places given for {len(boxes)} windows")
+    for k, place in enumerate(args.at):
+        x, y = map(float, place.split(","))
+        boxes[k] = db.DBox(x, y, x + args.size, y + args.size)
     jobs = []
     todo = []
     for k, box in enumerate(boxes):
@@ -190,7 +209,7 @@ def main():
         for stale in job[2:4]:
             if os.path.exists(stale):
                 os.remove(stale)
-        cut(layout, top, box, args.margin, gds, args.inject if k == 0 else None)
+        cut(layout, top, box, args.margin, gds, args.inject if k == 0 else None, layers)
         todo.append(job)
     del layout
 
@@ -245,7 +264,7 @@ def main():
         for k in sorted(suspects):
             box = jobs[k][1]
             gds = os.path.join(args.out, f"wide{k}.gds")
-            cut(layout, top, box, args.confirm_margin, gds, args.inject if k == 0 else None)
+            cut(layout, top, box, args.confirm_margin, gds, args.inject if k == 0 else None, layers)
             confirm.append((k, box, gds, os.path.join(args.out, f"wide{k}.lyrdb"), os.path.join(args.out, f"wide{k}.log")))
         del layout
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
