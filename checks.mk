@@ -147,6 +147,7 @@ ir_sources_fault: $(TOP_FINAL)
 # M4 bar into one window of the partition's GDS and must fail on M4.W.5.
 DRC_WINDOWS_JOBS ?= 3
 drc_windows: $(TOP_BUILD)/final.gds
+	mkdir -p $(OWN_OUT)
 	python3 scripts/drc_windows.py --gds $(TOP_BUILD)/final.gds --top sbuf_top --allow scripts/drc_allowed.txt \
 	  --out $(OWN_OUT)/drc_windows --windows 36 --seed 1 --spine 141.0:314.0 --jobs $(DRC_WINDOWS_JOBS) \
 	  > $(OWN_OUT)/drc_windows.log 2>&1 || { cat $(OWN_OUT)/drc_windows.log; exit 1; }
@@ -177,6 +178,7 @@ GRID_WINDOWS := 141.0,5.0 150.0,5.0 141.0,132.5 150.0,313.6 141.0,441.0 150.0,44
   1011.0,5.0 1020.0,132.5 1011.0,313.6 1020.0,441.0 1015.0,70.0
 
 drc_windows_grid: $(TOP_BUILD)/final.gds
+	mkdir -p $(OWN_OUT)
 	python3 scripts/drc_windows.py --gds $(TOP_BUILD)/final.gds --top sbuf_top --allow scripts/drc_allowed.txt \
 	  --out $(OWN_OUT)/drc_windows_grid --windows $(words $(GRID_WINDOWS)) $(addprefix --at ,$(GRID_WINDOWS)) \
 	  --layers $(GRID_LAYERS) --jobs $(DRC_WINDOWS_JOBS) > $(OWN_OUT)/drc_windows_grid.log 2>&1 \
