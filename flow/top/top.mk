@@ -98,7 +98,7 @@ top_eco: $(TOP_BUILD)/eco.odb
 top_grid: $(TOP_BUILD)/grid.odb
 top_finish: $(TOP_BUILD)/final.odb
 top_gds: $(TOP_BUILD)/final.gds
-top_routed_picture: $(TOP_BUILD)/final.png
+top_routed_picture: $(TOP_BUILD)/final.png $(TOP_BUILD)/grid.png
 
 TOP_TREE_COMMON := $(TOP_FLOW_COMMON) $(SLICE_VIEWS)/sbuf_slice_fast.lib
 top_tree_stage = CORNERS="SS FF" THREADS=$(ROUTE_THREADS) $(call top_stage,$(1))
@@ -144,4 +144,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS) $(SLICE_VIEWS)/sbuf_
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/image.tcl
 	IMAGE_VIEW=routed IMAGE_RESOLUTION=0.5 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  $(call top_picture,$(TOP_BUILD)/final.def,$@)
+
+# The finished top's supply on M7 alone, with the bands over the partitions.
+$(TOP_BUILD)/grid.png: $(TOP_BUILD)/final.odb flow/top/image.tcl
+	IMAGE_VIEW=die IMAGE_RESOLUTION=0.5 IMAGE_LAYERS="M7" \
 	  $(call top_picture,$(TOP_BUILD)/final.def,$@)
