@@ -104,6 +104,10 @@ Checks
    * - shift of all 36 chains on the final netlist, chain 34 with the new registers
      - pass
    * - flat timing across both levels at SS and FF in both modes
-     - functional mode met: SS setup +2.4 ps and hold +20.0 ps, FF setup +202.3 ps and hold +7.6 ps; the shift mode was stopped to leave the machine's memory to a sign-off run and has not been run
+     - met in both modes: functional SS setup +2.4 ps and hold +20.0 ps, FF setup +202.3 ps and hold +7.6 ps; shift SS setup +559.6 ps and hold +20.0 ps, FF setup +736.7 ps and hold +7.6 ps (the shift mode on the rebuild of 5eb7621)
 
-Not run yet: flat timing in the shift mode, the B revision's sign-off run (``signoff/sbuf_top_b.toml``, with the frozen clock tree, outline and ports, and the 4% goal), its fault runs of the own checks, and the sign-off's DRC on its GDS, which the base revision's top cannot complete either (``top_route.rst``).
+The base revision's top later gained M7 bands over its partitions in a grid stage before finishing (5eb7621, ``top_route.rst``).
+The B revision was built again from that final database with its scripts unchanged: the edit, routing and finishing gave the same router's slack (+5.58 ps setup, +18.08 ps hold), no wiring fault or routing marker, and a DEF whose M7 straps give exactly the feed points of ``signoff/sbuf_top.sources.toml`` (``make ir_sources``).
+``make eco_checks`` on that build passed the scan inputs' reach, the shift of all 36 chains and flat timing in both modes at SS and FF, with the figures of the table above.
+
+Not run yet: the B revision's sign-off run (``signoff/sbuf_top_b.toml``, with the frozen clock tree, outline and ports, and the 4% goal), its fault runs of the own checks, and the sign-off's DRC on its GDS, which the base revision's top cannot complete either (``top_route.rst``).

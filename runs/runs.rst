@@ -354,3 +354,58 @@ A dash means the stage did not measure the figure.
      - -
      - -
      - ``top_route.rst``
+   * - top, M7 bands of both supply nets over each partition's middle (grid stage)
+     - 5eb7621
+     - sbuf_top
+     - GDS; power grid connected; no routing marker; IR model 1.65% at worst
+     - +5.5 (router's extraction)
+     - 0
+     - +17.7 (router's extraction)
+     - 0
+     - 0
+     - -
+     - ``top_route.rst``
+   * - top, own DRC over the M7 bands (``make drc_windows_grid``)
+     - 5eb7621
+     - sbuf_top
+     - pass: 12 windows of M6 to M8, only V6.M7.AUX.2 (4,736 markers); its fault run fails on M7.W.1
+     - -
+     - -
+     - -
+     - -
+     - 0 outside the allowed rules
+     - -
+     - ``top_route.rst``
+   * - B revision built again on the final top with the M7 bands, own checks (``make eco_checks``)
+     - 5eb7621
+     - sbuf_top
+     - GDS; scan reach, shift of 36 chains and flat timing pass in both modes
+     - +5.6 (router's extraction), +2.4 flat
+     - 0
+     - +18.1 (router's extraction), +7.6 flat
+     - 0
+     - 0
+     - -
+     - ``eco_b.rst``
+   * - top, own DRC in 36 windows (``make drc_windows``) on the build from committed files
+     - 5eb7621
+     - sbuf_top
+     - pass: the same 8,581 markers of allowed rules as on 7d20e2c; no window reaches an M7 band
+     - -
+     - -
+     - -
+     - -
+     - 0 outside the allowed rules
+     - -
+     - ``top_route.rst``
+   * - top, power and IR checks alone, without the partition's own run in the build folder
+     - 5eb7621
+     - sbuf_top
+     - sign-off, partial: each partition counted at 0 W; the top's cells alone 0.99% VDD and 1.42% VSS; no judgement at the partitions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_route.rst``

@@ -436,7 +436,71 @@ In the edge-fed solution every stripe of ``u_slice1`` carried the same 7.2 mA an
 With the feed points the M7 straps carry current too, and the figure counts the whole path.
 With the kit's resistances that the check uses (M6 0.38 and M7 0.401 ohm a square, 8.2 ohm a V6 cut), the path of a loaded stripe of ``u_slice1``, whose middle lies 0.69 um from a VDD strap, reads about 1.5 ohm: 0.9 ohm of M6 (0.69 um of a 0.288 um stripe), 0.3 ohm of V6 (28 cuts) and 0.34 ohm of M7 to a feed point 0.46 um away; at up to 14.7 mA a stripe that gives most of the 28.9 mV seen there.
 So the drop is local: the check's point current at each partition's middle and the thin M6 stripes between it and the nearest M7 strap set it, and at ``u_slice3``, 2.6 um from its nearest VDD strap, it is worst.
-The candidates are M7 straps of both nets right over each partition's middle, more M7 straps near it, and wider pin stripes in the partition; each is a change of the grid and a new route of the top, not yet made.
+The candidates are M7 straps of both nets right over each partition's middle, more M7 straps near it, and wider pin stripes in the partition; the first two are what the next section does.
+
+M7 bands over the partitions
+----------------------------
+
+The drop of the section above lies within a few microns of each partition's middle, so the fix is local too.
+We first wrote the check's network as a small model (``scripts/ir_estimate.py``, ``make top_ir_estimate``): for one partition at a time, its 24 pin stripes of the net joined at the middle x, the M7 straps over it with a via array at every crossing of the same net, and the feed points held at the supply, with the check's resistances.
+On the layout of 7d20e2c and the feed points of bcd281c it gives the check's VDD figures of all eight partitions within 0.04% of the supply (5.63% against 5.65% at ``u_slice3``); it also puts VSS, which the check had not solved, at 6.27%.
+
+Trials in the model showed what the grid needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 over each partition's middle (both nets)
+     - worst drop in the model
+   * - the top's straps only, 0.544 um every 10.8 um a net (7d20e2c)
+     - 6.27% (VSS)
+   * - one strap a net, 0.544 um, 0.4 um from the middle
+     - 3.0%
+   * - straps 0.544 um every 5.4 um a net over the whole die
+     - 4.0%
+   * - straps 1.6 um wide every 10.8 um a net over the whole die
+     - 4.1%
+   * - a band of 0.416 um straps, 1.2 um a net, through the top's straps, 16 um wide
+     - 1.83%
+   * - a band of 0.544 um straps at the rules' closest spacing, centred, 16 um wide
+     - 1.67%
+
+Wider straps help little, because the check models a via array as one resistor at the strap's centre line, and the rules allow at most 0.64 um on M7.
+What counts is how many straps of the net lie within a few microns of the middle, each with its own feed points every 21.6 um.
+The technology LEF asks 0.072 um between M7 wires wider than 0.032 um, so 0.544 um straps can stand 1.232 um apart a net, interleaved.
+
+The new grid stage (``flow/top/grid.tcl``, ``make top_grid``) edits the ECO stage's database before finishing.
+Over the middle 16 um of each partition it adds 13 straps a net, 0.544 um wide and 1.232 um apart, with the nearest strap of each net 0.308 um from the middle, and a via array of the top's kind (4 x 7 cuts) on every pin stripe of the net under each.
+The top's own straps in that width, which are also its supply pins, are cut back to 0.5 um short of each partition's outline, with their V6 arrays.
+No signal wire runs on M7 over the partitions (17 M7 wires of the top lie over the partitions' rows at all, at the die's edges, none in a band), so no net is routed again; the router's check reads no marker after the edit, the power grid check finds every shape of both nets connected, and the router's extraction gives the same slack as before (+5.52 ps setup, +17.71 ps hold).
+In all, 28 straps and 26 pins were cut back, 672 V6 arrays removed, and 208 straps with 4,992 V6 arrays added.
+The feed points were written again from the new DEF: 2,959 on VDD and 2,918 on VSS.
+The model then read 1.65% at worst (VDD, top row) and 1.61% on VSS.
+
+The bands touch M6 to M7 alone, so an own check of those layers stands beside the sampled DRC windows: ``make drc_windows_grid`` cuts twelve windows of M6, V6, M7, V7 and M8 over the bands' ends, where the straps are cut back, and over their middles, in the first and last column, and passes with only V6.M7.AUX.2 inside them (4,736 markers, the rule that the top's via arrays already show).
+Its fault run puts a 20 nm M7 bar between two straps and fails on M7.W.1.
+
+The sign-off has not yet judged the new layout's drop at the partitions.
+Its power and IR checks alone on the new layout (``--only power,ir``, 4 cores, 3 h 14 min, ``runs/signoff/sbuf_top_5eb7621_ir.txt``) ran on a build folder made afresh from the committed files, which did not hold the partition's own sign-off run.
+The power check then counted each partition at 0 W (56 mW for the whole top, against 1.12 W with the partitions), with only a note to say so, and the IR check passed both nets on the top's own cells alone: 0.99% on VDD at the clock tree's centre buffer, as on 7d20e2c, and 1.42% on VSS at a hold buffer at the die's north edge (x 247.5 um).
+Each partition's current point reads exactly the supply in both solutions, so the run says nothing about the figure that failed before, and the open item stays.
+The top's run needs the partition's run in ``build/signoff/sbuf_slice`` first, as ``make signoff`` orders them; a power and IR run with the partition's run in place (over 3 h) has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - 7d20e2c, feed points of bcd281c (sign-off)
+     - 5eb7621, bands (model)
+   * - VDD, top row
+     - 4.12 to 5.65%
+     - 1.65%
+   * - VDD, bottom row
+     - 3.35 to 5.20%
+     - 1.35%
+   * - VSS
+     - not solved
+     - 1.47 to 1.61%
 
 Own DRC in windows
 ------------------
@@ -454,6 +518,7 @@ The first full run on the top, before the wide-margin pass existed, found only a
 ``make drc_windows`` with the script of 7a73642 then passed on the layout of 7d20e2c (``runs/signoff/sbuf_top_7d20e2c_drc_windows.txt``): 36 windows, 26 of them in the spine's band, 8,581 markers inside them, all of allowed rules (V4.M5.AUX.2 3,901, V2.M3.AUX.2 2,276, V5.M6.AUX.2 1,126, V6.M7.AUX.2 556, M1.S.2 257, LIG.S.4-5 198, M4.S.5 169, M5.S.5 90, M4.S.3 and M4.S.4 8), and the two ACTIVE.LUP.1 markers gone with the 32 um margin.
 The narrow windows took 20 minutes on 3 cores, the wide cut 58 minutes on one.
 It samples about 0.7% of the die, where the sign-off would check a fifth.
+On the layout of 5eb7621, built again from the committed files, it passed with the same figures rule for rule (``runs/signoff/sbuf_top_5eb7621_drc_windows.txt``, 1 h 31 min on 2 cores beside the sign-off's IR check): none of its windows reaches an M7 band, which ``make drc_windows_grid`` samples instead.
 ``make drc_windows_wide_fault`` draws an n-type device into a window over one of the partition's SRAMs, which its GDS leaves empty, and checks it again with a 1.5 um margin that stays over the SRAM; the wide-margin pass fails it on ACTIVE.LUP.1.
 
 The third run's non-stock markers

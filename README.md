@@ -4,7 +4,7 @@ mitre-sbuf is the shared-memory cell buffer of eight 100G ports in a 25.6 Tb/s s
 Each 64-byte cell arrives as four 128-bit beats, is stored in one of 24 payload banks spread over eight partitions, and leaves on its output in the slot that an output-queued switch would have used.
 The top level `sbuf_top` holds the stamper, the pipelined placement unit, the spine and the register ring master, around eight copies of one hardened partition, `sbuf_slice`.
 
-![The top sbuf_top after routing and its ECO stage (7d20e2c), with its M2 to M7 wires](runs/pictures/sbuf_top_final.png)
+![The top sbuf_top after routing, its ECO stage and its grid stage (5eb7621), with its M2 to M7 wires](runs/pictures/sbuf_top_final.png)
 
 The design is **not signed off**.
 The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e and again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`).
@@ -15,13 +15,17 @@ The top's DRC is therefore listed as a tool fault.
 A run of the timing checks and the levels check alone on the same layout then passed every one of them: corners, parasitics, slack, clocks, electrical, SDC, constrained paths, exceptions and levels, with setup +4.7 ps at SS and hold +1.5 ps at FF, both modes, clock skew 43 ps and clock slew 44 ps (`runs/signoff/sbuf_top_7d20e2c_timing.txt`).
 LVS alone on the same layout passed too: no open among 91,408 nets, no short, every port labelled (`runs/signoff/sbuf_top_7d20e2c_lvs.txt`).
 A run of the layout checks alone on the same layout passed macros, grid and power and found the static IR drop over the top's 2% with the top fed over its supply pins, which are its M7 straps, so that the whole M7 grid stood at the supply: 3.15% on VDD and 4.11% on VSS at the middle of a partition, where the check draws its current (`runs/signoff/sbuf_top_7d20e2c_layout.txt`).
-With the chip grid's feed points on the M7 straps (`signoff/sbuf_top.sources.toml`, written from the routed DEF by `scripts/ir_sources.py`), the check's first VDD solution, which now counts the M7 straps too, reads 5.65% at `u_slice3`, and the run was stopped before VSS (`runs/signoff/sbuf_top_7d20e2c_ir.txt`): the drop lies within a few microns of each partition's middle, on its M6 pin stripes, the V6 arrays and the M7 straps next to it, and a change of the top's grid is open (`runs/top_route.rst`).
+With the chip grid's feed points on the M7 straps (`signoff/sbuf_top.sources.toml`, written from the routed DEF by `scripts/ir_sources.py`), the check's first VDD solution, which now counts the M7 straps too, reads 5.65% at `u_slice3`, and the run was stopped before VSS (`runs/signoff/sbuf_top_7d20e2c_ir.txt`): the drop lies within a few microns of each partition's middle, on its M6 pin stripes, the V6 arrays and the M7 straps next to it, so a grid stage after the ECO stage (5eb7621) puts a band of 13 M7 straps of each net, 1.232 um apart, over the middle 16 um of each partition, with via arrays onto every pin stripe below (picture below); no signal wire moves, and the router's slack and check are unchanged (`runs/top_route.rst`).
+An own resistor model of the network that the check solves (`make top_ir_estimate`), which gives the check's VDD figures of 7d20e2c within 0.04%, reads 1.65% at worst on the new grid.
+The sign-off's power and IR checks alone on the new layout have not judged it yet: they ran on a build folder made afresh without the partition's own sign-off run, counted each partition at 0 W, and so passed the top's own cells alone (0.99% on VDD, 1.42% on VSS; `runs/signoff/sbuf_top_5eb7621_ir.txt`); the IR item stays open until a run after the partition's run.
 The routing check reads the layout back in 81 um strips and needs more than 8 h on this top; the markers of its first strips lie on metal that the GDS has in one piece, and their cause is not settled.
-An own DRC check in 36 windows (`make drc_windows`) stands in for the sign-off's DRC: it passes on the layout of 7d20e2c, with only the rules that the partition's signed-off DRC also shows, and V6.M7.AUX.2 for the same via arrays one layer up, inside its windows (`runs/signoff/sbuf_top_7d20e2c_drc_windows.txt`); it samples about 0.7% of the die.
+An own DRC check in 36 windows (`make drc_windows`) stands in for the sign-off's DRC: it passes on the layout of 7d20e2c, with only the rules that the partition's signed-off DRC also shows, and V6.M7.AUX.2 for the same via arrays one layer up, inside its windows (`runs/signoff/sbuf_top_7d20e2c_drc_windows.txt`), and again with the same figures on the layout of 5eb7621 (`runs/signoff/sbuf_top_5eb7621_drc_windows.txt`); it samples about 0.7% of the die. Over the M7 bands, twelve windows of M6 to M8 (`make drc_windows_grid`) pass with only V6.M7.AUX.2.
 OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
 What is open stands in `signoff/pending` (`runs/top_route.rst`).
-The B revision, port 7's egress bus and credit moved to the east edge with a register each, is a patch of the RTL and bench in `eco/` and a script on the base revision's routed top (`make eco_gds`): it routes clean, adds or moves 0.70% of the top's cells and none of the clock tree's, passes its bench, its equivalence with the patched RTL and the own scan checks, and meets flat timing in the functional mode; its sign-off run has not been made (`runs/eco_b.rst`).
+The B revision, port 7's egress bus and credit moved to the east edge with a register each, is a patch of the RTL and bench in `eco/` and a script on the base revision's routed top (`make eco_gds`): it routes clean, adds or moves 0.70% of the top's cells and none of the clock tree's, passes its bench, its equivalence with the patched RTL and the own scan checks, and meets flat timing in both modes, also when built again on the top with the M7 bands; its sign-off run has not been made (`runs/eco_b.rst`).
 The RTL is frozen at d1f7b0e (`runs/runs.rst`): later RTL changes need a reason from a report, a review or a failing test.
+
+![The top's M7 supply after the grid stage (5eb7621): the bands of both nets over each partition's middle](runs/pictures/sbuf_top_grid.png)
 
 ## Targets
 
@@ -38,7 +42,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
 | top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation | top route (1942ebf) | met |
 | SLVT share | at most 32% per level | partition 16.2%; top 19.4% of 79,173 cells on its routed layout | `make vt_share` (7d20e2c) | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top fed over its M7 straps as pins 3.15% (VDD, at `u_slice3`) and 4.11% (VSS, at `u_slice1`); top fed at the chip grid's points every 21.6 um on M7: 5.65% (VDD, at `u_slice3`), VSS not solved | partition sign-off (0a87f9e); top layout checks of the sign-off (7d20e2c), its IR check alone with the feed points (7d20e2c, configuration of bcd281c, stopped after the VDD solution) | partition met; top missed |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top fed over its M7 straps as pins 3.15% (VDD, at `u_slice3`) and 4.11% (VSS, at `u_slice1`); top fed at the chip grid's points every 21.6 um on M7: 5.65% (VDD, at `u_slice3`), VSS not solved; with M7 bands over the partitions (5eb7621): 1.65% in the own model, the sign-off not yet run with the partitions' power | partition sign-off (0a87f9e); top layout checks of the sign-off (7d20e2c), its IR check alone with the feed points (7d20e2c, configuration of bcd281c, stopped after the VDD solution); `make top_ir_estimate` (5eb7621) | partition met; top missed on 7d20e2c, open on 5eb7621 |
 | B revision: port 7's egress pins | east edge below the keep-out, partition pins unmoved | 131 ports on M4 at the east edge, y 139.5 to 201.9 um, below the keep-out from 208.0 um; one partition master | B layout (0af3ec0) | met, sign-off run open |
 | B revision: budgets and latency | 444 ps on every cell bus port, up to two more cycles on port 7 | constrained at 444 ps; one register each on egress and credit, bench passes with port 7's new timing; flat timing func SS setup +2.4 ps, func FF hold +7.6 ps | B bench, `make eco_checks` (0af3ec0) | met in the functional mode, shift and sign-off open |
 | B revision: frozen clock tree and ECO size | no clock buffer added, moved or resized; at most 4% of the top's and 1% of the partition's cells added or moved | no clock cell changed; 131 registers on the two existing spare-flop leaves and in chain 34; 555 of 79,181 top cells (0.70%), partition 0% | B layout (0af3ec0), DEF comparison (`runs/eco_b.rst`) | met, sign-off's frozen check open |
@@ -80,11 +84,14 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make ci` | the landing checks; this is the project's test command |
 | `make gds views` | the partition from RTL to GDS, with its LEF and per-corner Liberty |
 | `make top` | the top from RTL to placement, with its reports and pictures |
-| `make top_route top_gds` | the top's clock tree, global and detailed routing, the ECO stage on the routed database, finishing and GDS |
+| `make top_route top_gds` | the top's clock tree, global and detailed routing, the ECO stage on the routed database, the grid stage, finishing and GDS |
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
-| `make reset_check beat_gap scan_shift scan_shift_top scan_ports vt_share flat_timing ir_sources drc_windows` | the project's own checks, each with a `_fault` target that must fail |
+| `make reset_check beat_gap scan_shift scan_shift_top scan_ports vt_share flat_timing ir_sources drc_windows drc_windows_grid` | the project's own checks, each with a `_fault` target that must fail |
+| `make top_ir_estimate` | the own resistor model of the top's static drop at each partition, in seconds (an estimate, not a check) |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the own checks |
 
 `make ci` runs the lock check, the bench, coverage and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check and the floorplan check, and ends with a line `N passed, N failed`.
+
+The top's sign-off run counts each partition with the power and the DRC and LVS results of the partition's own run in `build/signoff/sbuf_slice`, so that run comes first, as `make signoff` orders them; without it the top's power counts each partition at 0 W, with only a note.
