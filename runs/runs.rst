@@ -409,3 +409,14 @@ A dash means the stage did not measure the figure.
      - -
      - -
      - ``top_route.rst``
+   * - partition, whole sign-off run on a build made afresh from the committed files, 8 cores, 43 min
+     - da9080f
+     - sbuf_slice
+     - sign-off (PASS)
+     - +0.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,357
+     - ``signoff/sbuf_slice_da9080f.txt``

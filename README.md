@@ -7,7 +7,7 @@ The top level `sbuf_top` holds the stamper, the pipelined placement unit, the sp
 ![The top sbuf_top after routing, its ECO stage and its grid stage (5eb7621), with its M2 to M7 wires](runs/pictures/sbuf_top_final.png)
 
 The design is **not signed off**.
-The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e and again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`).
+The partition `sbuf_slice` is routed to GDS and signed off: its whole sign-off run gives SIGNOFF PASS, at 0a87f9e, again on the build of 1942ebf, whose partition sources are unchanged (`runs/signoff/sbuf_slice_0a87f9e.txt`), and again on a build of da9080f made afresh from the committed files, with the same figures (`runs/signoff/sbuf_slice_da9080f.txt`).
 The top `sbuf_top` is routed to GDS: the flow of 1942ebf routes it on a 181.15 um spine (die 1,170.0 x 456.0 um) with no routing violation, and a scripted ECO stage on the routed database (7d20e2c) gives each partition port number its own tie cell, buffers seven long lane-merge inputs and repairs hold with 10 ps more in hand (671 buffers), leaving no pin over 90% of its slew limit, +5.5 ps setup and +17.7 ps hold on the router's extraction, and flat timing across both levels met in both modes at SS and FF.
 The top has no sign-off verdict yet, and on this machine its whole run cannot end.
 Its third whole run, on the layout of 7d20e2c, passed lock, design, bench, coverage, size, structure, equivalence, RTL, gate-level simulation, crossings and mutants; then its DRC windows began to report, about 1,200 markers each of rules that stock blocks break too, and the sign-off's own process grew to 47.9 GB and was stopped by the machine's memory limit (`runs/signoff/sbuf_top_7d20e2c_run3.txt`).
