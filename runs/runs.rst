@@ -420,3 +420,14 @@ A dash means the stage did not measure the figure.
      - 0
      - 5,357
      - ``signoff/sbuf_slice_da9080f.txt``
+   * - top, LVS, grid, macros and placement checks alone, stopped before LVS
+     - 5eb7621
+     - sbuf_top
+     - sign-off, partial: placement tool fault again; both nets' shapes connected in the grid check's sessions; LVS not reached
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_route.rst``

@@ -485,6 +485,8 @@ Its power and IR checks alone on the new layout (``--only power,ir``, 4 cores, 3
 The power check then counted each partition at 0 W (56 mW for the whole top, against 1.12 W with the partitions), with only a note to say so, and the IR check passed both nets on the top's own cells alone: 0.99% on VDD at the clock tree's centre buffer, as on 7d20e2c, and 1.42% on VSS at a hold buffer at the die's north edge (x 247.5 um).
 Each partition's current point reads exactly the supply in both solutions, so the run says nothing about the figure that failed before, and the open item stays.
 The top's run needs the partition's run in ``build/signoff/sbuf_slice`` first, as ``make signoff`` orders them; a power and IR run with the partition's run in place (over 3 h) has not been made yet.
+The partition's whole run on the same build then gave SIGNOFF PASS with its recorded figures (``runs/signoff/sbuf_slice_da9080f.txt``).
+After it, a run of the LVS, grid, macros and placement checks alone on the new layout (``runs/signoff/sbuf_top_5eb7621_lvs.txt``) met the placement check's index fault again, wrote in the grid check's sessions that every shape of both nets is connected, and was stopped after 53 min, before LVS, so that the work could land: LVS has not been run on the layout with the bands.
 
 .. list-table::
    :header-rows: 1

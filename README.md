@@ -20,7 +20,7 @@ An own resistor model of the network that the check solves (`make top_ir_estimat
 The sign-off's power and IR checks alone on the new layout have not judged it yet: they ran on a build folder made afresh without the partition's own sign-off run, counted each partition at 0 W, and so passed the top's own cells alone (0.99% on VDD, 1.42% on VSS; `runs/signoff/sbuf_top_5eb7621_ir.txt`); the IR item stays open until a run after the partition's run.
 The routing check reads the layout back in 81 um strips and needs more than 8 h on this top; the markers of its first strips lie on metal that the GDS has in one piece, and their cause is not settled.
 An own DRC check in 36 windows (`make drc_windows`) stands in for the sign-off's DRC: it passes on the layout of 7d20e2c, with only the rules that the partition's signed-off DRC also shows, and V6.M7.AUX.2 for the same via arrays one layer up, inside its windows (`runs/signoff/sbuf_top_7d20e2c_drc_windows.txt`), and again with the same figures on the layout of 5eb7621 (`runs/signoff/sbuf_top_5eb7621_drc_windows.txt`); it samples about 0.7% of the die. Over the M7 bands, twelve windows of M6 to M8 (`make drc_windows_grid`) pass with only V6.M7.AUX.2.
-OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault.
+OpenROAD's placement check stops on the top's layout with an index fault, which is listed as a tool fault; it did so again on the layout of 5eb7621. LVS has not been run on that layout (`runs/signoff/sbuf_top_5eb7621_lvs.txt`).
 What is open stands in `signoff/pending` (`runs/top_route.rst`).
 The B revision, port 7's egress bus and credit moved to the east edge with a register each, is a patch of the RTL and bench in `eco/` and a script on the base revision's routed top (`make eco_gds`): it routes clean, adds or moves 0.70% of the top's cells and none of the clock tree's, passes its bench, its equivalence with the patched RTL and the own scan checks, and meets flat timing in both modes, also when built again on the top with the M7 bands; its sign-off run has not been made (`runs/eco_b.rst`).
 The RTL is frozen at d1f7b0e (`runs/runs.rst`): later RTL changes need a reason from a report, a review or a failing test.
