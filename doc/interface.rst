@@ -139,50 +139,67 @@ Ingress cell bus
 A cell is four beats on consecutive cycles with ``ingress<p>_valid`` high, and ``ingress<p>_first`` and ``ingress<p>_dest`` on the first beat.
 A gap between the beats of a cell, a first beat inside a cell and a beat outside a cell break the contract, and the buffer's behaviour is then undefined.
 A new cell may start in the cycle after the last beat of the previous one, at any phase.
+A beat on the bus in cycle x is in the ingress port register in cycle x + 1, and the slot in which a cell's first beat is in that register is the cell's arrival slot.
 The sender holds one credit for each cell it may send.
-After a core reset it holds none, and the buffer gives 16 credits, one pulse of ``ingress<p>_credit`` a cycle, starting within 8 cycles of the reset's release.
+After a core reset it holds none, and the buffer gives 16 credits, one pulse of ``ingress<p>_credit`` a cycle, in the cycles given under Resets.
 Afterwards the buffer returns one credit for every cell taken, admitted or dropped.
+The credit of a cell of arrival slot s comes in cycle 4s + 19, 16 to 19 cycles after its first beat entered the port register.
 A sender that starts a cell without a credit breaks the contract, and the buffer's behaviour is then undefined.
 During a core reset the buffer takes no beat and gives no credit.
+A cell that has started when ``core_rst_n`` falls is sent whole.
 
 Egress cell bus
 ---------------
 
 A cell leaves as four beats on consecutive cycles with ``egress<p>_valid`` high and ``egress<p>_first`` on the first beat.
 The buffer starts a cell only while it holds a credit, and uses one credit a cell.
-After a core reset it holds none, and the neighbour gives its credits again, one pulse of ``egress<p>_credit`` each, at most 8 outstanding.
-The neighbour gives 8 credits after a core reset.
+After a core reset it holds none, and the neighbour gives 8 credits, one pulse of ``egress<p>_credit`` each, and never has more than 8 outstanding.
+A credit pulse in cycle c lets the buffer start a cell whose first beat is in the egress port register in cycle c + 3 or later.
 Line rate on this bus is the cell rate of the buffer, one cell a slot (144 Gb/s), which an output sends for as long as its queue is not empty.
-The neighbour must sustain it: it returns the credit of each cell within 6 slots of the cell's first beat, which leaves the buffer 8 cycles for its own credit path, and so returns one credit a slot while cells come one a slot.
+The neighbour must sustain it: it returns the credit of each cell within 6 slots of the cell's first beat, in time for the cell 8 slots later, so that its 8 credits carry one cell a slot.
 A later credit is a credit gap, which the holding buffer absorbs up to two cells.
 A neighbour that drains only at the 100G port rate (one cell in about 5.8 cycles) breaks the contract under a congested output, and the buffer then drops about 31% of that output's cells at the egress and counts them.
-A credit pulse in cycle c lets the buffer start a cell whose first beat is in the egress port register in cycle c + 8 or later.
 A cell whose departure slot comes while no credit is held waits in a holding buffer of two cells.
 A cell that finds the holding buffer full, with no cell leaving it at that slot boundary, is dropped and counted in the output's egress drop register.
 Cells of one output leave in the order of their departure slots, which is the order of their arrival slots and, within one arrival slot, of their ingress ports.
 
-In the B revision port 7's egress bus and credit pass one register each in the top.
-A first beat at port 7 then comes one cycle later, in phase 3, a credit pulse in cycle c lets the buffer start a cell whose first beat is at the port in cycle c + 10 or later, and the neighbour returns each credit within 22 cycles of the cell's first beat.
-The mitre-sbuf specification gives the B revision in full.
+In the B revision port 7's egress bus and credit pass one register each in the top (mitre-sbuf specification, B revision).
+Every egress beat at port 7 then comes one cycle later than at the other ports, so a first beat is in phase 3 and the latencies under Admission and drops are one cycle longer there.
+A credit pulse in cycle c lets the buffer start a cell whose first beat is at port 7 in cycle c + 5 or later.
+The neighbour returns the credit of each cell within 22 cycles of the cell's first beat, 6 slots less the two registers, so that its 8 credits still carry one cell a slot.
+
+Register access
+---------------
+
+An access is accepted at a ``ring_clk`` edge at which ``ring_in_valid`` and ``ring_out_ready`` are both high.
+An access that no reset meets is answered within 8 ``ring_clk`` cycles of its acceptance, and ``ring_out_ready`` rises again within 4 ``ring_clk`` cycles after ``ring_out_valid``.
 
 Admission and drops
 -------------------
 
 Cells of one arrival slot are stamped in ingress port order.
 A cell is dropped at admission, and counted by cause, when its output already holds 1,024 cells (cap drop, counted per output), or when fewer than 22 banks report free addresses (bank drop, counted per ingress port).
-When a batch fails the bank check, every cell of it is counted as a bank drop, also a cell whose output is full.
+The cap check of a cell of arrival slot s counts as held every cell admitted before it for the same output whose departure slot is after s + 1.
+A bank reports free addresses to the cells of arrival slot s when at least 4 of its addresses are free after the addresses taken by the cells admitted in arrival slots up to s - 4 and on ports 0 to 3 in slot s - 3, and after the reads of departure slots up to s.
+When the cells of one arrival slot fail the bank check, every one of them is counted as a bank drop, also a cell whose output is full.
 A cell is held from admission until the read request of its departure slot.
 An admitted cell always leaves, unless its output's holding buffer is full.
-It leaves at 4(D + 1) + 2 core cycles after the reset or later, where D is its departure slot, and no earlier than 38 cycles after its first beat entered the ingress port register when that beat came in phase 0 of its slot (37, 36 and 35 cycles for phases 1, 2 and 3).
+Its first beat leaves in cycle 4(D + 1) + 2 or later, where D is its departure slot, and no earlier than 38 cycles after it entered the ingress port register in phase 0 of the arrival slot (37, 36 and 35 cycles for phases 1, 2 and 3).
 
 Resets
 ------
 
-Both reset inputs are synchronized.
-The logic enters reset three ``ring_clk`` or four ``core_clk`` cycles after the input falls, and leaves it as many cycles after the input rises.
-In the core domain the fourth edge after the fall loads the partitions' reset registers, so the registers they reset are cleared at the fifth edge, and an egress beat may still leave in the cycle after the fourth edge.
-Each reset input must be held low for at least eight cycles of its clock.
-A ring access accepted before a ring reset takes effect is dropped without ``ring_out_valid``.
+Both reset inputs are synchronized, and each must be held low for at least eight cycles of its clock.
+
+The fourth ``core_clk`` edge after ``core_rst_n`` falls loads the partitions' reset registers, so the registers they reset are cleared at the fifth edge, and an egress beat may still leave in the cycle after the fourth edge.
+The fourth edge after ``core_rst_n`` rises releases the logic, and cycle 0 begins at that edge.
+From cycle 0 the ingress ports take beats and egress credits are counted, also at port 7 of the B revision, and a beat or credit pulse before cycle 0 is lost.
+The ingress credits come in cycles 1 to 16.
+
+The third ``ring_clk`` edge after ``ring_rst_n`` falls puts the front end in reset, so ``ring_out_ready`` is low from that edge and ``ring_out_valid`` from the next one.
+The third edge after ``ring_rst_n`` rises releases it.
+A ring access accepted before a ring reset takes effect is performed, but dropped without ``ring_out_valid``.
+
 ``ring_out_ready`` falls within four ``ring_clk`` cycles after ``core_rst_n`` falls.
 An access accepted before then is answered once.
 An access whose request the ring master still sees when the core reset ends is sent again after it.
@@ -210,8 +227,8 @@ Resources where requests meet
      - the top's in-flight compare excludes the booked bank
    * - a cell for an output that holds 1,024 cells
      - dropped and counted as a cap drop of that output
-   * - a batch while fewer than 22 banks have free addresses
-     - every cell of the batch is dropped and counted as a bank drop of its ingress port
+   * - the cells of an arrival slot while fewer than 22 banks have free addresses
+     - every one is dropped and counted as a bank drop of its ingress port
    * - an egress cell without a credit
      - held in the holding buffer; dropped and counted when the buffer is full
    * - a ring access during a core reset
@@ -251,7 +268,7 @@ Partition registers (node p):
      - egress holding-buffer drops
    * - 0x004
      - RO
-     - free addresses of local banks 0 to 2, 8 bits each, bank 0 in bits 7 to 0 (bits 31 to 24 read 0)
+     - free addresses of local bank b in bits 8b + 7 to 8b, for each of the BANKS banks (other bits read 0)
    * - 0x005
      - RO
      - descriptors appended whose read request has not yet been sent

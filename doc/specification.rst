@@ -300,7 +300,7 @@ Ingress and staging
 
 Staging holds 16 cells, 64 beats of 128 bits, in two 64x64 two-port register files (the low and high 64 bits).
 Cells leave staging in arrival order on the batch schedule, so staging is a ring of 16 cells.
-After a core reset the ingress gives 16 credits, one a cycle, and then one credit for each cell read from staging.
+After a core reset the ingress gives one credit for each staging cell, one a cycle, and then one credit for each cell read from staging.
 
 Register ring
 -------------
@@ -428,13 +428,7 @@ Port 7's egress bus (``egress7_valid``, ``egress7_first``, ``egress7_data``) and
 The neighbour accepts up to two more cycles on that port, so the top gains one ``core_clk`` register on the egress bus and one on the credit, between ``u_slice7`` and the die edge.
 The valid, first and credit registers are cleared by the top's core reset, so during a core reset port 7 sends no beat and takes no credit, as in the base revision.
 The other ports, the partition and its pins are unchanged, so the eight instances stay one master.
-
-At port 7 alone:
-
-- Beat k of the cell of slot D is at the egress port in cycle 4(D + 1) + 3 + k, so a first beat is in phase 3.
-- A cell leaves no earlier than 39 cycles after its first beat entered the ingress port register when that beat came in phase 0 (38, 37 and 36 cycles for phases 1, 2 and 3).
-- A credit pulse in cycle c lets the buffer start a cell whose first beat is at the egress port in cycle c + 10 or later.
-- The neighbour returns the credit of each cell within 22 cycles of the cell's first beat, 6 slots less the two new registers, so the loop of 8 credits still carries one cell a slot. A later credit is a credit gap.
+The timing that results at port 7, and the neighbour's credit contract there, are in the interface note (mitre-sbuf interface, Egress cell bus).
 
 The clock tree is frozen.
 The new registers are scan flip-flops on existing ``core_clk`` leaves in the reserve at the spine's east end, and they join an existing top chain.
