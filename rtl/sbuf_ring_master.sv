@@ -4,6 +4,7 @@ module sbuf_ring_master
 (
   input  logic                      core_clk,
   input  logic                      core_rst,
+  input  logic                      ring_hold,         // ring reset seen during the core reset
 
   // HANDSHAKE WITH THE FRONT END
   input  logic                      request,
@@ -47,12 +48,15 @@ module sbuf_ring_master
 
   // SYNCHRONIZER
   logic request_sync;
+  logic request_seen;
 
   sbuf_sync u_request_sync (
     .clk (core_clk),
     .d   (request),
     .q   (request_sync)
   );
+
+  assign request_seen = request_sync && !ring_hold;
 
   // ACCESS REGISTER
   // The front end holds the access stable while its request is high, so it is taken in as a
@@ -63,7 +67,7 @@ module sbuf_ring_master
   logic                     local_access;
 
   always_ff @(posedge core_clk) begin
-    if (state == IDLE && request_sync) begin
+    if (state == IDLE && request_seen) begin
       write <= access_write;
       addr <= access_addr;
       data <= access_data;
@@ -103,7 +107,7 @@ module sbuf_ring_master
       node_out_valid <= 1'b0;
       case (state)
         IDLE: begin
-          if (request_sync) begin
+          if (request_seen) begin
             state <= START;
           end
         end

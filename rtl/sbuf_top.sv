@@ -108,6 +108,7 @@ module sbuf_top
   logic core_rst_sync;
   logic core_rst;
   logic ring_rst;
+  logic ring_hold;
 
   sbuf_reset_sync u_reset_sync (
     .core_clk      (core_clk),
@@ -116,7 +117,8 @@ module sbuf_top
     .ring_rst_n    (ring_rst_n),
     .core_rst_sync (core_rst_sync),
     .core_rst      (core_rst),
-    .ring_rst      (ring_rst)
+    .ring_rst      (ring_rst),
+    .ring_hold     (ring_hold)
   );
 
   // CYCLE COUNTER
@@ -319,6 +321,7 @@ module sbuf_top
   sbuf_ring_master u_ring_master (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
+    .ring_hold      (ring_hold),
     .request        (request),
     .access_write   (access_write),
     .access_addr    (access_addr),
