@@ -163,7 +163,7 @@ reason = "the result is held while the acknowledge is high and taken once the sy
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each taken by a two-stage synchronizer in its own domain"
+reason = "asynchronous reset inputs, each taken by a two-stage synchronizer in its own domain; ring_rst_n also by one on core_clk, which holds the ring master after a core reset until the ring reset has ended"
 
 # SCAN INPUTS
 # The functional mode leaves setup from the scan inputs out, so they count
