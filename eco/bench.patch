@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-20 21:57:31.164058743 +0000
-+++ b/tb/README.rst	2026-12-20 22:10:08.774989776 +0000
+--- a/tb/README.rst	2026-12-22 00:53:39.877819041 +0000
++++ b/tb/README.rst	2026-12-22 00:53:39.881193830 +0000
 @@ -4,6 +4,7 @@
  ``sbuf_tb`` drives the eight ingress ports, plays the eight egress neighbours and the register ring master, and checks ``sbuf_top`` at its ports against a cell-level reference model.
  The model is written from the mitre-sbuf specification and the mitre-sbuf interface note, not from the RTL.
@@ -40,9 +40,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - four core resets in 90% traffic: 42 cycles with a ring write to slice 7 taken just before, the shortest allowed (8 cycles) with a write to the top taken just before, one with a read offered during the reset, and 42 cycles with a read of slice 7's identity taken just before; after each reset the neighbours give their credits 80 cycles late; then two core resets with the buffer idle, after which the neighbour of output 7 keeps back its credits and gives a single one, in the last cycle of the first reset and in the first cycle after the second; then, in 10% traffic, a read of slice 7's identity, a read of the top's identity and a write of slice 3's scratch register, each cut by a core reset of 8 and of 24 cycles that falls at every core cycle from 12 cycles before the access is taken to 12 cycles after it is answered, with a second access (an identity read of another node) offered while the first is outstanding
 +     - each access is answered exactly once, a scratch register written across a reset reads the value or 0, a read returns its register's value, the read offered during the reset is taken after it; cells are delivered again after every reset, and the cells that waited for the late credits leave at the first credit; output 7's egress credits read 0 after the credit in the last cycle of the reset and 1 after the one in the first cycle after it, and a cell for output 7 then waits for the neighbour's later credits in the first case and leaves in its slot in the second; in the sweep every access is taken and answered within 200 ring cycles, exactly once, the second never before the first is answered, a read returns its register's value and the second access its own node's identity, and the scratch register reads the written value or 0 (the value when the write was taken after the reset)
     * - ``+test=ring_reset +seed=5``
-      - eight ring resets of 8 to 10 ring cycles cut a ring write 0 to 3 ring cycles after it was taken, and a write follows in the first ring cycle after each; one ring reset while idle
-      - the following write is performed, a write cut two or more cycles after it was taken is performed too, no stale response, traffic untouched
-@@ -70,14 +71,14 @@
+      - light traffic, then every register of every node read and written, scratch patterns, unused addresses; then eight ring resets of 8 to 10 ring cycles cut a ring write 0 to 3 ring cycles after it was taken, and a write follows in the first ring cycle after each; one ring reset while idle
+      - identities, scratch values and reset values, writes to read-only registers ignored, unused addresses read 0; the following write is performed, a write cut two or more cycles after it was taken is performed too, no stale response, traffic untouched
+@@ -67,16 +68,16 @@
       - first, right after the reset, a rewrite of the slot 128 on: output 2 queued to slot 691 and output 5 to slot 702, so that the first booking of slot 530 in partition 2 is the fourth entry of its booking queue and a later cell of output 5 asks map copy 1 for slot 658; then the cases found by the protocol models, each from an empty buffer: the boundary compare (port 0 or port 1 of the next batch on the bank of port 6) and the window edge, together with a booking-queue peak, once at each of the 24 rotation starts; ports 0 and 6 in one write slot, to one output and to two; ports 0, 1, 6 and 7 to one output in one slot; address reuse, where a cell alone in its batch is picked on the bank of a cell read in slot D, from 5 cycles before that cell's address is freed to 2 cycles after; a booking that only the map shows, where a cell alone on an even port and a cell of another output four batches later share a departure slot and the later one would take the earlier one's bank, at each of the 24 rotation starts, with the later cell alone on an odd port, beside an even partner of another slot, or alone on an even port after 23 filler cells; four full batches that leave the odd port of the last pair only position 10 from the start bank as its highest; then every port sends every slot to output 3 until it has dropped 512 cells at its cap
       - every listed cell leaves intact in the departure slot the case gives it, two cells of one departure slot included, and the placement failure register reads 0 after each group; at the cap no port ever waits for an ingress credit
     * - ``+test=even_fill +seed=11``
@@ -58,10 +58,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -     - in both passes the first admission drop is a bank drop at 90% of 3,072 cells or more; prints the cells held at that drop and the free addresses of every bank read just after it
 +     - every port sends every slot, port p to output (p + s) mod 3, for 480 slots, then all ports send only in the first 12 of every 24 slots until the top reports fewer than 22 free banks; after the buffer has drained, the same with 24 of every 48 slots; after the buffer has drained again, one lone cell to output 7 from each phase
 +     - in both passes the first admission drop is a bank drop at 90% of 3,072 cells or more; prints the cells held at that drop and the free addresses of every bank read just after it; the lone cells leave output 7 39, 38, 37 and 36 cycles after their first beats
+    * - ``+test=periodic_fill +seed=15``
+-     - from an even slot, for 2,400 slots, every port sends in phase 0: ports 2 and 6 every slot to output 2, port 4 to output 0 and port 5 to output 1, and ports 0, 1, 3 and 7 to output 7 in even slots only; the neighbours return each credit 1 to 24 cycles after the cell's first beat; the free addresses of every bank are read over the ring while the traffic runs
++     - from an even slot, for 2,400 slots, every port sends in phase 0: ports 2 and 6 every slot to output 2, port 4 to output 0 and port 5 to output 1, and ports 0, 1, 3 and 7 to output 7 in even slots only; the neighbours return each credit 1 to 24 cycles after the cell's first beat, or 1 to 22 at output 7; the free addresses of every bank are read over the ring while the traffic runs
+      - outputs 2 and 7 reach their caps, with the first cap drop at 1,024 held cells, and lose cells only there; outputs 0 and 1 lose none; a bank drop, if any, comes at 90% of the buffer or more, which this traffic, holding about 2,070 cells, never reaches; prints ``FIGURE bank_drop_held`` with the cells held at the first bank drop, if there is one, and ``FIGURE bank_cells_fewest`` and ``FIGURE bank_cells_most`` with the fewest and most cells in a bank at the first reading that found the fullest bank
  
- The cases at every rotation start are placed both by slot and by the number of cells placed before them, which filler cells to distinct outputs set, so they reach every start whether the start bank advances by one a slot or by the cells placed in each batch.
- 
-@@ -99,7 +100,7 @@
+ The periodic fill sends 8 and 4 cells in turn, so a start bank that moved only by the admitted cells would come back to the same few banks every four slots at 24 banks.
+@@ -107,7 +108,7 @@
  
  - Four consecutive beats per egress cell, ``first`` on the first only, and the data of every beat.
  - Every cell of an output in order and in its departure slot, from the reference model.
@@ -70,7 +73,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Ingress credits: 16 in consecutive cycles within 8 cycles of each reset's release, never more than 16 beyond the cells sent, and all of them back at the end.
  - No egress valid or first beat registered while the logic is in reset, that is from the fifth ``core_clk`` edge after ``core_rst_n`` falls to the fourth after it rises. The fourth edge after the fall sets the partition's reset register, so a beat may still leave in the cycle that follows it.
  - No ingress credit during a core reset once 8 cycles have passed.
-@@ -112,7 +113,7 @@
+@@ -120,7 +121,7 @@
  ---------------
  
  The bench counts core cycles from its first edge and needs the phase of cycle 0 (mitre-sbuf specification, Time base).
@@ -79,7 +82,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  A first beat driven in cycle x is in the port register in cycle x + 1, which sets its batch.
  
  Batches are stamped in port order with the rules of the specification's Stamper section.
-@@ -124,11 +125,14 @@
+@@ -132,11 +133,14 @@
  When the cause of a drop cannot be told, the counters are checked as a sum.
  
  Each output's slot boundaries are then replayed against what left it, with the rules of the specification's Egress section.
@@ -97,8 +100,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Latency
  -------
 diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
---- a/tb/sbuf_model.sv	2026-12-20 21:57:31.164209336 +0000
-+++ b/tb/sbuf_model.sv	2026-12-20 22:07:29.811845130 +0000
+--- a/tb/sbuf_model.sv	2026-12-22 00:53:39.877925189 +0000
++++ b/tb/sbuf_model.sv	2026-12-22 00:53:39.880731044 +0000
 @@ -306,6 +306,7 @@
        int pulse = 0;
        int pulse_first;
@@ -177,8 +180,8 @@ diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
            else
              late_departures++;
 diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
---- a/tb/sbuf_tb.sv	2026-12-20 21:57:31.164349789 +0000
-+++ b/tb/sbuf_tb.sv	2026-12-20 22:04:40.883311177 +0000
+--- a/tb/sbuf_tb.sv	2026-12-22 00:53:39.878025067 +0000
++++ b/tb/sbuf_tb.sv	2026-12-22 00:53:39.880835129 +0000
 @@ -125,6 +125,10 @@
    int drain_cycles [PORTS];              // in every drain_cycles cycles, or without limit if 0
    longint drain_next [PORTS];            // earliest next return, in cycles times drain_credits
@@ -293,7 +296,7 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        "cap": check_cap();
        "credit_gap", "credit_gap_short", "credit_gap_long": check_credit_gap();
        "model_cases": check_model_cases();
-@@ -807,6 +856,7 @@
+@@ -808,6 +857,7 @@
        ingress_dest[p] = 0;
        ingress_data[p] = '0;
        egress_credit[p] = 0;
@@ -301,7 +304,7 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        in_left[p] = 0;
        out_beat[p] = 0;
        stalls[p] = 0;
-@@ -841,10 +891,12 @@
+@@ -842,10 +892,12 @@
        "directed": begin
          run_single();
          run_same_slot();
@@ -313,10 +316,10 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
 +        run_reset_credit();
          run_access_reset();
        end
-       "ring_reset": run_ring_reset();
+       "ring_reset": begin
 diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
---- a/tb/sbuf_tb_cases.svh	2026-12-20 21:57:31.164457963 +0000
-+++ b/tb/sbuf_tb_cases.svh	2026-12-20 22:00:54.722898928 +0000
+--- a/tb/sbuf_tb_cases.svh	2026-12-22 00:53:39.877723522 +0000
++++ b/tb/sbuf_tb_cases.svh	2026-12-22 00:53:39.881134399 +0000
 @@ -78,6 +78,7 @@
      end
      stop_traffic();
@@ -341,7 +344,7 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
    endtask
  
    function automatic void check_burst_period();
-@@ -279,4 +282,36 @@
+@@ -279,6 +282,38 @@
            break;
          end
      end
@@ -378,9 +381,19 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
 +    end
 +    $display("lone cells to output 7, first beats in phases 0 to 3:%s cycles", text);
    endfunction
+ 
+   // PERIODIC TRAFFIC ON TWO CONGESTED OUTPUTS
+@@ -307,6 +342,7 @@
+       return_min[p] = 1;
+       return_max[p] = RETURN_CYCLES;
+     end
++    return_max[EAST_OUTPUT] = EAST_RETURN_CYCLES;
+     if (pattern < 0 || pattern > 1) begin
+       fail($sformatf("bench fault: no periodic pattern for %0d banks a partition", BANKS));
+       return;
 diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
---- a/tb/sbuf_tb_pkg.sv	2026-12-20 21:57:31.164565423 +0000
-+++ b/tb/sbuf_tb_pkg.sv	2026-12-20 21:58:23.499980766 +0000
+--- a/tb/sbuf_tb_pkg.sv	2026-12-22 00:53:39.878188072 +0000
++++ b/tb/sbuf_tb_pkg.sv	2026-12-22 00:53:39.880659280 +0000
 @@ -32,6 +32,21 @@
    localparam int RING_RESET_MIN = 8;     // ring_clk cycles a reset input is held low
    localparam int CORE_RESET_MIN = 8;     // core_clk cycles a reset input is held low
@@ -404,8 +417,8 @@ diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
    localparam int REG_IDENTITY = 'h000;
    localparam int REG_RECEIVED = 'h001;
 diff -ruN a/tb/sbuf_tb_tests.svh b/tb/sbuf_tb_tests.svh
---- a/tb/sbuf_tb_tests.svh	2026-12-20 21:57:31.164610571 +0000
-+++ b/tb/sbuf_tb_tests.svh	2026-12-20 22:24:32.107016837 +0000
+--- a/tb/sbuf_tb_tests.svh	2026-12-22 00:53:39.878238336 +0000
++++ b/tb/sbuf_tb_tests.svh	2026-12-22 00:53:39.881029583 +0000
 @@ -19,7 +19,7 @@
                                          'h040, 'h042};
  

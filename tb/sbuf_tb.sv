@@ -736,6 +736,7 @@ module sbuf_tb;
       "congested_output": check_congested_output();
       "beat_gap": check_beat_gap();
       "burst_period": check_burst_period();
+      "periodic_fill": check_periodic_fill();
       default: ;
     endcase
     report_model();
@@ -847,7 +848,11 @@ module sbuf_tb;
         run_core_reset();
         run_access_reset();
       end
-      "ring_reset": run_ring_reset();
+      "ring_reset": begin
+        run_registers();
+        set_defaults();
+        run_ring_reset();
+      end
       "cap": run_cap();
       "credit_gap_short": run_credit_gap(1, 0);
       "credit_gap_long": run_credit_gap(0, 1);
@@ -859,6 +864,7 @@ module sbuf_tb;
       "congested_output": run_congested_output();
       "beat_gap": run_beat_gap();
       "burst_period": run_burst_period();
+      "periodic_fill": run_periodic_fill();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

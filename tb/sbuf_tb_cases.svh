@@ -188,7 +188,7 @@
 
   task automatic run_beat_gap();
     longint slot;
-    watchdog_cycles = cycle + 20000;
+    watchdog_cycles = cycle + 4 * (PERIODIC_SLOTS + 2800);
     traffic = TRAFFIC_SCRIPT;
     gap_port = GAP_PORT;
     slot = drive_slot() + 2;
@@ -279,4 +279,142 @@
           break;
         end
     end
+  endfunction
+
+  // PERIODIC TRAFFIC ON TWO CONGESTED OUTPUTS
+  // From an even slot every port sends in phase 0, some ports every slot and the rest only in even slots. Outputs 2
+  // and 7 are offered two cells a slot and fill to their caps, the other outputs one a slot. The buffer then holds
+  // about 2,070 cells, 67% of it at 3 banks a partition and 50% at 4, so no batch may be dropped for banks and only
+  // the cap may drop cells. A start bank that moves by the admitted cells alone comes back to a few banks with the
+  // period of this traffic, at 24 banks from the start and at 32 once the caps bind, and the picks pile up there.
+  // At 4 banks that takes about 2,000 slots.
+  localparam int PERIODIC_SLOTS = 2400;
+  localparam int periodic_every [2][PORTS] = '{'{-1, -1, 2, -1, 0, 1, 2, -1}, '{-1, -1, 2, -1, 0, -1, 2, 3}};
+  localparam int periodic_even [2][PORTS] = '{'{7, 7, -1, 7, -1, -1, -1, 7}, '{7, 7, -1, 7, -1, 7, -1, -1}};
+  longint periodic_from;
+  int periodic_readings;
+  int periodic_cells [BANK_COUNT];       // cells per bank at the first reading with the fullest bank
+  int periodic_most;
+  int periodic_total;
+  longint periodic_at;
+
+  task automatic run_periodic_fill();
+    int free_addresses [BANK_COUNT];
+    int pattern = BANKS - 3;
+    longint stop;
+    watchdog_cycles = cycle + 4 * (PERIODIC_SLOTS + 2800);
+    foreach (return_min[p]) begin
+      return_min[p] = 1;
+      return_max[p] = RETURN_CYCLES;
+    end
+    if (pattern < 0 || pattern > 1) begin
+      fail($sformatf("bench fault: no periodic pattern for %0d banks a partition", BANKS));
+      return;
+    end
+
+    traffic = TRAFFIC_SCRIPT;
+    periodic_from = drive_slot() + 2;
+    periodic_from += periodic_from % 2;
+    for (int j = 0; j < PERIODIC_SLOTS; j++)
+      for (int p = 0; p < PORTS; p++) begin
+        int dest = j % 2 == 0 && periodic_even[pattern][p] >= 0 ? periodic_even[pattern][p] : periodic_every[pattern][p];
+        if (dest >= 0)
+          script_cell(p, periodic_from + j, 0, dest);
+      end
+
+    // cells per bank over the ring while the traffic runs
+    periodic_readings = 0;
+    periodic_most = -1;
+    stop = model.epoch_zero[model.epoch()] + 4 * (periodic_from + PERIODIC_SLOTS);
+    while (cycle < stop) begin
+      int total = 0;
+      int most = 0;
+      read_free_addresses(free_addresses);
+      foreach (free_addresses[g]) begin
+        total += CELLS_PER_BANK - free_addresses[g];
+        if (CELLS_PER_BANK - free_addresses[g] > most)
+          most = CELLS_PER_BANK - free_addresses[g];
+      end
+      if (most > periodic_most) begin
+        periodic_most = most;
+        periodic_total = total;
+        periodic_at = drive_slot() - periodic_from;
+        foreach (free_addresses[g])
+          periodic_cells[g] = CELLS_PER_BANK - free_addresses[g];
+      end
+      periodic_readings++;
+    end
+    wait_script();
+    drain(1300);
+  endtask
+
+  function automatic void check_periodic_fill();
+    int pattern = BANKS - 3;
+    int offered [PORTS];
+    int lost [PORTS];
+    int capped [PORTS];
+    int bank_cells = 0;
+    int sent = 0;
+    int fewest = CELLS_PER_BANK;
+    int most = 0;
+    string cells_text = "";
+    if (pattern < 0 || pattern > 1)
+      return;
+
+    foreach (offered[o]) begin
+      offered[o] = 0;
+      lost[o] = 0;
+      capped[o] = 0;
+    end
+    for (int id = 0; id < model.cells(); id++)
+      if (model.cell_slot[id] >= periodic_from) begin
+        int o = model.cell_dest[id];
+        offered[o]++;
+        lost[o] += model.cell_out[id] < 0;
+        capped[o] += model.cell_cause[id] == CAP_DROP;
+        bank_cells += model.cell_cause[id] == BANK_DROP;
+        sent++;
+      end
+
+    // outputs offered one cell a slot lose nothing, and those offered two lose cells only at the cap
+    for (int o = 0; o < PORTS; o++) begin
+      bit congested = offered[o] > PERIODIC_SLOTS;
+      if (offered[o] == 0)
+        continue;
+      $display("output %0d: %0d cells offered, %0d lost, %0d of them at the cap, first cap drop at %0d held, peak %0d held",
+               o, offered[o], lost[o], capped[o], model.cap_held[o], model.peak_held[o]);
+      if (!congested && lost[o] != 0)
+        fail($sformatf("output %0d, offered one cell a slot, lost %0d cells", o, lost[o]));
+      if (congested && lost[o] != capped[o])
+        fail($sformatf("output %0d lost %0d cells other than at its cap", o, lost[o] - capped[o]));
+      if (congested && model.cap_held[o] < 0)
+        fail($sformatf("output %0d never reached its cap", o));
+      else if (congested && model.cap_held[o] != OUTPUT_CAP)
+        fail($sformatf("output %0d: first cap drop at %0d held cells, not 1,024", o, model.cap_held[o]));
+    end
+
+    if (model.first_bank_slot >= 0) begin
+      $display("first bank drop in slot %0d, %0d slots into the traffic, with %0d cells held (%0.1f%% of %0d); %0d batches and %0d of %0d cells dropped for banks",
+               model.first_bank_slot, model.first_bank_slot - periodic_from, model.first_bank_held,
+               100.0 * model.first_bank_held / BUFFER_CELLS, BUFFER_CELLS, model.bank_batches, bank_cells, sent);
+      if (model.first_bank_held * 10 < BUFFER_CELLS * 9)
+        fail($sformatf("the first bank drop came at %0d held cells, below 90%% of the buffer", model.first_bank_held));
+    end else
+      $display("no bank drop");
+
+    foreach (periodic_cells[g]) begin
+      cells_text = {cells_text, $sformatf(" %0d", periodic_cells[g])};
+      if (periodic_cells[g] < fewest)
+        fewest = periodic_cells[g];
+      if (periodic_cells[g] > most)
+        most = periodic_cells[g];
+    end
+    $display("cells per bank at the first reading with the fullest bank, %0d slots into the traffic, of %0d readings (%0d cells held):%s",
+             periodic_at, periodic_readings, periodic_total, cells_text);
+    if (model.first_bank_slot >= 0)
+      $display("FIGURE bank_drop_held %0d", model.first_bank_held);
+    $display("FIGURE bank_cells_fewest %0d", fewest);
+    $display("FIGURE bank_cells_most %0d", most);
+    if (periodic_readings < 2)
+      fail($sformatf("only %0d readings of the free addresses", periodic_readings));
   endfunction
