@@ -9,15 +9,16 @@ rtl=${RTL_DIR:-rtl}
 out=${OUT_DIR:-build/own_checks/banks4}
 banks=${BANKS:-4}
 run=${RUN:-+test=periodic_fill +seed=15}
-rm -rf "$out/rtl" "$out/tb"
-mkdir -p "$out"
-cp -r "$rtl" "$out/rtl"
-cp -r tb "$out/tb"
+src=$out/src
+rm -rf "$src"
+mkdir -p "$src"
+cp -r "$rtl" "$src/rtl"
+cp -r tb "$src/tb"
 
 # Bank count in both packages
-sed -i "s/^\( *localparam int SLICE_BANKS = \)[0-9]\+;/\1$banks;/" "$out/rtl/sbuf_pkg.sv"
-sed -i "s/^\( *localparam int BANKS = \)[0-9]\+;/\1$banks;/" "$out/tb/sbuf_tb_pkg.sv"
-for set in "$out/rtl/sbuf_pkg.sv:SLICE_BANKS" "$out/tb/sbuf_tb_pkg.sv:BANKS"; do
+sed -i "s/^\( *localparam int SLICE_BANKS = \)[0-9]\+;/\1$banks;/" "$src/rtl/sbuf_pkg.sv"
+sed -i "s/^\( *localparam int BANKS = \)[0-9]\+;/\1$banks;/" "$src/tb/sbuf_tb_pkg.sv"
+for set in "$src/rtl/sbuf_pkg.sv:SLICE_BANKS" "$src/tb/sbuf_tb_pkg.sv:BANKS"; do
   file=${set%%:*}
   name=${set##*:}
   if [ "$(grep -c "^ *localparam int $name = $banks;" "$file")" != 1 ]; then
@@ -28,13 +29,13 @@ done
 
 # Sources
 python3 -c 'import json; print("\n".join(json.load(open("designs/sbuf_top.json"))["files"]))' \
-  | sed "s|^rtl/|$out/rtl/|" > "$out/files.f"
+  | sed "s|^rtl/|$src/rtl/|" > "$out/files.f"
 ls models/*.v >> "$out/files.f"
-printf '%s\n' "$out/tb/sbuf_tb_pkg.sv" "$out/tb/sbuf_model.sv" "$out/tb/sbuf_tb.sv" >> "$out/files.f"
+printf '%s\n' "$src/tb/sbuf_tb_pkg.sv" "$src/tb/sbuf_model.sv" "$src/tb/sbuf_tb.sv" >> "$out/files.f"
 
+read -r -a plusargs <<< "$run"
 status=0
-# shellcheck disable=SC2086
-$SIMULATOR sbuf_tb "$out/files.f" "-I$out/tb" $run +period_ns=0.888 > "$out/run.log" 2>&1 || status=$?
+$SIMULATOR sbuf_tb "$out/files.f" "-I$src/tb" "${plusargs[@]}" +period_ns=0.888 > "$out/run.log" 2>&1 || status=$?
 grep -E '^(output [0-9]:|first bank drop|no bank drop|cells per bank|FIGURE|ERROR|BENCH)' "$out/run.log" | head -n 40 \
   || tail -n 20 "$out/run.log"
 if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$out/run.log" && ! grep -q '^BENCH FAIL' "$out/run.log"; then

@@ -188,7 +188,7 @@
 
   task automatic run_beat_gap();
     longint slot;
-    watchdog_cycles = cycle + 4 * (PERIODIC_SLOTS + 2800);
+    watchdog_cycles = cycle + 20000;
     traffic = TRAFFIC_SCRIPT;
     gap_port = GAP_PORT;
     slot = drive_slot() + 2;
