@@ -17,6 +17,7 @@
     "rtl/sbuf_reset_sync.sv",
     "rtl/sbuf_stamper.sv",
     "rtl/sbuf_inflight.sv",
+    "rtl/sbuf_fill.sv",
     "rtl/sbuf_placer.sv",
     "rtl/sbuf_addr_merge.sv",
     "rtl/sbuf_lane_or.sv",

@@ -17,6 +17,7 @@
     "build/sbuf_top_b/src/rtl/sbuf_reset_sync.sv",
     "build/sbuf_top_b/src/rtl/sbuf_stamper.sv",
     "build/sbuf_top_b/src/rtl/sbuf_inflight.sv",
+    "build/sbuf_top_b/src/rtl/sbuf_fill.sv",
     "build/sbuf_top_b/src/rtl/sbuf_placer.sv",
     "build/sbuf_top_b/src/rtl/sbuf_addr_merge.sv",
     "build/sbuf_top_b/src/rtl/sbuf_lane_or.sv",

@@ -199,6 +199,7 @@ The ingress credits come in cycles 1 to 16.
 The third ``ring_clk`` edge after ``ring_rst_n`` falls puts the front end in reset, so ``ring_out_ready`` is low from that edge and ``ring_out_valid`` from the next one.
 The third edge after ``ring_rst_n`` rises releases it.
 A ring access accepted before a ring reset takes effect is performed, but dropped without ``ring_out_valid``.
+The resets may overlap and be released in either order, as at power-up. When ``ring_rst_n`` is low during a core reset, no ring access is performed until ``ring_rst_n`` has risen.
 
 ``ring_out_ready`` falls within four ``ring_clk`` cycles after ``core_rst_n`` falls.
 An access accepted before then is answered once.
@@ -218,7 +219,7 @@ Resources where requests meet
    * - requests
      - outcome
    * - two picks of one pair on one bank
-     - cannot happen: the even port takes the lowest free bank and the odd port the highest, and with 22 free banks at least two remain
+     - cannot happen: the two ports of a pair take different banks, and with 22 free banks at least two remain for every pair
    * - a read and a write on one bank in one slot
      - both are done; the write and the read use the bank's two macros in different phases
    * - two appends on one descriptor queue in one cycle

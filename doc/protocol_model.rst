@@ -24,7 +24,7 @@ A cell is named by its port and its arrival slot, which is enough to check data 
 Time advances in slots, and everything tied to a slot boundary happens in one step: the reads of the new slot, the write bus of the batch due, the read requests one slot ahead, the stamping of the batch that closed and the new arrivals.
 Within a slot the placement unit works through its backlog and each bank writes its queued bookings into its map, in every order (in variant 4 the banks also answer picks in every order).
 A batch is stamped one slot after it arrives, placed within the next two slots and written three slots after it arrives, so two batches are placed at once as in the RTL.
-Port 0 takes the lowest bank that is not excluded and port 1 the highest.
+Of the banks that are not excluded, those that hold no more cells than the mean go first, and port 0 takes the lowest of its group and port 1 the highest.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +75,8 @@ A read of slot D is requested in cycle 4D - 1, counted off the held count in 4D,
 Free reports pass the partition's spine register and the top's, so a merge in cycle x sees the count of cycle x - 2.
 A map read returns the old word when the same word is written in the same cycle, as the register file does.
 Slot numbers are held relative to the current slot, so the model does not count absolute time.
+A batch samples its preferred banks at stamping, from the free counts of that cycle, and its picks follow the rule of the specification (Data flow, step 3).
+The horizon run takes every bank as preferred: with the preference its state space passed 50 million states in 600 s without an end.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +176,9 @@ Every broken variant is rejected:
    * - placement 7
      - no bank-reservation register
      - bank written twice in one slot
+   * - placement 8
+     - the odd port takes the highest preferred bank also when the even port has taken the only one
+     - one free bank for both ports of a pair
    * - horizon 3
      - one stale flag per word of four slots
      - a written booking is hidden before its slot passes
@@ -223,7 +228,8 @@ What the models leave out
 -------------------------
 
 - Full size. The models have at most three ports, two outputs, four banks, eight addresses a bank, a cap of 16 and a map of 16 slots. The picks rotate over four banks, not 24.
-- The start bank's rule. In the pipeline model the start advances by one a slot, while the design advances it by the cells admitted in each batch (design review, DR13). The placement bound does not depend on the start, but the model does not check the design's rule, and the bench's runs ``model_cases`` and ``fill`` stand in for it.
+- The start bank's rule. In the pipeline model the start advances by one a slot, while the design advances it by the cells admitted in each batch (design review, DR13). The placement bound does not depend on the start, but the model does not check the design's rule, and the bench's runs ``model_cases`` and ``even_fill`` stand in for it.
+- The fill counts' lag. The models prefer banks by the free counts of the stamping cycle (pipeline model) or of the moment of the pick (message model), while the design's counts in the top run a few cycles behind the partitions. Which banks are preferred decides only the choice among banks that are not excluded, so the checks above hold for any preference, but the models do not check that the banks fill evenly. The bench's runs ``even_fill``, ``burst_period`` and ``periodic_fill`` measure that.
 - Bursts that need more than two active pairs, such as the write-queue case above, which was worked by hand.
 - In the message model, the spine's fixed latencies. A message is delivered in the step that sends it, and a query, its answers and the pick are one step.
 - The egress holding buffer and its credits from the neighbour, which do not feed back into placement (design review, DR3), the register ring, and resets.

@@ -77,7 +77,9 @@ Data flow
    Iteration i places the cells of ports 2i (even) and 2i+1 (odd).
    It sends both departure slots to all partitions, each partition answers with the bank bits booked at those slots, and the top merges the answers into one map of 8 x BANKS banks.
    A bank is excluded when it is booked to read at either departure slot, already picked for this batch (the bank-reservation register), booked by a pick that the map cannot show yet (the in-flight compare), or without free addresses.
-   The even port takes the lowest free bank and the odd port the highest, counted from the batch's start bank.
+   Of the banks left, those that hold no more cells than the mean over all banks are preferred (Placement bound).
+   The even port takes the lowest preferred bank and the odd port the highest, counted from the batch's start bank, and a port that finds no preferred bank takes the lowest or highest of the others.
+   When one preferred bank is left and both ports place a cell, the even port takes it and the odd port the highest of the others.
    The start bank of the next batch is this batch's plus the number of cells admitted in it, modulo 8 x BANKS, and a core reset sets it to bank 0.
 4. The pick is broadcast.
    The bank's partition pops a free address, books the read at slot D in its reservation map, selects the ingress port's write bus for the batch's write, and returns the address.
@@ -142,7 +144,7 @@ Iteration i (0 to 3) adds i to every step from the query on.
      - answers in register; merge, in-flight compare, rotation
    * - 13 + i
      - top
-     - pick: lowest and highest free bank, bank-reservation register update
+     - pick: lowest and highest bank, preferred banks first; bank-reservation register update
    * - 14 + i
      - top
      - ``spine_pick_*`` out register, one copy per column
@@ -229,9 +231,13 @@ Placement bound
 For one pair the merged map excludes at most 7 banks booked at the even departure slot, 7 at the odd one, and 6 already picked in this batch, so 20.
 Both picks then succeed with 22 banks.
 BANKS of 3 or 4 gives 24 or 32 banks and keeps 2 or 10 spare.
-The stamper's admission check keeps at least 22 banks with free addresses, and the start bank keeps the banks evenly filled.
-It moves on by the cells of each batch, so the picks of successive batches go round the banks with the traffic and not with time.
-A start that advanced once a slot would give bursts whose period is a multiple of the 24 banks the same starts every time, and admission would drop cells at little over half occupancy.
+The stamper's admission check keeps at least 22 banks with free addresses, and the preference for banks at or below the mean keeps the banks evenly filled.
+With the start bank alone a cell's bank is a fixed function of the start and its port's place in the batch.
+When batch sizes repeat with a short period the starts repeat too, and the cells of congested outputs, which stay about a thousand slots, go to the same few banks while the other cells leave within a few slots, and admission drops batches with the buffer one third full.
+The placement unit therefore counts the cells of every bank, adding its own picks (the pick out register) and taking off the outputs' read requests (``spine_rreq_*``, registered once in the top).
+A bank is preferred when its count times the number of banks is at most the total count. The preference is sampled at the end of cycle 4s + 11 and holds for all four pairs of batch s.
+The counts run a few cycles behind the partitions' free counts, which only moves the preference; the free bits alone decide whether a bank may take a cell, so the bound above is unchanged.
+The start bank still moves on by the cells of each batch, so that ties among preferred banks go round the banks with the traffic and not with time.
 This is the scheme of Li and Elhanany, "A Pipelined Memory Management Algorithm for Distributed Shared Memory Switches", section V, with N = 8 and processing speedup s = 4, whose bound N(N+3s)/(2s) is 20. Merging both departure maps costs two more banks.
 
 A partition reports a bank free (``spine_free``) while it holds at least 4 free addresses.
@@ -419,6 +425,11 @@ The ring master's busy flag is high through the reset and while it sees a reques
 A ring reset alone leaves traffic running.
 It does not abort a core access that has started, and the front end raises its next request only when the synchronized core busy flag and the acknowledge are both low.
 ``ring_out_ready`` is low during either reset.
+
+The two resets may overlap in any order, as at power-up.
+The ring reset reaches the front end's request only at the third ``ring_clk`` edge after ``ring_rst_n`` falls, which can come after a short core reset has ended, and the front end's request and access registers are unknown until then.
+The top therefore also synchronizes ``ring_rst_n`` to ``core_clk``, and when it is low during a core reset the ring master takes no request until it has risen (``ring_hold``).
+A core reset alone or a ring reset alone does not set the hold.
 
 B revision
 ----------

@@ -295,6 +295,36 @@ end;
 
 -- BANK MESSAGES
 
+function stored_in(b: bank_t): 0..ADDRS;
+var
+  n: 0..ADDRS;
+begin
+  n := 0;
+  for a: addr_t do
+    if !free_addr[b][a] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function preferred(b: bank_t): boolean;
+var
+  total: 0..BANKS*ADDRS;
+begin
+  total := 0;
+  for c: bank_t do
+    total := total + stored_in(c);
+  end;
+  return stored_in(b) * BANKS <= total;
+end;
+
+function eligible(b: bank_t; i: pending_t): boolean;
+begin
+  return !excluded(b, i)
+         & (preferred(b) | forall c: bank_t do excluded(c, i) | !preferred(c) end);
+end;
+
 procedure bank_take(b: bank_t; m: message_t);
 var
   r: message_t;
@@ -356,16 +386,17 @@ end;
 -- The query reaches every bank and every answer comes back in the same cycle,
 -- and the pick follows a fixed number of cycles later, so the whole round is
 -- one step. A booking still in a bank's write queue is not in its answer.
--- Port 0 takes the lowest bank that is not excluded and port 1 the highest.
+-- Banks that hold no more cells than the mean go first. Port 0 takes the lowest bank of its group
+-- and port 1 the highest.
 ruleset b: bank_t do
   rule "placer picks a bank"
     pending_count > 0
     & (exists i: pending_t do i < pending_count & !pending[i].picked end)
-    & !excluded(b, first_unpicked())
+    & eligible(b, first_unpicked())
     & (pending[first_unpicked()].tag.port = 0
-       -> forall c: bank_t do c >= b | excluded(c, first_unpicked()) end)
+       -> forall c: bank_t do c >= b | !eligible(c, first_unpicked()) end)
     & (pending[first_unpicked()].tag.port = 1
-       -> forall c: bank_t do c <= b | excluded(c, first_unpicked()) end)
+       -> forall c: bank_t do c <= b | !eligible(c, first_unpicked()) end)
   ==>
   var
     i: pending_t;

@@ -13,6 +13,7 @@ const
   --   5  write queue of one entry
   --   6  latency L of 5 slots
   --   7  no bank-reservation register
+  --   8  the odd port takes the highest preferred bank even after the even port has taken the only one
   VARIANT: 0;
 
   -- TIMING, AS IN THE DESIGN
@@ -26,6 +27,9 @@ const
   PICK_STAGE_COMPARE: VARIANT != 2;
   STALE_GROUP: (VARIANT = 3) ? 4 : 1;
   RESERVATION: VARIANT != 7;
+  ODD_AFTER_EVEN: VARIANT != 8;
+  -- the horizon run takes every bank as preferred, so that its state space stays within reach
+  PREFER_FILL: CONFIG = 0;
 
   -- REDUCED SIZES
   SLOTS: 16;                         -- map depth and slot modulus
@@ -84,6 +88,7 @@ type
     exclude: array[pair_t] of array[bank_t] of boolean;
     reserved: array[bank_t] of boolean;   -- bank-reservation register
     free: array[bank_t] of boolean;       -- free-bank reports sampled at admission
+    preferred: array[bank_t] of boolean;  -- banks at or below the mean fill, sampled with the free bits
   end;
 
   -- ghost record of one booked read, kept only for the checks
@@ -174,6 +179,7 @@ begin
   undefine bt.exclude;
   undefine bt.reserved;
   undefine bt.free;
+  undefine bt.preferred;
 end;
 
 procedure macro_access(var used: array[bank_t] of array[lane_t] of boolean; b: bank_t; m: lane_t);
@@ -219,6 +225,10 @@ var
   x: slot_t;
   b: bank_t;
   start: bank_t;
+  first_count: 0..TOTAL_BANKS;
+  stored: 0..TOTAL_BANKS*CELLS;
+  even_first: boolean;
+  take_first: boolean;
   k: partition_t;
   head: booking_t;
 begin
@@ -260,6 +270,14 @@ begin
     if found then
       for bb: bank_t do
         batch[1].free[bb] := free_in[bb];
+      end;
+      -- banks that hold no more cells than the mean, from the free counts of this cycle
+      stored := 0;
+      for bb: bank_t do
+        stored := stored + CELLS - free_count[bb];
+      end;
+      for bb: bank_t do
+        batch[1].preferred[bb] := !PREFER_FILL | (CELLS - free_count[bb]) * TOTAL_BANKS <= stored;
       end;
     else
       undefine batch[1].reserved;
@@ -340,11 +358,30 @@ begin
           end;
         end;
 
-        -- even port takes the lowest free bank from the start, odd port the highest
+        -- preferred banks first; the even port takes the lowest of its group from the start and
+        -- the odd port the highest, and when the even port takes the only preferred bank the odd
+        -- port takes the highest of the others
         start := (rotation + AGES * TOTAL_BANKS - a) % TOTAL_BANKS;
+        first_count := 0;
+        for bb: bank_t do
+          if !ex[bb] & batch[a].preferred[bb] then
+            first_count := first_count + 1;
+          end;
+        end;
+        even_first := false;
+        for p: port_t do
+          if p / 2 = j & p % 2 = 0 & batch[a].cell[p].live then
+            even_first := true;
+          end;
+        end;
         undefine chosen;
         for p: port_t do
           if p / 2 = j & batch[a].cell[p].live then
+            if p % 2 = 0 then
+              take_first := first_count > 0;
+            else
+              take_first := first_count > 1 | (first_count = 1 & (!even_first | !ODD_AFTER_EVEN));
+            end;
             found := false;
             for r: bank_t do
               if p % 2 = 0 then
@@ -352,7 +389,7 @@ begin
               else
                 b := (start + TOTAL_BANKS - 1 - r) % TOTAL_BANKS;
               end;
-              if !found & !ex[b] then
+              if !found & !ex[b] & batch[a].preferred[b] = take_first then
                 chosen[p % 2] := b;
                 found := true;
               end;
@@ -427,6 +464,7 @@ begin
     if 4 * a + phase = 13 + ITERATIONS - 1 then
       undefine batch[a].reserved;
       undefine batch[a].free;
+      undefine batch[a].preferred;
     end;
 
     -- PAYLOAD WRITE, AGES 19 TO 22

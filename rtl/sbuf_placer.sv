@@ -19,6 +19,8 @@ module sbuf_placer
   input  logic [PORTS*BANKS-1:0]         answer1,
   input  logic [PORTS*BANKS-1:0]         bank_free,
 
+  input  logic [PORTS*BANKS-1:0]         preferred,     // banks at or below the mean fill
+
   // PICK OUT REGISTER
   output logic [1:0]                     pick_valid,
   output logic [1:0][BANK_W-1:0]         pick_bank,
@@ -135,6 +137,18 @@ module sbuf_placer
     end
   end
 
+  // PREFERRED BANKS
+  // The fill unit's preference is sampled once a slot and holds for all four pairs of a batch.
+  logic [BANK_COUNT-1:0]  preferred_placing;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      preferred_placing <= '1;
+    end else if (phase == 2'd3) begin
+      preferred_placing <= preferred;
+    end
+  end
+
   // START BANK
   // The start moves on by the number of admitted cells of the batch whose merges end in phase 3,
   // at the end of phase 3 for the merges and one cycle later for the picks. The cells are counted a
@@ -143,7 +157,7 @@ module sbuf_placer
 
   logic [COUNT_W-1:0] pair_cells;
   logic [COUNT_W-1:0] batch_cells;      // admitted cells of the batch in stage 11 so far
-  logic [COUNT_W-1:0] advance;          // the last step of the start
+  logic [3:0][COUNT_W-1:0] advance;     // the last step of the start, one copy per rotation below
   logic [BANK_W-1:0]  start_merge;
   logic [BANK_W-1:0]  start_pick;
 
@@ -158,7 +172,7 @@ module sbuf_placer
     end else begin
       if (phase == 2'd3) begin
         batch_cells <= pair_cells;
-        advance <= batch_cells;
+        advance <= {4{batch_cells}};
         start_merge <= add_modulo(start_merge, BANK_W'(batch_cells));
       end else begin
         batch_cells <= batch_cells + pair_cells;
@@ -187,6 +201,7 @@ module sbuf_placer
   // MERGE AND ROTATION
   logic [BANK_COUNT-1:0]  excluded;
   logic [BANK_COUNT-1:0]  excluded_rotated;
+  logic [BANK_COUNT-1:0]  preferred_rotated;
 
   always_comb begin
     excluded = ~free_placing | inflight_booked;
@@ -200,35 +215,57 @@ module sbuf_placer
 
   always_ff @(posedge core_clk) begin
     excluded_rotated <= rotate(excluded, start_merge);
+    preferred_rotated <= rotate(preferred_placing, start_merge);
   end
 
   // PICK
-  // The pair's even port takes the lowest available position and the odd port the highest.
+  // Among the available banks the preferred ones go first. The pair's even port takes the lowest
+  // position of its group and the odd port the highest. When only one preferred bank is left
+  // and both ports place a cell, the even port takes it and the odd port the highest of the rest.
   logic [BANK_COUNT-1:0]  reserved;         // picked earlier in this batch, rotated
   logic [BANK_COUNT-1:0]  carried;          // last pick of the previous batch, rotated
   logic [BANK_COUNT-1:0]  available;
+  logic [BANK_COUNT-1:0]  first_choice;
+  logic [BANK_COUNT-1:0]  second_choice;
+  logic [BANK_COUNT-1:0]  first_low;
+  logic [BANK_COUNT-1:0]  first_high;
+  logic [BANK_COUNT-1:0]  second_low;
+  logic [BANK_COUNT-1:0]  second_high;
+  logic                   first_any;
+  logic                   first_single;
+  logic                   odd_first;
   logic [BANK_COUNT-1:0]  low;
   logic [BANK_COUNT-1:0]  high;
-  logic                   single;
   logic                   even_ok;
   logic                   odd_ok;
 
   always_comb begin
     available = ~excluded_rotated & ~reserved & ~carried;
-    low = lowest(available);
-    high = highest(available);
-    single = |(low & high);
+    first_choice = available & preferred_rotated;
+    second_choice = available & ~preferred_rotated;
+    first_low = lowest(first_choice);
+    first_high = highest(first_choice);
+    second_low = lowest(second_choice);
+    second_high = highest(second_choice);
+    first_any = |first_choice;
+    first_single = |(first_low & first_high);
+    odd_first = first_any && !(stage_valid[13][0] && first_single);
+    low = first_any ? first_low : second_low;
+    high = odd_first ? first_high : second_high;
     even_ok = stage_valid[13][0] && |available;
-    odd_ok = stage_valid[13][1] && |available && !(stage_valid[13][0] && single);
+    odd_ok = stage_valid[13][1] && |available && !(stage_valid[13][0] && |(lowest(available) & highest(available)));
   end
 
   // BATCH BOUNDARY
   // The pick of phase 0 closes batch s-1 while the first pair of batch s is merged. A bank it takes
   // at a slot of that pair is carried into the first pick of batch s, rotated by the step between
-  // the two starts. Each pick is rotated before its carry condition is applied, so the rotation
-  // runs beside the odd pick's one-bank test rather than after it.
+  // the two starts. Every candidate pick is rotated before the choice between the groups and the
+  // carry condition are applied, so the rotations run beside the one-bank tests rather than after
+  // them.
   logic                   carry_even;
   logic                   carry_odd;
+  logic [BANK_COUNT-1:0]  closing_low;
+  logic [BANK_COUNT-1:0]  closing_high;
   logic [BANK_COUNT-1:0]  closing;
 
   always_comb begin
@@ -236,8 +273,9 @@ module sbuf_placer
                           || (stage_valid[12][1] && stage_slot[13][0] == stage_slot[12][1]));
     carry_odd = odd_ok && ((stage_valid[12][0] && stage_slot[13][1] == stage_slot[12][0])
                         || (stage_valid[12][1] && stage_slot[13][1] == stage_slot[12][1]));
-    closing = (rotate(low, BANK_W'(advance)) & {BANK_COUNT{carry_even}})
-            | (rotate(high, BANK_W'(advance)) & {BANK_COUNT{carry_odd}});
+    closing_low = first_any ? rotate(first_low, BANK_W'(advance[0])) : rotate(second_low, BANK_W'(advance[1]));
+    closing_high = odd_first ? rotate(first_high, BANK_W'(advance[2])) : rotate(second_high, BANK_W'(advance[3]));
+    closing = (closing_low & {BANK_COUNT{carry_even}}) | (closing_high & {BANK_COUNT{carry_odd}});
   end
 
   always_ff @(posedge core_clk) begin

@@ -211,6 +211,21 @@ module sbuf_top
     .bank_drops         (bank_drops)
   );
 
+  // BANK FILL
+  logic [PORTS*BANKS-1:0] preferred;
+
+  sbuf_fill #(
+    .BANKS (BANKS)
+  ) u_fill (
+    .core_clk   (core_clk),
+    .core_rst   (core_rst),
+    .pick_valid (pick_valid),
+    .pick_bank  (pick_bank),
+    .rreq_valid (rreq_valid),
+    .rreq_bank  (rreq_bank),
+    .preferred  (preferred)
+  );
+
   // PLACEMENT UNIT
   logic [1:0] pick_failed;
 
@@ -226,6 +241,7 @@ module sbuf_top
     .answer0           (answer0),
     .answer1           (answer1),
     .bank_free         (bank_free),
+    .preferred         (preferred),
     .pick_valid        (pick_valid),
     .pick_bank         (pick_bank),
     .pick_slot         (pick_slot),
