@@ -42,7 +42,8 @@ OWN_OUT := build/own_checks
 
 OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
   scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault ir_sources ir_sources_fault \
-  drc_windows drc_windows_fault drc_windows_wide_fault drc_windows_grid drc_windows_grid_fault
+  drc_windows drc_windows_fault drc_windows_wide_fault drc_windows_grid drc_windows_grid_fault \
+  check_floorplan_top check_floorplan_top_fault
 
 # The routed top, as the top's layout leaves it.
 TOP_FINAL ?= $(TOP_BUILD)/final.odb
@@ -224,6 +225,31 @@ vt_share_fault: $(SLICE)/final.odb
 	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $(SLICE)/final.def > $(OWN_OUT)/all_slvt.def
 	! DEF=$(OWN_OUT)/all_slvt.def $(call layout_script,scripts/vt_share.tcl) > $(OWN_OUT)/vt_share_fault.log 2>&1
 	grep '^FAIL  SLVT share' $(OWN_OUT)/vt_share_fault.log
+
+# The top's floorplan targets on its final layout, after every stage that
+# adds or moves cells and ports. The B revision's own checks run it with
+# FLOORPLAN_LEVEL=sbuf_top_b. The fault runs take a copy of the DEF with
+# ingress0_valid on the south edge, and the base layout judged as the B
+# revision, whose port 7 egress pins it lacks.
+FLOORPLAN_LEVEL ?= sbuf_top
+FLOORPLAN_FAULT := $(OWN_OUT)/floorplan_top_fault
+# $(call floorplan_top_run,LEVEL,DEF,LOG)
+floorplan_top_run = LEVEL=$(1) DEF=$(2) BLOCK_LEF=$(SLICE_VIEWS)/sbuf_slice.lef \
+  $(call layout_script,scripts/check_floorplan.tcl) > $(3) 2>&1
+
+check_floorplan_top: $(TOP_FINAL)
+	mkdir -p $(OWN_OUT)
+	$(call floorplan_top_run,$(FLOORPLAN_LEVEL),$(TOP_FINAL_DEF),$(OWN_OUT)/floorplan_top.log) \
+	  || { grep -E '^(FAIL|Error)|^[0-9]+ checks' $(OWN_OUT)/floorplan_top.log; exit 1; }
+	grep -E '^FAIL|^[0-9]+ checks' $(OWN_OUT)/floorplan_top.log
+
+check_floorplan_top_fault: $(TOP_FINAL)
+	mkdir -p $(FLOORPLAN_FAULT)
+	python3 scripts/move_port.py $(TOP_FINAL_DEF) ingress0_valid $(FLOORPLAN_FAULT)/moved.def
+	! $(call floorplan_top_run,sbuf_top,$(FLOORPLAN_FAULT)/moved.def,$(FLOORPLAN_FAULT)/moved.log)
+	grep '^FAIL  ports 0-3 north, .*{ingress0_valid (south)}' $(FLOORPLAN_FAULT)/moved.log
+	! $(call floorplan_top_run,sbuf_top_b,$(TOP_FINAL_DEF),$(FLOORPLAN_FAULT)/base_as_b.log)
+	grep '^FAIL  ports 0-3 north, 4-7 south but port 7.* {egress7_.* (south)}' $(FLOORPLAN_FAULT)/base_as_b.log
 
 # FLAT TIMING
 # Both netlists, the top's SPEF and the partition's once for each instance,

@@ -66,15 +66,18 @@ $(ECO)/final.gds: $(ECO)/final.odb $(SLICE_GDS) $(SLICE_VIEWS)/sbuf_slice.lef fl
 	DESIGN=sbuf_top DEF=$(ECO)/final.def GDS=$@ SLICE_LEF=$(SLICE_VIEWS)/sbuf_slice.lef \
 	  SLICE_GDS=$(SLICE_GDS) BLACK_BOXES='^fake' klayout -zz -r flow/top/gds.py > $(ECO)/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO)/gds.log; exit 1; }
+
 include tools/eco.mk
 
 # OWN CHECKS
 # The base revision's own checks on the B revision's final database: flat
 # timing across both levels, the shift of every chain with the new
-# registers in chain 34, and the scan inputs' reach.
+# registers in chain 34, the scan inputs' reach, and the floorplan with
+# port 7's egress pins on the east edge.
 ECO_OWN_ENV := TOP_FINAL=$(ECO)/final.odb TOP_FINAL_NETLIST=$(ECO)/final.v TOP_FINAL_SPEF=$(ECO)/final.spef \
-  TOP_SCAN_CHAINS=$(ECO)/scan_chains.txt OWN_OUT=build/own_checks_b
+  TOP_SCAN_CHAINS=$(ECO)/scan_chains.txt TOP_FINAL_DEF=$(ECO)/final.def FLOORPLAN_LEVEL=sbuf_top_b \
+  OWN_OUT=build/own_checks_b
 
 .PHONY: eco_checks
 eco_checks: $(ECO)/final.odb
-	$(MAKE) $(ECO_OWN_ENV) scan_ports scan_shift_top flat_timing
+	$(MAKE) $(ECO_OWN_ENV) scan_ports scan_shift_top flat_timing check_floorplan_top

@@ -1,8 +1,11 @@
 # Holds a placed level and its flow settings to the floorplan and scan targets.
-# Environment: LEVEL (sbuf_slice or sbuf_top), DEF, PLATFORM_DIR, and for the
-# top BLOCK_LEF (the partition's abstract).
+# Environment: LEVEL (sbuf_slice, sbuf_top or sbuf_top_b for the B revision),
+# DEF, PLATFORM_DIR, and for the top BLOCK_LEF (the partition's abstract).
 
 set level $::env(LEVEL)
+if {$level ni {sbuf_slice sbuf_top sbuf_top_b}} {
+  error "check_floorplan: unknown level $level"
+}
 set platform $::env(PLATFORM_DIR)
 set failures 0
 set checks 0
@@ -29,7 +32,7 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
-if {$level eq "sbuf_top"} {
+if {$level ne "sbuf_slice"} {
   read_lef $::env(BLOCK_LEF)
 }
 read_def $::env(DEF)
@@ -258,7 +261,11 @@ if {$level eq "sbuf_slice"} {
       lappend routing_blocked [[$box getTechLayer] getName]
     }
   }
-  verdict [expr {[llength [lsort -unique $routing_blocked]] >= 7}] "routing blockage covers the keep-out on M1 to M7 ([lsort -unique $routing_blocked])"
+  set open_layers [lmap layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {$layer in $routing_blocked} { continue }
+    set layer
+  }]
+  verdict [expr {![llength $open_layers]}] "routing blockage covers the keep-out on M1 to M7 [expr {[llength $open_layers] ? "([join $open_layers] open)" : ""}]"
   set intruders 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -269,10 +276,16 @@ if {$level eq "sbuf_slice"} {
   verdict [expr {$intruders == 0}] "$intruders instances inside the keep-out"
 
   # PIN SIDES
+  # In the B revision port 7's egress bus and credit stand on the east edge
+  # below the keep-out.
   set misplaced {}
+  set moved {}
   foreach bterm [signal_pins] {
     set name [$bterm getName]
-    if {[regexp {^(ingress|egress)(\d)_} $name -> kind port]} {
+    if {$level eq "sbuf_top_b" && [regexp {^egress7_(valid|first|data|credit)} $name]} {
+      set want east
+      lappend moved $bterm
+    } elseif {[regexp {^(ingress|egress)(\d)_} $name -> kind port]} {
       set want [expr {$port < 4 ? "north" : "south"}]
     } else {
       set want west
@@ -281,7 +294,22 @@ if {$level eq "sbuf_slice"} {
       lappend misplaced "$name ([pin_edge $bterm])"
     }
   }
-  verdict [expr {![llength $misplaced]}] "ports 0-3 north, 4-7 south, ring, clocks, resets and test west [lrange $misplaced 0 3]"
+  if {$level eq "sbuf_top_b"} {
+    verdict [expr {![llength $misplaced]}] "ports 0-3 north, 4-7 south but port 7's egress bus and credit east, ring, clocks, resets and test west [lrange $misplaced 0 3]"
+    set low [$die yMax]
+    set high [$die yMin]
+    foreach bterm $moved {
+      set box [$bterm getBBox]
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+    set package [read [open rtl/sbuf_pkg.sv]]
+    regexp {BEAT_W\s*=\s*(\d+)} $package -> beat_width
+    set expected [expr {$beat_width + 3}]
+    verdict [expr {[llength $moved] == $expected && $high <= $keep_bottom}] "[llength $moved] of $expected egress and credit pins of port 7 from [format %.1f [um $low]] to [format %.1f [um $high]] um, below the keep-out from [format %.1f [um $keep_bottom]] um"
+  } else {
+    verdict [expr {![llength $misplaced]}] "ports 0-3 north, 4-7 south, ring, clocks, resets and test west [lrange $misplaced 0 3]"
+  }
 
   # ROUTING
   verdict [expr {[routing_top_layer flow/top/place*.tcl] eq "M7"}] "placement routes signals up to [routing_top_layer flow/top/place*.tcl], M7 expected"
