@@ -43,7 +43,7 @@ OWN_OUT := build/own_checks
 OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
   scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault ir_sources ir_sources_fault \
   drc_windows drc_windows_fault drc_windows_wide_fault drc_windows_grid drc_windows_grid_fault \
-  check_floorplan_top check_floorplan_top_fault
+  check_floorplan_top check_floorplan_top_fault latency latency_fault
 
 # The routed top, as the top's layout leaves it.
 TOP_FINAL ?= $(TOP_BUILD)/final.odb
@@ -250,6 +250,28 @@ check_floorplan_top_fault: $(TOP_FINAL)
 	grep '^FAIL  ports 0-3 north, .*{ingress0_valid (south)}' $(FLOORPLAN_FAULT)/moved.log
 	! $(call floorplan_top_run,sbuf_top_b,$(TOP_FINAL_DEF),$(FLOORPLAN_FAULT)/base_as_b.log)
 	grep '^FAIL  ports 0-3 north, 4-7 south but port 7.* {egress7_.* (south)}' $(FLOORPLAN_FAULT)/base_as_b.log
+
+# Ingress port register to first payload write at the worst alignment, and
+# the same on a copy of the sources whose stamper takes the arrivals
+# through one more register.
+LATENCY_FAULT := $(OWN_OUT)/latency_fault
+latency:
+	mkdir -p $(OWN_OUT)
+	scripts/latency.sh > $(OWN_OUT)/latency.log 2>&1 || { tail -n 30 $(OWN_OUT)/latency.log; exit 1; }
+	grep '^LATENCY' $(OWN_OUT)/latency.log
+
+latency_fault:
+	rm -rf $(LATENCY_FAULT) && mkdir -p $(LATENCY_FAULT)/scripts
+	cp -r designs rtl models tb $(LATENCY_FAULT)/
+	cp scripts/latency.sh $(LATENCY_FAULT)/scripts/
+	sed -i -e 's/^\( *\)arrival_valid_q <= arrival_valid;/\1arrival_valid_late <= arrival_valid;\n\1arrival_valid_q <= arrival_valid_late;/' \
+	  -e 's/^\( *\)arrival_dest_q <= arrival_dest;/\1arrival_dest_late <= arrival_dest;\n\1arrival_dest_q <= arrival_dest_late;/' \
+	  -e 's/^\( *\)logic \(.*\) arrival_dest_q;/&\n\1logic \2 arrival_dest_late;\n\1logic [PORTS-1:0] arrival_valid_late;/' \
+	  $(LATENCY_FAULT)/rtl/sbuf_stamper.sv
+	test $$(grep -c '_late\b' $(LATENCY_FAULT)/rtl/sbuf_stamper.sv) -eq 6
+	! $(LATENCY_FAULT)/scripts/latency.sh > $(LATENCY_FAULT)/run.log 2>&1
+	grep '^ERROR: arrival in the top, port 7 in cycle 6,' $(LATENCY_FAULT)/run.log
+	grep '^LATENCY FAIL' $(LATENCY_FAULT)/run.log
 
 # FLAT TIMING
 # Both netlists, the top's SPEF and the partition's once for each instance,

@@ -53,6 +53,8 @@ step reset make reset_check
 step reset_fault make reset_check_fault
 step beat_gap make beat_gap
 step beat_gap_fault make beat_gap_fault
+step latency make latency
+step latency_fault make latency_fault
 step floorplan make check_floorplan
 step floorplan_fault make check_floorplan_fault
 
