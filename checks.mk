@@ -305,8 +305,8 @@ flat_timing_fault: $(SLICE)/final.odb $(TOP_FINAL)
 	grep '^FAIL  parasitics: .* loaded drivers unannotated' $(FLAT_OUT)_fault/func_SS/summary.txt
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on the
-# partition, the top and the B revision, and the own checks. Each step runs
+# Every level from its sources to GDS and views, the sign-off command on
+# the partition, the top and the B revision, and the own checks. Each step runs
 # even when an earlier one failed, and the target fails unless every level
 # reads SIGNOFF PASS and every own check passes. The top's layout targets
 # are named by TOP_GDS_TARGETS.
@@ -318,8 +318,8 @@ SIGNOFF_CORES ?= 4
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
-	$(MAKE) $(TOP_GDS_TARGETS)
-	$(MAKE) eco_sources eco_gds
+	$(MAKE) $(TOP_GDS_TARGETS) top_views
+	$(MAKE) eco_sources eco_gds eco_views
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed.txt
 	for level in sbuf_slice sbuf_top sbuf_top_b; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \

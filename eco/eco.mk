@@ -67,6 +67,17 @@ $(ECO)/final.gds: $(ECO)/final.odb $(SLICE_GDS) $(SLICE_VIEWS)/sbuf_slice.lef fl
 	  SLICE_GDS=$(SLICE_GDS) BLACK_BOXES='^fake' klayout -zz -r flow/top/gds.py > $(ECO)/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO)/gds.log; exit 1; }
 
+# VIEWS
+.PHONY: eco_views
+eco_views: $(call top_view_files,$(ECO))
+
+$(ECO)/views.inputs: $(ECO)/final.odb flow/top/views.tcl $(TOP_VIEWS_COMMON) FORCE
+	$(call stamp)
+$(ECO)/views/sbuf_top_%.lib: $(ECO)/views.inputs
+	$(call top_views_stage,$(ECO),$*)
+$(ECO)/views/sbuf_top.lef: $(ECO)/views/sbuf_top_slow.lib
+	test -f $@
+
 include tools/eco.mk
 
 # OWN CHECKS

@@ -90,7 +90,7 @@ top_ir_estimate: $(TOP_BUILD)/final.odb
 # view beside its slow one, so that hold is repaired at the fast corner,
 # and the stages run on the routing thread count.
 .PHONY: top_routed top_cts top_route_global top_route top_eco top_grid top_finish top_gds top_routed_picture
-top_routed: top_gds top_routed_picture
+top_routed: top_gds top_views top_routed_picture
 top_cts: $(TOP_BUILD)/cts.odb
 top_route_global: $(TOP_BUILD)/route_global.odb
 top_route: $(TOP_BUILD)/route.odb
@@ -141,6 +141,26 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS) $(SLICE_VIEWS)/sbuf_
 	DESIGN=sbuf_top DEF=$(TOP_BUILD)/final.def GDS=$@ SLICE_LEF=$(SLICE_VIEWS)/sbuf_slice.lef \
 	  SLICE_GDS=$(SLICE_GDS) BLACK_BOXES='^fake' klayout -zz -r flow/top/gds.py > $(TOP_BUILD)/gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The abstract and a timing view for each corner, one session a corner,
+# from the final database and its extraction (flow/top/views.tcl). The B
+# revision's come from its own final database by the same recipe.
+TOP_VIEWS_COMMON := $(TOP_FLOW_COMMON) $(foreach role,typical fast,$(SLICE_VIEWS)/sbuf_slice_$(role).lib)
+top_view_files = $(1)/views/sbuf_top.lef $(foreach role,slow typical fast,$(1)/views/sbuf_top_$(role).lib)
+# $(call top_views_stage,FOLDER,ROLE)
+top_views_stage = CORNER=$(call corner_of,$(2)) DESIGN=sbuf_top SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+  $(call layout_stage,$(1),top/views,views_$(2)) || { tail -n 20 $(1)/views_$(2).log; exit 1; }
+
+.PHONY: top_views
+top_views: $(call top_view_files,$(TOP_BUILD))
+
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.odb flow/top/views.tcl $(TOP_VIEWS_COMMON) FORCE
+	$(call stamp)
+$(TOP_BUILD)/views/sbuf_top_%.lib: $(TOP_BUILD)/views.inputs
+	$(call top_views_stage,$(TOP_BUILD),$*)
+$(TOP_BUILD)/views/sbuf_top.lef: $(TOP_BUILD)/views/sbuf_top_slow.lib
+	test -f $@
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/image.tcl
 	IMAGE_VIEW=routed IMAGE_RESOLUTION=0.5 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
