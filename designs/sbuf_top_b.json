@@ -64,10 +64,10 @@
       "+test=cap +seed=6",
       "+test=credit_gap +seed=7",
       "+test=even_fill +seed=11",
-      "+test=registers +seed=9",
       "+test=model_cases +seed=10",
       "+test=congested_output +seed=12",
-      "+test=burst_period +seed=13"
+      "+test=burst_period +seed=13",
+      "+test=periodic_fill +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 00:53:39.877819041 +0000
-+++ b/tb/README.rst	2026-12-22 00:53:39.881193830 +0000
+--- a/tb/README.rst	2026-12-22 01:09:28.786805016 +0000
++++ b/tb/README.rst	2026-12-22 01:09:28.794872133 +0000
 @@ -4,6 +4,7 @@
  ``sbuf_tb`` drives the eight ingress ports, plays the eight egress neighbours and the register ring master, and checks ``sbuf_top`` at its ports against a cell-level reference model.
  The model is written from the mitre-sbuf specification and the mitre-sbuf interface note, not from the RTL.
@@ -88,8 +88,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Each output's slot boundaries are then replayed against what left it, with the rules of the specification's Egress section.
 -The cell of departure slot D comes off the lane at the boundary of cycle 4D + 6.
 +The cell of departure slot D comes off the lane at the boundary of cycle 4D + 6, or 4D + 7 at output 7.
- A credit is surely held at a boundary when a pulse came at least 8 cycles before it and is not yet used, because the interface note leaves the buffer 8 cycles for its credit path.
-+At output 7 the two registers in the top add a cycle each, so the pulse must come 10 cycles before the boundary.
+ A credit is surely held at a boundary when a pulse came at least 3 cycles before it and is not yet used, which is the credit path that the interface note gives (c + 3). A bound of 2 cycles fails the congested output run.
++At output 7 the two registers in the top add a cycle each, so the pulse must come 5 cycles before the boundary.
 +A pulse that came later may or may not be used there, because the specification bounds the credit path only from above.
  At every boundary only the oldest waiting cell, or else the cell coming off the lane, may leave, and it must leave when a credit is surely held.
  A cell coming off the lane while two cells wait is dropped exactly when none of them leaves at that boundary, so both the cells lost and the drop registers follow from what was seen.
@@ -100,8 +100,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Latency
  -------
 diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
---- a/tb/sbuf_model.sv	2026-12-22 00:53:39.877925189 +0000
-+++ b/tb/sbuf_model.sv	2026-12-22 00:53:39.880731044 +0000
+--- a/tb/sbuf_model.sv	2026-12-22 01:09:28.786061053 +0000
++++ b/tb/sbuf_model.sv	2026-12-22 01:09:28.794956741 +0000
 @@ -306,6 +306,7 @@
        int pulse = 0;
        int pulse_first;
@@ -180,8 +180,8 @@ diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
            else
              late_departures++;
 diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
---- a/tb/sbuf_tb.sv	2026-12-22 00:53:39.878025067 +0000
-+++ b/tb/sbuf_tb.sv	2026-12-22 00:53:39.880835129 +0000
+--- a/tb/sbuf_tb.sv	2026-12-22 01:09:28.786183382 +0000
++++ b/tb/sbuf_tb.sv	2026-12-22 01:09:28.794302546 +0000
 @@ -125,6 +125,10 @@
    int drain_cycles [PORTS];              // in every drain_cycles cycles, or without limit if 0
    longint drain_next [PORTS];            // earliest next return, in cycles times drain_credits
@@ -318,8 +318,8 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        end
        "ring_reset": begin
 diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
---- a/tb/sbuf_tb_cases.svh	2026-12-22 00:53:39.877723522 +0000
-+++ b/tb/sbuf_tb_cases.svh	2026-12-22 00:53:39.881134399 +0000
+--- a/tb/sbuf_tb_cases.svh	2026-12-22 01:09:28.786715188 +0000
++++ b/tb/sbuf_tb_cases.svh	2026-12-22 01:09:28.794478796 +0000
 @@ -78,6 +78,7 @@
      end
      stop_traffic();
@@ -392,8 +392,8 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
        fail($sformatf("bench fault: no periodic pattern for %0d banks a partition", BANKS));
        return;
 diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
---- a/tb/sbuf_tb_pkg.sv	2026-12-22 00:53:39.878188072 +0000
-+++ b/tb/sbuf_tb_pkg.sv	2026-12-22 00:53:39.880659280 +0000
+--- a/tb/sbuf_tb_pkg.sv	2026-12-22 01:09:28.785858253 +0000
++++ b/tb/sbuf_tb_pkg.sv	2026-12-22 01:09:28.794820747 +0000
 @@ -32,6 +32,21 @@
    localparam int RING_RESET_MIN = 8;     // ring_clk cycles a reset input is held low
    localparam int CORE_RESET_MIN = 8;     // core_clk cycles a reset input is held low
@@ -417,8 +417,8 @@ diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
    localparam int REG_IDENTITY = 'h000;
    localparam int REG_RECEIVED = 'h001;
 diff -ruN a/tb/sbuf_tb_tests.svh b/tb/sbuf_tb_tests.svh
---- a/tb/sbuf_tb_tests.svh	2026-12-22 00:53:39.878238336 +0000
-+++ b/tb/sbuf_tb_tests.svh	2026-12-22 00:53:39.881029583 +0000
+--- a/tb/sbuf_tb_tests.svh	2026-12-22 01:09:28.786414134 +0000
++++ b/tb/sbuf_tb_tests.svh	2026-12-22 01:09:28.794054762 +0000
 @@ -19,7 +19,7 @@
                                          'h040, 'h042};
  

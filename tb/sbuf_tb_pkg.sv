@@ -22,7 +22,7 @@ package sbuf_tb_pkg;
 
   // BENCH MARGINS
   localparam longint RESET_GRACE = 8;    // cycles a port may still move after the reset pin falls
-  localparam longint CREDIT_LAG = 8;     // cycles from a credit pulse to the first beat it surely allows
+  localparam longint CREDIT_LAG = 3;     // cycles from a credit pulse to the first beat it surely allows
   localparam int RETURN_CYCLES = 24;     // latest credit return after a first beat, at line rate
   localparam longint FREE_LAG_SLOTS = 4; // slots between a read and its address counted as free again
   localparam longint FIRST_CREDIT_CYCLES = 8;
