@@ -120,14 +120,14 @@ Runs on the shared build machine with four threads:
      - time
      - result
    * - message model
-     - 553,701
-     - 2,126,603
-     - 54 s
+     - 927,187
+     - 3,468,235
+     - 70 s
      - pass
    * - pipeline, placement
-     - 5,769,432
-     - 10,838,808
-     - 135 s
+     - 5,864,672
+     - 11,026,296
+     - 122 s
      - pass
    * - pipeline, horizon
      - 366,943
