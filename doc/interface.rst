@@ -199,7 +199,8 @@ The ingress credits come in cycles 1 to 16.
 The third ``ring_clk`` edge after ``ring_rst_n`` falls puts the front end in reset, so ``ring_out_ready`` is low from that edge and ``ring_out_valid`` from the next one.
 The third edge after ``ring_rst_n`` rises releases it.
 A ring access accepted before a ring reset takes effect is performed, but dropped without ``ring_out_valid``.
-The resets may overlap and be released in either order, as at power-up. When ``ring_rst_n`` is low during a core reset, no ring access is performed until ``ring_rst_n`` has risen.
+At power-up both reset inputs must be low, and ``ring_rst_n`` must fall no later than ``core_rst_n`` rises; the two may then be released in either order.
+When ``ring_rst_n`` is low during a core reset, no ring access is performed until ``ring_rst_n`` has risen, and an access accepted before the resets is performed at most once and not answered.
 
 ``ring_out_ready`` falls within four ``ring_clk`` cycles after ``core_rst_n`` falls.
 An access accepted before then is answered once.

@@ -21,7 +21,7 @@ Levels, clocks and resets
      - notes
    * - top level
      - ``sbuf_top``
-     - stamper, placement unit, spine repeaters and registers, read merge, ring master
+     - stamper, fill unit, placement unit, spine repeaters and registers, read merge, ring master
    * - partition
      - ``sbuf_slice``
      - one master, instances ``u_slice0`` to ``u_slice7``
@@ -139,9 +139,12 @@ Iteration i (0 to 3) adds i to every step from the query on.
    * - 11 + i
      - top
      - the pair's admitted cells added to the batch's count
+   * - 11
+     - top
+     - fill unit's preference sampled for batch s (end of the cycle)
    * - 12 + i
      - top
-     - answers in register; merge, in-flight compare, rotation
+     - answers in register; merge, in-flight compare, rotation of the map and the preference
    * - 13 + i
      - top
      - pick: lowest and highest bank, preferred banks first; bank-reservation register update
@@ -234,9 +237,10 @@ BANKS of 3 or 4 gives 24 or 32 banks and keeps 2 or 10 spare.
 The stamper's admission check keeps at least 22 banks with free addresses, and the preference for banks at or below the mean keeps the banks evenly filled.
 With the start bank alone a cell's bank is a fixed function of the start and its port's place in the batch.
 When batch sizes repeat with a short period the starts repeat too, and the cells of congested outputs, which stay about a thousand slots, go to the same few banks while the other cells leave within a few slots, and admission drops batches with the buffer one third full.
-The placement unit therefore counts the cells of every bank, adding its own picks (the pick out register) and taking off the outputs' read requests (``spine_rreq_*``, registered once in the top).
-A bank is preferred when its count times the number of banks is at most the total count. The preference is sampled at the end of cycle 4s + 11 and holds for all four pairs of batch s.
-The counts run a few cycles behind the partitions' free counts, which only moves the preference; the free bits alone decide whether a bank may take a cell, so the bound above is unchanged.
+The top's fill unit therefore counts the cells of every bank, adding the picks (the pick out register) and taking off the outputs' read requests (``spine_rreq_*``, registered once in the top).
+A bank is preferred when its cells times the number of banks are at most the cells of all banks. The placement unit samples the preference at the end of cycle 4s + 11 and applies it in the merges of batch s (cycles 4s + 12 to 4s + 15), rotated with the map, so all four pairs see the same sample.
+The fill unit's counts move with the picks and the read requests, a few cycles before the partitions' pops and frees, and the sample leaves out the last picks of batch s - 1. This only moves the preference, since the free bits alone decide whether a bank may take a cell, and the bound above is unchanged.
+The aim is that admission drops batches for banks only with the buffer 90% full or more, for any legal traffic.
 The start bank still moves on by the cells of each batch, so that ties among preferred banks go round the banks with the traffic and not with time.
 This is the scheme of Li and Elhanany, "A Pipelined Memory Management Algorithm for Distributed Shared Memory Switches", section V, with N = 8 and processing speedup s = 4, whose bound N(N+3s)/(2s) is 20. Merging both departure maps costs two more banks.
 
@@ -428,7 +432,8 @@ It does not abort a core access that has started, and the front end raises its n
 
 The two resets may overlap in any order, as at power-up.
 The ring reset reaches the front end's request only at the third ``ring_clk`` edge after ``ring_rst_n`` falls, which can come after a short core reset has ended, and the front end's request and access registers are unknown until then.
-The top therefore also synchronizes ``ring_rst_n`` to ``core_clk``, and when it is low during a core reset the ring master takes no request until it has risen (``ring_hold``).
+The top therefore also synchronizes ``ring_rst_n`` to ``core_clk``, and when it is low during a core reset the ring master takes no request until it has risen (``ring_hold``), and holds its busy flag high.
+This needs ``ring_rst_n`` to fall no later than ``core_rst_n`` rises at power-up, which the interface note requires.
 A core reset alone or a ring reset alone does not set the hold.
 
 B revision

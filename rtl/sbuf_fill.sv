@@ -105,4 +105,30 @@ module sbuf_fill
     end
   end
 
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  // Gate-level runs start every flip-flop at random, so the checks arm only after six clock edges with the reset high.
+  logic [2:0] reset_edges;
+  logic       armed;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!armed) begin
+      reset_edges <= core_rst === 1'b1 ? reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign armed = reset_edges == 3'd6;
+
+  // A bank's count follows its cells, so it never passes the bank's size or goes below zero.
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : count_checks
+    count_in_range: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !armed)
+      !(filled[b] && !emptied[b] && fill[b] == FILL_W'(CELLS_PER_BANK))
+      && !(emptied[b] && !filled[b] && fill[b] == '0));
+  end
+`endif
+
 endmodule

@@ -153,10 +153,10 @@ module sbuf_ring_master
   end
 
   // BUSY FLAG
-  // Busy covers the core reset and a request still seen after it, so the front end never sees
-  // a gap between an access that a reset interrupted and its restart.
+  // Busy covers the core reset, the hold after it and a request still seen after them, so the
+  // front end never sees a gap between an access that a reset interrupted and its restart.
   always_ff @(posedge core_clk) begin
-    busy <= core_rst || request_sync || state != IDLE;
+    busy <= core_rst || ring_hold || request_sync || state != IDLE;
   end
 
   // RING OUT REGISTER
