@@ -5,6 +5,7 @@ The plan was reviewed once before design work, from the requirements and the pla
 Each finding below gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it.
 A second review of the plan, again from the requirements and the plan alone, worked five more cases through it (DR9 to DR13). Each of them held for the plan, which left the behaviour open or took the other reading.
 The spine's change from 140 to 181.15 um, made after the 140 um spine failed detailed routing, was reviewed the same way (DR14 to DR16).
+Two later changes of the architecture were reviewed the same way, from the requirements and the specification alone: the placement unit's preference for banks at or below the mean fill (DR17) and the ring master's hold after overlapping resets (DR18). The review worked their cases in a slot-level model of the stamper and placement rules and found DR19 to DR25.
 
 .. list-table::
    :header-rows: 1
@@ -94,4 +95,49 @@ The spine's change from 140 to 181.15 um, made after the 140 um spine failed det
      - The specification still gave the 140 um spine and a 415 um die, and the flow's note on the spine edges and the global router's grid was not derived anywhere.
      - low
      - The Floorplan section gives the new die and derives the spine's height from its tracks.
+     - Documents only.
+   * - DR17
+     - Periodic traffic from an empty buffer: ingress 2 and 6 send to output 2 and ingress 4 and 5 to outputs 0 and 1 in every slot, ingress 0, 1, 3 and 7 to output 7 in every even slot. Batches of 8 and 4 cells bring a start bank that moves by the admitted cells back to the same positions, so the congested outputs' cells, which stay about 1,000 slots, go to the same four banks. Admission drops whole batches at 33.6% occupancy, cells for outputs 0 and 1 included (50.5% at BANKS = 4).
+     - high
+     - A fill unit in the top counts the cells of every bank from the picks and the read requests, and the placement unit prefers the banks at or below the mean fill (specification, Data flow and Placement bound). The start bank still advances by the admitted cells.
+     - Bench run ``test=periodic_fill`` at BANKS = 3 and, through ``scripts/bench_banks.sh``, at BANKS = 4: no bank drop, losses only at the caps. Pipeline model variant 8 (the odd port on the even port's only preferred bank) fails.
+   * - DR18
+     - Power-up with both resets low and each released after eight cycles of its clock. The ring reset reaches the front end's request at the third ``ring_clk`` edge, after the short core reset has ended, so the ring master performs the front end's powered-up request and a scratch register reads that value after both resets. In a four-state netlist simulation the ring outputs stay unknown.
+     - high
+     - The top synchronizes ``ring_rst_n`` to ``core_clk``. When it is low during a core reset, the ring master takes no request and keeps its busy flag high until ``ring_rst_n`` has risen (specification, Resets).
+     - The reset check (``make reset_check``): power-up in three orders with the front end's request starting high, scratch registers read 0, no access performed that was not offered; it fails on the RTL without the hold.
+   * - DR19
+     - The specification did not say in which cycle the preference is sampled and applied. A placement unit that applied the next batch's sample, or rotated it by the next start, to the last pair of a batch fills five banks and drops batches at 64.8% occupancy under a three-slot pattern, and none of the bench runs then in place showed it.
+     - medium
+     - The preference is sampled at the end of cycle 4s + 11 and applied in the merges of batch s, rotated with the map (specification, Pipeline and Placement bound).
+     - The pipeline model samples the preference at stamping for the whole batch. A bench pass with the three-slot pattern that must fail on a copy with the wrong sample is being added to the bench.
+   * - DR20
+     - The scripted cases of the bench run ``test=model_cases`` were found with the start bank alone. Under the preference some of them still pass but no longer reach the fault they were built for; a lost booking of a lone cell is no longer picked by the later cell at any of the 24 starts.
+     - medium
+     - Each case is derived again under the new rule and shown to fail on a copy of the RTL with its fault.
+     - Bench run ``test=model_cases`` on fault copies; the mutants of the sign-off's run.
+   * - DR21
+     - The hold needs the ring reset to be low while the core reset is. At power-up with ``ring_rst_n`` high and falling only after a short core reset has ended, the ring master again acts on the front end's powered-up request.
+     - medium
+     - The interface note requires both resets low at power-up, with ``ring_rst_n`` falling no later than ``core_rst_n`` rises.
+     - Documents. The reset check's power-up orders all keep to the requirement; a run at its limit is not in the check.
+   * - DR22
+     - An access is taken just before a core reset, and the ring reset falls during it. The front end's reset clears the request, and when the hold lifts the access is neither answered nor performed, while the core reset's rule promises an answer and the ring reset's a performed access.
+     - low
+     - The interface note gives the outcome of overlapping resets: the access is performed at most once and not answered.
+     - Documents; no bench run overlaps the two resets.
+   * - DR23
+     - The fill unit adds about 300 flip-flops and the preference two gate levels to the pick, at the spine's centre, where the stamper's paths closed with a few picoseconds to spare.
+     - low
+     - The fill unit counts through registered inputs and a registered total, and the preference is sampled and rotated before the pick. The pick's success signals keep their depth and the choice between the groups is made after the rotation of each candidate.
+     - Global and detailed routing of the top: the placement unit's paths in ``runs/top_route.rst``.
+   * - DR24
+     - The fill unit's counts cannot be seen at the ports. A lost increment or decrement would show only as earlier bank drops, or as a count that wraps and leaves a bank never preferred.
+     - low
+     - RTL assertions that no count passes 128 or falls below zero.
+     - Every bench run; the assertions fire in the workload run on a copy that counts no read request.
+   * - DR25
+     - The specification said that the counts run behind the partitions' free counts, which is the wrong way round for the counts and right only for the sample, and it gave the 90% aim nowhere.
+     - low
+     - The Placement bound section gives the counts' timing and the aim.
      - Documents only.
