@@ -43,7 +43,7 @@ OWN_OUT := build/own_checks
 OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
   scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault ir_sources ir_sources_fault \
   drc_windows drc_windows_fault drc_windows_wide_fault drc_windows_grid drc_windows_grid_fault \
-  check_floorplan_top check_floorplan_top_fault latency latency_fault
+  check_floorplan_top check_floorplan_top_fault latency latency_fault bench_banks4 bench_banks4_fault
 
 # The routed top, as the top's layout leaves it.
 TOP_FINAL ?= $(TOP_BUILD)/final.odb
@@ -272,6 +272,19 @@ latency_fault:
 	! $(LATENCY_FAULT)/scripts/latency.sh > $(LATENCY_FAULT)/run.log 2>&1
 	grep '^ERROR: arrival in the top, port 7 in cycle 6,' $(LATENCY_FAULT)/run.log
 	grep '^LATENCY FAIL' $(LATENCY_FAULT)/run.log
+
+# The bench's periodic fill with four banks a partition, and the same on a
+# copy whose fill unit prefers every bank, which is the start bank alone.
+bench_banks4:
+	SIMULATOR=$(SIMULATE) OUT_DIR=$(OWN_OUT)/banks4 scripts/bench_banks.sh
+
+bench_banks4_fault:
+	rm -rf $(OWN_OUT)/banks4_fault && mkdir -p $(OWN_OUT)/banks4_fault
+	cp -r rtl $(OWN_OUT)/banks4_fault/rtl
+	sed -i 's/^\( *\)preferred\[b\] <= .*;$$/\1preferred[b] <= 1'"'"'b1;/' $(OWN_OUT)/banks4_fault/rtl/sbuf_fill.sv
+	test $$(grep -c "preferred\[b\] <= 1'b1;" $(OWN_OUT)/banks4_fault/rtl/sbuf_fill.sv) -eq 1
+	! SIMULATOR=$(SIMULATE) RTL_DIR=$(OWN_OUT)/banks4_fault/rtl OUT_DIR=$(OWN_OUT)/banks4_fault/run scripts/bench_banks.sh
+	grep '^ERROR: the first bank drop came at .* below 90% of the buffer' $(OWN_OUT)/banks4_fault/run/run.log
 
 # FLAT TIMING
 # Both netlists, the top's SPEF and the partition's once for each instance,

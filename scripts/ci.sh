@@ -55,6 +55,8 @@ step beat_gap make beat_gap
 step beat_gap_fault make beat_gap_fault
 step latency make latency
 step latency_fault make latency_fault
+step bench_banks4 make bench_banks4
+step bench_banks4_fault make bench_banks4_fault
 step floorplan make check_floorplan
 step floorplan_fault make check_floorplan_fault
 
