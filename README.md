@@ -40,14 +40,14 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; the top's output setup +38.8 ps at SS (`egress4_data[59]`) | partition sign-off; the top's timing checks alone (7d20e2c) | met at the 444 ps budget, the top's whole sign-off run open |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
-| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east | 10 um channels, R0 and MX rows, keep-out blocked on all layers, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation | top route (1942ebf) | met |
+| top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east, ports 0 to 3 north and 4 to 7 south, ring, clocks, resets and test west | 9.87 to 10.02 um channels, R0 and MX rows, keep-out blocked on M1 to M7 with no instance inside, every port on its edge, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation; on the B revision's final layout port 7's 131 egress and credit pins stand on the east edge from 139.4 to 201.9 um, below the keep-out from 208.0 um | top route (1942ebf); `make check_floorplan_top` on the final layout of the top built at 72bcc78 and on the B revision's ECO of it, which `make eco_checks` checks the same way, both part of `make signoff` | met |
 | SLVT share | at most 32% per level | partition 16.2%; top 19.4% of 79,173 cells on its routed layout | `make vt_share` (7d20e2c) | met |
 | static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top fed over its M7 straps as pins 3.15% (VDD, at `u_slice3`) and 4.11% (VSS, at `u_slice1`); top fed at the chip grid's points every 21.6 um on M7: 5.65% (VDD, at `u_slice3`), VSS not solved; with M7 bands over the partitions (5eb7621): 1.65% in the own model, the sign-off not yet run with the partitions' power | partition sign-off (0a87f9e); top layout checks of the sign-off (7d20e2c), its IR check alone with the feed points (7d20e2c, configuration of bcd281c, stopped after the VDD solution); `make top_ir_estimate` (5eb7621) | partition met; top missed on 7d20e2c, open on 5eb7621 |
 | B revision: port 7's egress pins | east edge below the keep-out, partition pins unmoved | 131 ports on M4 at the east edge, y 139.5 to 201.9 um, below the keep-out from 208.0 um; one partition master | B layout (0af3ec0) | met, sign-off run open |
 | B revision: budgets and latency | 444 ps on every cell bus port, up to two more cycles on port 7 | constrained at 444 ps; one register each on egress and credit, bench passes with port 7's new timing; flat timing func SS setup +2.4 ps, func FF hold +7.6 ps | B bench, `make eco_checks` (0af3ec0) | met in the functional mode, shift and sign-off open |
 | B revision: frozen clock tree and ECO size | no clock buffer added, moved or resized; at most 4% of the top's and 1% of the partition's cells added or moved | no clock cell changed; 131 registers on the two existing spare-flop leaves and in chain 34; 555 of 79,181 top cells (0.70%), partition 0% | B layout (0af3ec0), DEF comparison (`runs/eco_b.rst`) | met, sign-off's frozen check open |
 | B revision: equivalence | ECO proved equal to the patched RTL | equivalent; the base netlist against the patched RTL is not | `make eco_equiv eco_equiv_fault` | met |
-| ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `scripts/latency.sh` | met |
+| ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `make latency` (28d2b20), part of `make ci` and `make signoff` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
 | admission drops only above 90% occupancy | plan's placement bound | first bank drop at 97.5% with even filling, 97.6% with bursts in 12 of 24 and 24 of 48 slots | bench `even_fill`, `burst_period` (df89640) | met |
 | no control output unknown after reset | four-state simulation | none unknown in 982 cycles | `make reset_check` | met |
@@ -84,13 +84,13 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make ci` | the landing checks; this is the project's test command |
 | `make gds views` | the partition from RTL to GDS, with its LEF and per-corner Liberty |
 | `make top` | the top from RTL to placement, with its reports and pictures |
-| `make top_route top_gds` | the top's clock tree, global and detailed routing, the ECO stage on the routed database, the grid stage, finishing and GDS |
+| `make top_routed` | the top's clock tree, global and detailed routing, the ECO stage on the routed database, the grid stage, finishing, GDS and pictures, with its LEF and per-corner Liberty (`make top_views`) |
+| `make eco_sources eco_gds eco_views` | the B revision from the base revision's final database to GDS, with its LEF and per-corner Liberty |
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
-| `scripts/latency.sh` | the ingress-to-payload-write latency at the worst alignment |
-| `make reset_check beat_gap scan_shift scan_shift_top scan_ports vt_share flat_timing ir_sources drc_windows drc_windows_grid` | the project's own checks, each with a `_fault` target that must fail |
+| `make reset_check beat_gap latency scan_shift scan_shift_top scan_ports vt_share flat_timing ir_sources drc_windows drc_windows_grid check_floorplan_top` | the project's own checks, each with a `_fault` target that must fail; `make latency` runs the latency bench at the worst alignment |
 | `make top_ir_estimate` | the own resistor model of the top's static drop at each partition, in seconds (an estimate, not a check) |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the own checks |
+| `make signoff` | every level rebuilt to GDS with its LEF and Liberty, the sign-off command on each, and the own checks |
 
 `make ci` runs the lock check, the bench, coverage and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check and the floorplan check, and ends with a line `N passed, N failed`.
 
