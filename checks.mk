@@ -43,7 +43,8 @@ OWN_OUT := build/own_checks
 OWN_CHECKS := reset_check reset_check_fault beat_gap beat_gap_fault scan_shift scan_shift_fault scan_shift_top scan_shift_top_fault \
   scan_ports scan_ports_fault vt_share vt_share_fault flat_timing flat_timing_fault ir_sources ir_sources_fault \
   drc_windows drc_windows_fault drc_windows_wide_fault drc_windows_grid drc_windows_grid_fault \
-  check_floorplan_top check_floorplan_top_fault latency latency_fault bench_banks4 bench_banks4_fault
+  check_floorplan_top check_floorplan_top_fault latency latency_fault bench_banks4 bench_banks4_fault \
+  reset_check_gates reset_check_gates_fault
 
 # The routed top, as the top's layout leaves it.
 TOP_FINAL ?= $(TOP_BUILD)/final.odb
@@ -68,6 +69,24 @@ reset_check_fault:
 	! cmp -s rtl/sbuf_egress.sv $(OWN_OUT)/reset_fault/rtl/sbuf_egress.sv
 	! SIMULATOR=$(SIMULATE) RTL_DIR=$(OWN_OUT)/reset_fault/rtl OUT_DIR=$(OWN_OUT)/reset_fault scripts/reset_check.sh
 	grep '^FAIL  .* samples of unknown control outputs' $(OWN_OUT)/reset_fault/run.log
+
+# The same check on the routed netlists of the top and its partitions, with
+# every flip-flop starting unknown, and the same on a copy of the top's
+# netlist whose partition 3 has its reset input tied low.
+reset_gates_env = SIMULATOR=$(SIMULATE) SLICE_NETLIST=$(SLICE)/final.v
+
+reset_check_gates: $(SLICE)/final.odb $(TOP_FINAL)
+	$(reset_gates_env) NETLIST=$(TOP_FINAL_NETLIST) OUT_DIR=$(OWN_OUT)/reset_gates scripts/reset_check.sh
+
+reset_check_gates_fault: $(SLICE)/final.odb $(TOP_FINAL)
+	rm -rf $(OWN_OUT)/reset_gates_fault && mkdir -p $(OWN_OUT)/reset_gates_fault
+	awk '/^ sbuf_slice u_slice3 / { inside = 1 } \
+	  inside && sub(/\.core_rst_sync\([^)]*\)/, ".core_rst_sync(1\047b0)") { inside = 0 } { print }' \
+	  $(TOP_FINAL_NETLIST) > $(OWN_OUT)/reset_gates_fault/top.v
+	! cmp -s $(TOP_FINAL_NETLIST) $(OWN_OUT)/reset_gates_fault/top.v
+	! $(reset_gates_env) NETLIST=$(OWN_OUT)/reset_gates_fault/top.v OUT_DIR=$(OWN_OUT)/reset_gates_fault scripts/reset_check.sh
+	grep '^FAIL  ingress3_credit unknown in ' $(OWN_OUT)/reset_gates_fault/run.log
+	grep '^FAIL  egress3_valid unknown in ' $(OWN_OUT)/reset_gates_fault/run.log
 
 # Scan shift through the four chains of the routed partition, and the same
 # on a copy whose two neighbouring flops of chain 1 have their scan inputs

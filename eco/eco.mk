@@ -91,4 +91,4 @@ ECO_OWN_ENV := TOP_FINAL=$(ECO)/final.odb TOP_FINAL_NETLIST=$(ECO)/final.v TOP_F
 
 .PHONY: eco_checks
 eco_checks: $(ECO)/final.odb
-	$(MAKE) $(ECO_OWN_ENV) scan_ports scan_shift_top flat_timing check_floorplan_top
+	$(MAKE) $(ECO_OWN_ENV) scan_ports scan_shift_top flat_timing check_floorplan_top reset_check_gates
