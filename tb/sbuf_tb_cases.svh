@@ -288,10 +288,18 @@
   // the cap may drop cells. A start bank that moves by the admitted cells alone comes back to a few banks with the
   // period of this traffic, at 24 banks from the start and at 32 once the caps bind, and the picks pile up there.
   // At 4 banks that takes about 2,000 slots.
+  // A second pass repeats a three-slot pattern of 3, 5 and 7 cells from an empty buffer, in which outputs 1 and 6
+  // are offered four cells every three slots and fill to their caps after about 3,050 slots. A placement unit that
+  // merges the last pair of a batch with the preference rotated by the next batch's start fills a few banks with
+  // these outputs' cells and drops batches for banks at about half the buffer.
   localparam int PERIODIC_SLOTS = 2400;
+  localparam int THREE_SLOTS = 3300;
+  localparam int three_pattern [3][PORTS] = '{'{-1, -1, -1, -1, -1, 0, 6, 1}, '{-1, 5, 3, 1, -1, 3, -1, 6},
+                                              '{6, 4, 0, -1, 1, 0, 1, 6}};
   localparam int periodic_every [2][PORTS] = '{'{-1, -1, 2, -1, 0, 1, 2, -1}, '{-1, -1, 2, -1, 0, -1, 2, 3}};
   localparam int periodic_even [2][PORTS] = '{'{7, 7, -1, 7, -1, -1, -1, 7}, '{7, 7, -1, 7, -1, 7, -1, -1}};
   longint periodic_from;
+  longint three_from;
   int periodic_readings;
   int periodic_cells [BANK_COUNT];       // cells per bank at the first reading with the fullest bank
   int periodic_most;
@@ -302,7 +310,7 @@
     int free_addresses [BANK_COUNT];
     int pattern = BANKS - 3;
     longint stop;
-    watchdog_cycles = cycle + 4 * (PERIODIC_SLOTS + 2800);
+    watchdog_cycles = cycle + 4 * (PERIODIC_SLOTS + THREE_SLOTS + 6000);
     foreach (return_min[p]) begin
       return_min[p] = 1;
       return_max[p] = RETURN_CYCLES;
@@ -346,28 +354,35 @@
     end
     wait_script();
     drain(1300);
+
+    // three-slot pattern
+    traffic = TRAFFIC_SCRIPT;
+    three_from = drive_slot() + 2;
+    for (int j = 0; j < THREE_SLOTS; j++)
+      for (int p = 0; p < PORTS; p++)
+        if (three_pattern[j % 3][p] >= 0)
+          script_cell(p, three_from + j, 0, three_pattern[j % 3][p]);
+    wait_script();
+    drain(1400);
   endtask
 
-  function automatic void check_periodic_fill();
-    int pattern = BANKS - 3;
+  // Outputs offered at most one cell a slot lose nothing, and the others lose cells only at the cap, the first at
+  // 1,024 held cells. A bank drop in the pass, if any, comes at 90% of the buffer or more.
+  function automatic void check_periodic_pass(string what, longint from, longint to, int slots);
     int offered [PORTS];
     int lost [PORTS];
     int capped [PORTS];
     int bank_cells = 0;
     int sent = 0;
-    int fewest = CELLS_PER_BANK;
-    int most = 0;
-    string cells_text = "";
-    if (pattern < 0 || pattern > 1)
-      return;
-
+    int first = -1;
+    int batches = 0;
     foreach (offered[o]) begin
       offered[o] = 0;
       lost[o] = 0;
       capped[o] = 0;
     end
     for (int id = 0; id < model.cells(); id++)
-      if (model.cell_slot[id] >= periodic_from) begin
+      if (model.cell_slot[id] >= from && model.cell_slot[id] < to) begin
         int o = model.cell_dest[id];
         offered[o]++;
         lost[o] += model.cell_out[id] < 0;
@@ -376,32 +391,57 @@
         sent++;
       end
 
-    // outputs offered one cell a slot lose nothing, and those offered two lose cells only at the cap
     for (int o = 0; o < PORTS; o++) begin
-      bit congested = offered[o] > PERIODIC_SLOTS;
+      bit congested = offered[o] > slots;
       if (offered[o] == 0)
         continue;
-      $display("output %0d: %0d cells offered, %0d lost, %0d of them at the cap, first cap drop at %0d held, peak %0d held",
-               o, offered[o], lost[o], capped[o], model.cap_held[o], model.peak_held[o]);
+      if (congested)
+        $display("output %0d: %0d cells offered, %0d lost, %0d of them at the cap, first cap drop at %0d held (%s)",
+                 o, offered[o], lost[o], capped[o], model.cap_held[o], what);
+      else
+        $display("output %0d: %0d cells offered, %0d lost (%s)", o, offered[o], lost[o], what);
       if (!congested && lost[o] != 0)
-        fail($sformatf("output %0d, offered one cell a slot, lost %0d cells", o, lost[o]));
+        fail($sformatf("output %0d, offered at most one cell a slot, lost %0d cells in the %s", o, lost[o], what));
       if (congested && lost[o] != capped[o])
-        fail($sformatf("output %0d lost %0d cells other than at its cap", o, lost[o] - capped[o]));
+        fail($sformatf("output %0d lost %0d cells other than at its cap in the %s", o, lost[o] - capped[o], what));
       if (congested && model.cap_held[o] < 0)
-        fail($sformatf("output %0d never reached its cap", o));
+        fail($sformatf("output %0d never reached its cap in the %s", o, what));
       else if (congested && model.cap_held[o] != OUTPUT_CAP)
-        fail($sformatf("output %0d: first cap drop at %0d held cells, not 1,024", o, model.cap_held[o]));
+        fail($sformatf("output %0d: first cap drop at %0d held cells, not 1,024, in the %s", o, model.cap_held[o], what));
     end
 
-    if (model.first_bank_slot >= 0) begin
-      $display("first bank drop in slot %0d, %0d slots into the traffic, with %0d cells held (%0.1f%% of %0d); %0d batches and %0d of %0d cells dropped for banks",
-               model.first_bank_slot, model.first_bank_slot - periodic_from, model.first_bank_held,
-               100.0 * model.first_bank_held / BUFFER_CELLS, BUFFER_CELLS, model.bank_batches, bank_cells, sent);
-      if (model.first_bank_held * 10 < BUFFER_CELLS * 9)
-        fail($sformatf("the first bank drop came at %0d held cells, below 90%% of the buffer", model.first_bank_held));
+    foreach (model.bank_drop_slot[i])
+      if (model.bank_drop_slot[i] >= from && model.bank_drop_slot[i] < to) begin
+        batches++;
+        if (first < 0)
+          first = i;
+      end
+    if (first >= 0) begin
+      $display("first bank drop of the %s in slot %0d, %0d slots into the traffic, with %0d cells held (%0.1f%% of %0d); %0d batches and %0d of %0d cells dropped for banks",
+               what, model.bank_drop_slot[first], model.bank_drop_slot[first] - from, model.bank_drop_held[first],
+               100.0 * model.bank_drop_held[first] / BUFFER_CELLS, BUFFER_CELLS, batches, bank_cells, sent);
+      if (model.bank_drop_held[first] * 10 < BUFFER_CELLS * 9)
+        fail($sformatf("the first bank drop came at %0d held cells, below 90%% of the buffer, in the %s",
+                       model.bank_drop_held[first], what));
     end else
-      $display("no bank drop");
+      $display("no bank drop in the %s", what);
+  endfunction
 
+  function automatic void check_periodic_fill();
+    int pattern = BANKS - 3;
+    int fewest = CELLS_PER_BANK;
+    int most = 0;
+    int first = -1;
+    string cells_text = "";
+    if (pattern < 0 || pattern > 1)
+      return;
+
+    check_periodic_pass("two-slot pattern", periodic_from, three_from, PERIODIC_SLOTS);
+    check_periodic_pass("three-slot pattern", three_from, three_from + THREE_SLOTS, THREE_SLOTS);
+
+    foreach (model.bank_drop_slot[i])
+      if (first < 0 && model.bank_drop_slot[i] >= periodic_from && model.bank_drop_slot[i] < three_from)
+        first = i;
     foreach (periodic_cells[g]) begin
       cells_text = {cells_text, $sformatf(" %0d", periodic_cells[g])};
       if (periodic_cells[g] < fewest)
@@ -411,8 +451,8 @@
     end
     $display("cells per bank at the first reading with the fullest bank, %0d slots into the traffic, of %0d readings (%0d cells held):%s",
              periodic_at, periodic_readings, periodic_total, cells_text);
-    if (model.first_bank_slot >= 0)
-      $display("FIGURE bank_drop_held %0d", model.first_bank_held);
+    if (first >= 0)
+      $display("FIGURE bank_drop_held %0d", model.bank_drop_held[first]);
     $display("FIGURE bank_cells_fewest %0d", fewest);
     $display("FIGURE bank_cells_most %0d", most);
     if (periodic_readings < 2)

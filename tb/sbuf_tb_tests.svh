@@ -534,43 +534,62 @@
   endfunction
 
   // CASES FROM THE PROTOCOL MODELS
-  // Directed batches from an empty buffer. The cases that depend on the bank each port picks are repeated at every
-  // rotation start. Every cell is listed with its port, arrival slot and the departure slot it must get.
+  // Directed batches, each case from a buffer whose earlier cells have all left, so that the fill unit counts no
+  // cell when the case begins. Every cell of a case is listed with its port, arrival slot and the departure slot it
+  // must get.
   int case_port[$];
   longint case_slot[$];
   longint case_depart[$];
   string case_name[$];
-  longint sweep_from;                    // first slot of the directed cases
-  int sweep_cells;                       // cells sent in batches from sweep_from on
+  longint quiet_slot;                    // latest departure slot of the cases so far
+  longint plan_next [PORTS];             // next departure slot of each output within a case
   int cap_case_output = 3;
   int cap_case_drops;
-  localparam int FILLER_SLOTS = 6;       // filler cells go 6 to 4 slots ahead of a case
+  localparam int FILLER_SLOTS = 8;       // start fillers go 8 to 6 slots ahead of a case
   localparam int REUSE_OUTPUT_A = 6;
   localparam int REUSE_OUTPUT_B = 1;
   localparam int reuse_filler_outputs [6] = '{0, 2, 3, 4, 5, 7};
+  localparam int reuse_fillers [2][3] = '{'{9, 23, 12}, '{5, 28, 5}};   // early, counted and late fillers
   localparam longint NIBBLE_FROM = 500;   // first slot of the rewrite case, counted from the reset
   localparam int nibble_fill_outputs [6] = '{0, 1, 3, 4, 6, 7};
-  localparam int narrow_outputs [4][PORTS] = '{'{6, 0, 2, 2, 4, 6, 6, 6}, '{2, 3, 7, 1, 1, 3, 3, 7},
-                                              '{2, 6, 3, 1, 2, 7, 1, 7}, '{7, 1, 5, 1, 6, 4, 0, 0}};
-  // departure slot minus batch slot
-  localparam int narrow_leads [4][PORTS] = '{'{8, 8, 8, 9, 8, 9, 10, 11}, '{9, 8, 8, 8, 9, 9, 10, 9},
-                                            '{9, 10, 10, 9, 10, 9, 10, 10}, '{10, 10, 8, 11, 10, 8, 8, 9}};
-  localparam int peak_outputs [5] = '{0, 1, 2, 2, 3};    // ports 0 to 4 in the third slot of the queue peak
-  localparam int peak_leads [5] = '{10, 10, 9, 10, 8};   // their departure slots minus batch slot
+  localparam int NIBBLE_FILL_A = 19;      // fillers from slot 496, six a slot
+  localparam int NIBBLE_A_SLOTS = 24;     // full batches of output 2 from slot 500
+  localparam int NIBBLE_FILL_B = 16;      // fillers after them
+  localparam int NIBBLE_B_FROM = 27;      // first slot of output 5, counted from slot 500
+  localparam int NIBBLE_B_SLOTS = 21;
+  localparam int map_filler_outputs [6] = '{1, 2, 4, 5, 6, 7};    // added to output A's number
+  // outputs of ports 0 to 7 in the four batches of the narrow pick, -1 for no cell
+  localparam int narrow_outputs [4][PORTS] = '{'{2, -1, 1, 2, 4, 0, 1, -1}, '{0, 5, 3, 7, -1, -1, -1, -1},
+                                              '{-1, -1, -1, 0, -1, -1, -1, -1}, '{1, 6, 6, 0, 3, 1, 3, 7}};
+  // booking-queue peak: slots 0 to 5 of the lead-in, as port, slot and output
+  localparam int PEAK_LEAD_CELLS = 22;
+  localparam int peak_lead [PEAK_LEAD_CELLS][3] = '{
+    '{1, 0, 0}, '{3, 0, 0}, '{4, 0, 3}, '{5, 0, 2}, '{3, 1, 7}, '{7, 1, 1}, '{1, 2, 2}, '{2, 2, 1}, '{4, 2, 1},
+    '{0, 3, 1}, '{7, 3, 2}, '{0, 4, 1}, '{1, 4, 0}, '{2, 4, 2}, '{4, 4, 2}, '{5, 4, 0}, '{1, 5, 2}, '{3, 5, 1},
+    '{4, 5, 0}, '{5, 5, 2}, '{6, 5, 0}, '{7, 5, 1}};
   localparam int peak_ports [3] = '{0, 1, 3};
 
   function automatic void case_cell(string name, int p, longint slot, int phase, int dest, longint depart);
     script_cell(p, slot, phase, dest);
-    sweep_cells++;
     case_port.push_back(p);
     case_slot.push_back(slot);
     case_depart.push_back(depart);
     case_name.push_back(name);
+    if (depart > quiet_slot)
+      quiet_slot = depart;
+    if (depart + 1 > plan_next[dest])
+      plan_next[dest] = depart + 1;
   endfunction
 
-  function automatic void filler_cell(int p, longint slot, int dest);
-    script_cell(p, slot, p % 4, dest);
-    sweep_cells++;
+  // A cell whose departure slot follows from the earlier cells of the case, scripted in slot and port order.
+  function automatic void plan_cell(string name, int p, longint slot, int dest);
+    longint depart = slot + LATENCY_SLOTS > plan_next[dest] ? slot + LATENCY_SLOTS : plan_next[dest];
+    case_cell(name, p, slot, p % 4, dest, depart);
+  endfunction
+
+  function automatic void plan_reset();
+    foreach (plan_next[o])
+      plan_next[o] = 0;
   endfunction
 
   task automatic expect_no_failure(string after);
@@ -580,25 +599,27 @@
       fail($sformatf("%0d placement failures after %s", data, after));
   endtask
 
-  // first slot from the given one on that is congruent to slot modulo the bank count
-  function automatic longint aligned_slot(longint from, longint slot);
-    longint offset = (slot - from) % BANK_COUNT;
-    return from + (offset < 0 ? offset + BANK_COUNT : offset);
+  // The start bank is the number of cells admitted since the core reset, modulo the bank count, and every cell
+  // before the cap case is admitted.
+  function automatic int start_bank();
+    int count = 0;
+    for (int id = 0; id < model.cells(); id++)
+      count += model.cell_epoch[id] == model.epoch();
+    return count % BANK_COUNT;
   endfunction
 
-  // The rotation start of a batch lies k banks past that of the first case when its slot lies k slots past the
-  // first case's slot, or when k cells, modulo the bank count, were placed in between. The case slot is chosen for
-  // the first, and filler cells to distinct outputs are sent ahead of it for the second, so that both count k.
+  // Chooses the first slot s of a case after every earlier case cell has left, and sends filler cells to distinct
+  // outputs 8 to 6 slots ahead of it, so that batch s starts on bank k and no filler is counted at its sample.
   task automatic align_case(int k, output longint s);
-    int count;
-    s = aligned_slot(drive_slot() + 2 + FILLER_SLOTS, sweep_from + k);
-    count = (k - sweep_cells) % BANK_COUNT;
-    if (count < 0)
-      count += BANK_COUNT;
+    int count = (k - start_bank() + BANK_COUNT) % BANK_COUNT;
+    s = drive_slot() + 2 + FILLER_SLOTS;
+    if (s < quiet_slot + 1)
+      s = quiet_slot + 1;
     for (int i = 0; i < count; i++) begin
       longint slot = s - FILLER_SLOTS + i / PORTS;
-      filler_cell(i % PORTS, slot, int'((longint'(i % PORTS) + slot) % PORTS));
+      script_cell(i % PORTS, slot, i % PORTS % 4, int'((longint'(i % PORTS) + slot) % PORTS));
     end
+    plan_reset();
   endtask
 
   task automatic run_model_cases();
@@ -607,44 +628,43 @@
     int a;
     int b;
     int c;
-    int k;
     int next_phase;
-    watchdog_cycles = cycle + 50000;
+    watchdog_cycles = cycle + 90000;
     traffic = TRAFFIC_SCRIPT;
+    quiet_slot = 0;
+    plan_reset();
 
     // Rewrite of a slot 128 on: first, right after the reset, while the start bank and every partition's booking
-    // count are known. Output 2 is queued until its cells book slots 508 to 691, and output 5 from slot 527 until
-    // its cells book slots 535 to 702. A cell of slot 522 then makes the first booking of slot 530 in partition 2,
-    // as the fourth entry of its booking queue, and the cell of port 7 in slot 538 asks for slot 658 from map
-    // copy 1 of that partition, where output 2's cell of slot 658 must still exclude its bank.
+    // count are known. Output 2 is queued until its cells book slots 508 to 699, and output 5 from slot 527 until
+    // its cells book slots 535 to 702. The filler of port 1 in slot 526 then makes the first booking of slot 534 in
+    // partition 2, as the fourth entry of its booking queue, and the cell of port 7 in slot 542 asks map copy 1 of
+    // that partition for slot 662, where output 2's cell of slot 662 (port 2, slot 519) must still exclude its
+    // bank. The numbers were found with a slot-level model of the stamper and placement rules of the specification
+    // and the booking count of every partition.
     if (drive_slot() + 2 > NIBBLE_FROM - 4)
       fail($sformatf("bench fault: the rewrite case cannot start by slot %0d", NIBBLE_FROM - 4));
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < NIBBLE_FILL_A; i++) begin
       s = NIBBLE_FROM - 4 + i / 6;
       case_cell("slot rewrite, filler", i % 6, s, i % 6 % 4, nibble_fill_outputs[int'((i + s) % 6)], s + 8);
     end
-    for (int j = 0; j < 23; j++)
+    for (int j = 0; j < NIBBLE_A_SLOTS; j++)
       for (int p = 0; p < PORTS; p++)
         case_cell("slot rewrite, output 2", p, NIBBLE_FROM + j, p % 4, 2, NIBBLE_FROM + 8 + PORTS * j + p);
-    for (int i = 0; i < 21; i++) begin
-      s = NIBBLE_FROM + 23 + i / 6;
+    for (int i = 0; i < NIBBLE_FILL_B; i++) begin
+      s = NIBBLE_FROM + NIBBLE_A_SLOTS + i / 6;
       case_cell("slot rewrite, filler", i % 6, s, i % 6 % 4, nibble_fill_outputs[int'((i + s) % 6)], s + 8);
     end
-    for (int j = 0; j < 21; j++)
+    for (int j = 0; j < NIBBLE_B_SLOTS; j++)
       for (int p = 0; p < PORTS; p++)
-        case_cell("slot rewrite, output 5", p, NIBBLE_FROM + 27 + j, p % 4, 5, NIBBLE_FROM + 35 + PORTS * j + p);
+        case_cell("slot rewrite, output 5", p, NIBBLE_FROM + NIBBLE_B_FROM + j, p % 4, 5,
+                  NIBBLE_FROM + NIBBLE_B_FROM + 8 + PORTS * j + p);
     wait_script();
-    wait_slots(int'(NIBBLE_FROM + 210 - drive_slot()));
+    wait_slots(int'(quiet_slot - drive_slot()) + 4);
     expect_no_failure("the slot rewrite case");
 
-    sweep_from = drive_slot() + 2 + FILLER_SLOTS;
-    sweep_cells = 0;
-
-    // Each step runs three cases 11 or 12 slots apart, without waiting for their cells to leave, because no later
-    // case books a departure slot of an earlier one. A step of 59 slots moves the start by 11 banks, so 24 steps
-    // take every case to every start.
+    // Each step runs three cases, each once every cell of the one before has left. The boundary compare and the
+    // window edge take every start bank over the 24 steps.
     for (int step = 0; step < BANK_COUNT; step++) begin
-      k = (11 * step) % BANK_COUNT;
       a = step % PORTS;
       b = (step + 3) % PORTS;
       c = (step + 5) % PORTS;
@@ -653,135 +673,159 @@
       // Boundary compare: three cells leave in slot s + 9. With the start one bank on in the next batch, port 0
       // of slot s + 1 meets the bank of port 6. With the start two banks on, after the two cells of slot s, port 1
       // meets it instead.
-      align_case(k, s);
+      align_case((11 * step) % BANK_COUNT, s);
       case_cell("boundary compare", 0, s, step % 4, a, s + 8);
       case_cell("boundary compare", 6, s, 3 - step % 4, a, s + 9);
       case_cell("boundary compare", 0, s + 1, next_phase, b, s + 9);
       case_cell("boundary compare", 1, s + 1, (step + 2) % 4, c, s + 9);
       wait_script();
 
-      // window edge: two cells leave in slot s + 10
-      align_case((k + 11) % BANK_COUNT, s);
+      // Window edge: port 5 of slot s + 2 is merged 4 cycles after the pick of port 0 of slot s + 1 leaves the
+      // pick register, too late for the booking queue to show it, and both leave in slot s + 10. Port 0 takes the
+      // bank at its start, the last before the start of slot s + 2, and port 5, alone in its batch, the highest bank
+      // at or below the mean, which is the same bank.
+      align_case((11 * step + 11) % BANK_COUNT, s);
       case_cell("window edge", 0, s, step % 4, b, s + 8);
       case_cell("window edge", 1, s, (step + 2) % 4, b, s + 9);
       case_cell("window edge", 0, s + 1, next_phase, b, s + 10);
-      case_cell("window edge", 7, s + 2, 3 - step % 4, a, s + 10);
+      case_cell("window edge", 5, s + 2, 3 - step % 4, a, s + 10);
       wait_script();
 
-      // Booking queue peak: ports 2, 4 and 6 of slot s + 3 put three cells of slot s + 13 on the three banks of one
-      // partition, and ports 0, 1 and 3 of slot s + 4, whose batch starts on that partition's third bank, add three
-      // more. Every pair of slot s + 5 asks for slot s + 13 while those bookings wait, so the two map copies hold
-      // back in turn and the queue holds four bookings while a fifth enters. This needs slot s to start on the third
-      // bank of a partition, as 8 of the 24 steps do. The cell of port 5 in slot s, which leaves in slot s + 13, lies
-      // on the bank where slot s + 3 starts, 21 cells on, so the cells of that slot take the three banks above it.
-      align_case((k + 23) % BANK_COUNT, s);
-      for (int p = 0; p < PORTS; p++)
-        case_cell("booking queue peak", p, s, (p + step) % 4, (7 + step) % PORTS, s + 8 + p);
-      for (int p = 0; p < PORTS; p++)
-        case_cell("booking queue peak", p, s + 1, (p + step) % 4, (p / 3 + step) % PORTS, s + 9 + p % 3);
-      for (int p = 0; p < 5; p++)
-        case_cell("booking queue peak", p, s + 2, (p + step) % 4, (peak_outputs[p] + step) % PORTS,
-                  s + 2 + peak_leads[p]);
-      for (int j = 0; j < 3; j++) begin
-        case_cell("booking queue peak", 2 * j + 2, s + 3, (2 * j + 2 + step) % 4, (j + step) % PORTS, s + 13);
-        case_cell("booking queue peak", peak_ports[j], s + 4, (peak_ports[j] + step) % 4, (j + step) % PORTS, s + 14);
-      end
+      // Booking queue peak: the 22 cells of slots s to s + 5 queue outputs A to C (step + 0 to 2) to slot s + 15.
+      // Of the banks from the start of slot s + 6 on they leave the first above the mean and the next three, which
+      // are one partition's, at or below it. Ports 2, 4 and 6 of slot s + 6 then put three cells of slot s + 16 on
+      // those three banks, and ports 0, 1 and 3 of slot s + 7, whose batch starts on the third of them, add three of
+      // slot s + 17 as the lowest and the two highest banks at or below the mean. Every pair of slot s + 8 asks for
+      // slot s + 16 while those bookings wait, so the two map copies hold back in turn and the queue holds four
+      // bookings while a fifth enters. The three banks lie one bank before the start of slot s, which is set to the
+      // second bank of partition step mod 8.
+      align_case(3 * (step % PORTS) + 1, s);
+      for (int i = 0; i < PEAK_LEAD_CELLS; i++)
+        plan_cell("booking queue peak, lead-in", peak_lead[i][0], s + peak_lead[i][1], (peak_lead[i][2] + step) % PORTS);
+      for (int j = 0; j < 3; j++)
+        case_cell("booking queue peak", 2 * j + 2, s + 6, (2 * j + 2) % 4, (j + step) % PORTS, s + 16);
+      for (int j = 0; j < 3; j++)
+        case_cell("booking queue peak", peak_ports[j], s + 7, peak_ports[j] % 4, (j + step) % PORTS, s + 17);
       for (int j = 0; j < 4; j++)
-        case_cell("booking queue peak", 2 * j, s + 5, (2 * j + step) % 4, (j + 3 + step) % PORTS, s + 13);
+        case_cell("booking queue peak", 2 * j, s + 8, 2 * j % 4, (j + 3 + step) % PORTS, s + 16);
       wait_script();
     end
-    wait_slots(LATENCY_SLOTS + 4);
+    wait_slots(int'(quiet_slot - drive_slot()) + 4);
     expect_no_failure("the cases at every rotation start");
 
     // same write slot, to one output and to two
     for (int k = 0; k < 8; k++) begin
-      s = drive_slot() + 2;
+      align_case(k, s);
       case_cell("same write slot", 0, s, k % 4, k, s + 8);
       case_cell("same write slot", 6, s, (k + 1) % 4, k % 2 == 0 ? k : (k + 5) % PORTS, k % 2 == 0 ? s + 9 : s + 8);
       wait_script();
-      wait_slots(LATENCY_SLOTS + 5);
     end
 
     // order within one batch
     for (int k = 0; k < 4; k++) begin
-      s = drive_slot() + 2;
+      align_case(k, s);
       case_cell("port order", 0, s, 3, 2 * k + 1, s + 8);
       case_cell("port order", 1, s, 0, 2 * k + 1, s + 9);
       case_cell("port order", 6, s, k, 2 * k + 1, s + 10);
       case_cell("port order", 7, s, 3 - k, 2 * k + 1, s + 11);
       wait_script();
-      wait_slots(LATENCY_SLOTS + 8);
     end
+    wait_slots(int'(quiet_slot - drive_slot()) + 4);
 
     // Address reuse: cell A is read in slot D, and cell B, alone in its batch, is picked on A's bank between 5
     // cycles before A's address is freed and 2 cycles after, as its port sets. Ports 0 and 1 first queue 19 or 20
-    // cells on A's output, which puts D 27 or 28 slots after A's batch and B's batch 3 or 4 slots before D. B's
-    // batch comes 24 slots and 24 placed cells after A's, so that it starts on A's bank under either start rule.
-    // With 19 queued cells A's bank is empty when A is picked, so A takes its lowest address, and B takes the same
-    // address again when it is picked after A's read has freed it.
+    // cells on A's output, which puts D 27 or 28 slots after A's batch and B's batch 3 or 4 slots before D, 24
+    // slots after A's. With 19 queued cells A's bank is empty when A is picked, so A takes its lowest address, and
+    // B takes the same address again when it is picked after A's read has freed it. The fillers between them bring
+    // B's start to A's bank and leave one counted cell on every bank but A's at B's sample (two on some with 20
+    // queued cells), so that A's bank is at or below the mean and B takes it. Their numbers (early, counted in slots
+    // B - 5 to B - 3, late) were found with the slot-level model of the stamper and placement rules.
     for (int queued = 19; queued <= 20; queued++)
       for (int p = 0; p < PORTS; p += 2) begin
-        longint first = drive_slot() + 2;
-        longint a_slot = first + queued;
+        longint first;
+        longint a_slot;
+        longint b_slot;
+        int early = reuse_fillers[queued - 19][0];
+        int counted = reuse_fillers[queued - 19][1];
+        int late = reuse_fillers[queued - 19][2];
+        int filler = 0;
+        align_case(0, first);
+        a_slot = first + queued;
+        b_slot = a_slot + BANK_COUNT;
         for (int j = 0; j < queued; j++) begin
           case_cell("address reuse, queue", 0, first + j, 0, REUSE_OUTPUT_A, first + 8 + 2 * j);
           case_cell("address reuse, queue", 1, first + j, 2, REUSE_OUTPUT_A, first + 9 + 2 * j);
         end
         case_cell("address reuse, cell A", 6, a_slot, 1, REUSE_OUTPUT_A, a_slot + 8 + queued);
-        for (int i = 0; i < BANK_COUNT - 1; i++) begin
-          int port = i % 6;
-          longint slot = a_slot + 1 + i / 6;
-          filler_cell(port, slot, reuse_filler_outputs[int'((longint'(port) + slot) % 6)]);
-        end
-        case_cell("address reuse, cell B", p, a_slot + BANK_COUNT, 3, REUSE_OUTPUT_B, a_slot + BANK_COUNT + 8);
+        for (int i = 0; i < early; i++)
+          plan_cell("address reuse, filler", i % PORTS, a_slot + 2 + i / PORTS, reuse_filler_outputs[filler++ % 6]);
+        for (int i = 0; i < counted; i++)
+          plan_cell("address reuse, filler", i % PORTS, b_slot - 5 + i / PORTS, reuse_filler_outputs[filler++ % 6]);
+        for (int i = 0; i < late; i++)
+          plan_cell("address reuse, filler", i < 4 ? i + 4 : i - 4, b_slot - (i < 4 ? 2 : 1),
+                    reuse_filler_outputs[filler++ % 6]);
+        case_cell("address reuse, cell B", p, b_slot, 3, REUSE_OUTPUT_B, b_slot + 8);
         wait_script();
-        wait_slots(LATENCY_SLOTS + 4);
       end
+    wait_slots(int'(quiet_slot - drive_slot()) + 4);
     expect_no_failure("the directed cases");
 
-    // Booking seen only in the map: cell A, alone on an even port, takes the start bank for slot s + 13, which five
-    // queued cells of its output give it. Cell B asks for the same slot four batches later, when A's pick has left
-    // the in-flight compare and the booking queue. With one cell placed in between, B alone on an odd port would
-    // take A's bank as the highest, and so would B alone on an even port after 23 filler cells. An even partner of
-    // B with another slot makes B's query a second word, which the other map copy serves.
+    // Booking seen only in the map: cell A, on an even port, takes a bank for slot s + 13, which five queued cells
+    // of its output give it, and cell B of another output asks for the same slot four batches later, its pick 14
+    // to 19 cycles after A's, when A's pick has left the in-flight compare and the booking queue. Slots s to s + 2
+    // are full, and from an empty buffer three full batches put one cell on every bank, so at B's sample every bank
+    // holds one counted cell and all are preferred. The fillers of slot s + 3 (pairs 2 and 3) and s + 4, which the
+    // sample does not count, bring B's start next to A's bank, so that B alone on an odd port would take A's bank as the highest,
+    // and so would B on an odd port beside an even partner of another slot, whose query the other map copy
+    // serves, or B alone on an even port as the lowest.
     for (int step = 0; step < BANK_COUNT; step++)
       for (int variant = 0; variant < 3; variant++) begin
         int output_a = (step + variant) % PORTS;
         int output_b = (step + variant + 3) % PORTS;
-        int port_a = 2 * ((step + variant) % 4);
-        int pair_b = (step / 4 + variant) % 4;
+        int pair_a = (step + variant) % 4;
+        int pair_b = (pair_a + 2 + (step / 4 + variant) % 3) % 4;
         int rank = 0;
+        int filler = 0;
+        int extra = (variant == 2 ? 8 : 9) + pair_a;
         align_case(step, s);
-        for (int q = 0; q < PORTS && rank < 5; q++)
-          if (q != port_a) begin
-            case_cell("map booking, queue", q, s, rank % 4, output_a, s + 8 + rank);
+        for (int q = 0; q < PORTS; q++)
+          if (q != 2 * pair_a && rank < 5) begin
+            case_cell("map booking, queue", q, s, q % 4, output_a, s + 8 + rank);
             rank++;
-          end
-        case_cell("map booking, cell A", port_a, s + 1, variant == 2 ? port_a % 4 : step % 4, output_a, s + 13);
-        if (variant == 2) begin
-          for (int i = 0; i < BANK_COUNT - 1; i++)
-            filler_cell(i % PORTS, s + 2 + i / PORTS, (i + step) % PORTS);
-          case_cell("map booking, cell B", 2 * pair_b, s + 5, 3, output_b, s + 13);
-        end else begin
-          case_cell("map booking, cell B", 2 * pair_b + 1, s + 5, (step + 2) % 4, output_b, s + 13);
+          end else
+            plan_cell("map booking, filler", q, s, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
+        for (int q = 0; q < PORTS; q++)
+          if (q == 2 * pair_a)
+            case_cell("map booking, cell A", q, s + 1, q % 4, output_a, s + 13);
+          else
+            plan_cell("map booking, filler", q, s + 1, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
+        for (int q = 0; q < PORTS; q++)
+          plan_cell("map booking, filler", q, s + 2, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
+        for (int i = 0; i < extra; i++)
+          plan_cell("map booking, filler", i < 4 ? i + 4 : i - 4, s + (i < 4 ? 3 : 4),
+                    (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
+        if (variant == 2)
+          case_cell("map booking, cell B", 2 * pair_b, s + 5, 2 * pair_b % 4, output_b, s + 13);
+        else begin
           if (variant == 1)
-            case_cell("map booking, partner", 2 * pair_b, s + 5, (step + 3) % 4, output_a, s + 14);
+            case_cell("map booking, partner", 2 * pair_b, s + 5, 2 * pair_b % 4, output_a, s + 14);
+          case_cell("map booking, cell B", 2 * pair_b + 1, s + 5, (2 * pair_b + 1) % 4, output_b, s + 13);
         end
         wait_script();
-        wait_slots(LATENCY_SLOTS + 6);
       end
+    wait_slots(int'(quiet_slot - drive_slot()) + 4);
     expect_no_failure("the map booking cases");
 
-    // Narrow odd pick: four full batches, found by a search over the stamper and placement rules, leave the last
-    // pair of the last batch only positions 3 to 10 from its start, so its odd port must take position 10. The
-    // geometry does not depend on the start bank.
-    s = drive_slot() + 2;
+    // Narrow odd pick: four batches of 6, 4, 1 and 8 cells, found by a search over the stamper and placement rules,
+    // leave the odd port of the last pair only position 10 from its start as the highest bank at or below the mean,
+    // so it must take position 10. The geometry does not depend on the start bank.
+    align_case(0, s);
     for (int batch = 0; batch < 4; batch++)
       for (int p = 0; p < PORTS; p++)
-        case_cell("narrow odd pick", p, s + batch, p % 4, narrow_outputs[batch][p],
-                  s + batch + narrow_leads[batch][p]);
+        if (narrow_outputs[batch][p] >= 0)
+          plan_cell("narrow odd pick", p, s + batch, narrow_outputs[batch][p]);
     wait_script();
-    wait_slots(LATENCY_SLOTS + 8);
+    wait_slots(int'(quiet_slot - drive_slot()) + 4);
     expect_no_failure("the narrow odd pick");
 
     // Every port sends to one output until it is at its cap, then keeps sending. A dropped cell that kept its
