@@ -110,12 +110,12 @@ Two later changes of the architecture were reviewed the same way, from the requi
      - The specification did not say in which cycle the preference is sampled and applied. A placement unit that applied the next batch's sample, or rotated it by the next start, to the last pair of a batch fills five banks and drops batches at 64.8% occupancy under a three-slot pattern, and none of the bench runs then in place showed it.
      - medium
      - The preference is sampled at the end of cycle 4s + 11 and applied in the merges of batch s, rotated with the map (specification, Pipeline and Placement bound).
-     - The pipeline model samples the preference at stamping for the whole batch. A bench pass with the three-slot pattern that must fail on a copy with the wrong sample is being added to the bench.
+     - Bench run ``test=periodic_fill``, second pass: the three-slot pattern for 3,300 slots, no bank drop, outputs 1 and 6 lose cells only at their caps. On a copy whose last pair takes the preference rotated by the next batch's start it drops batches at 52.5% (54.6% with the next batch's sample as well). A copy that takes the next batch's sample with the right rotation passes, and its banks fill as evenly. The pipeline model samples the preference at stamping for the whole batch.
    * - DR20
      - The scripted cases of the bench run ``test=model_cases`` were found with the start bank alone. Under the preference some of them still pass but no longer reach the fault they were built for; a lost booking of a lone cell is no longer picked by the later cell at any of the 24 starts.
      - medium
-     - Each case is derived again under the new rule and shown to fail on a copy of the RTL with its fault.
-     - Bench run ``test=model_cases`` on fault copies; the mutants of the sign-off's run.
+     - Each case is derived again under the new rule, with a slot-level model of the stamper, the fill unit's sample and the pick that reproduces every pick of the RTL, and each begins only after the cells of the case before it have left.
+     - Bench run ``test=model_cases`` on a fault copy for each case, at every start: the boundary compare, the window edge (against a 4-cycle in-flight compare), the booking-queue peak (a queue of four, by its assertion only), the map bookings of both copies and the stale clear of slot x^16 at 24 of 24 starts, the rewrite and the narrow pick; the write-slot and address-reuse cases at 6 and 5 of 8. A pop that takes an address in the cycle it is freed is caught by none of them.
    * - DR21
      - The hold needs the ring reset to be low while the core reset is. At power-up with ``ring_rst_n`` high and falling only after a short core reset has ended, the ring master again acts on the front end's powered-up request.
      - medium

@@ -239,7 +239,7 @@ With the start bank alone a cell's bank is a fixed function of the start and its
 When batch sizes repeat with a short period the starts repeat too, and the cells of congested outputs, which stay about a thousand slots, go to the same few banks while the other cells leave within a few slots, and admission drops batches with the buffer one third full.
 The top's fill unit therefore counts the cells of every bank, adding the picks (the pick out register) and taking off the outputs' read requests (``spine_rreq_*``, registered once in the top).
 A bank is preferred when its cells times the number of banks are at most the cells of all banks. The placement unit samples the preference at the end of cycle 4s + 11 and applies it in the merges of batch s (cycles 4s + 12 to 4s + 15), rotated with the map, so all four pairs see the same sample.
-The fill unit's counts move with the picks and the read requests, a few cycles before the partitions' pops and frees, and the sample leaves out the last picks of batch s - 1. This only moves the preference, since the free bits alone decide whether a bank may take a cell, and the bound above is unchanged.
+The fill unit's counts move with the picks and the read requests, a few cycles before the partitions' pops and frees. Through the fill unit's registers, the sample of batch s counts the picks of the batches up to s - 3 and of pairs 0 and 1 of batch s - 2, and the read requests of the slots up to s + 2. This only moves the preference, since the free bits alone decide whether a bank may take a cell, and the bound above is unchanged.
 The aim is that admission drops batches for banks only with the buffer 90% full or more, for any legal traffic.
 The start bank still moves on by the cells of each batch, so that ties among preferred banks go round the banks with the traffic and not with time.
 This is the scheme of Li and Elhanany, "A Pipelined Memory Management Algorithm for Distributed Shared Memory Switches", section V, with N = 8 and processing speedup s = 4, whose bound N(N+3s)/(2s) is 20. Merging both departure maps costs two more banks.
