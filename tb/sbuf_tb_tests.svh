@@ -558,6 +558,9 @@
   localparam int NIBBLE_B_FROM = 27;      // first slot of output 5, counted from slot 500
   localparam int NIBBLE_B_SLOTS = 21;
   localparam int map_filler_outputs [6] = '{1, 2, 4, 5, 6, 7};    // added to output A's number
+  localparam longint SLOT_COUNT = 1024;   // departure slots of the slot count, before it wraps
+  localparam longint STALE_SLOT = 243;
+  longint stale_case;
   // outputs of ports 0 to 7 in the four batches of the narrow pick, -1 for no cell
   localparam int narrow_outputs [4][PORTS] = '{'{2, -1, 1, 2, 4, 0, 1, -1}, '{0, 5, 3, 7, -1, -1, -1, -1},
                                               '{-1, -1, -1, 0, -1, -1, -1, -1}, '{1, 6, 6, 0, 3, 1, 3, 7}};
@@ -610,16 +613,69 @@
 
   // Chooses the first slot s of a case after every earlier case cell has left, and sends filler cells to distinct
   // outputs 8 to 6 slots ahead of it, so that batch s starts on bank k and no filler is counted at its sample.
-  task automatic align_case(int k, output longint s);
+  task automatic align_case(int k, output longint s, input longint earliest = 0);
     int count = (k - start_bank() + BANK_COUNT) % BANK_COUNT;
     s = drive_slot() + 2 + FILLER_SLOTS;
     if (s < quiet_slot + 1)
       s = quiet_slot + 1;
+    if (s < earliest)
+      s = earliest;
     for (int i = 0; i < count; i++) begin
       longint slot = s - FILLER_SLOTS + i / PORTS;
       script_cell(i % PORTS, slot, i % PORTS % 4, int'((longint'(i % PORTS) + slot) % PORTS));
     end
     plan_reset();
+  endtask
+
+  function automatic void map_booking(string what, int step, int variant, longint s);
+    int output_a = (step + variant) % PORTS;
+    int output_b = (step + variant + 3) % PORTS;
+    int pair_a = (step + variant) % 4;
+    int pair_b = (pair_a + 2 + (step / 4 + variant) % 3) % 4;
+    int rank = 0;
+    int filler = 0;
+    int extra = (variant == 2 ? 8 : 9) + pair_a;
+    for (int q = 0; q < PORTS; q++)
+      if (q != 2 * pair_a && rank < 5) begin
+        case_cell({what, ", queue"}, q, s, q % 4, output_a, s + 8 + rank);
+        rank++;
+      end else
+        plan_cell({what, ", filler"}, q, s, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
+    for (int q = 0; q < PORTS; q++)
+      if (q == 2 * pair_a)
+        case_cell({what, ", cell A"}, q, s + 1, q % 4, output_a, s + 13);
+      else
+        plan_cell({what, ", filler"}, q, s + 1, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
+    for (int q = 0; q < PORTS; q++)
+      plan_cell({what, ", filler"}, q, s + 2, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
+    for (int i = 0; i < extra; i++)
+      plan_cell({what, ", filler"}, i < 4 ? i + 4 : i - 4, s + (i < 4 ? 3 : 4),
+                (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
+    if (variant == 2)
+      case_cell({what, ", cell B"}, 2 * pair_b, s + 5, 2 * pair_b % 4, output_b, s + 13);
+    else begin
+      if (variant == 1)
+        case_cell({what, ", partner"}, 2 * pair_b, s + 5, 2 * pair_b % 4, output_a, s + 14);
+      case_cell({what, ", cell B"}, 2 * pair_b + 1, s + 5, (2 * pair_b + 1) % 4, output_b, s + 13);
+    end
+  endfunction
+
+  // Stale flag of one slot: the first map booking case, with cell A on bank 8 of partition 2 booking slot 243 of the
+  // slot count, whose stale flag that booking alone must clear. The case begins once no earlier cell leaves in slot
+  // 227 or later, because a booking of slot 227 that also cleared the flag of slot 243 would hide a lost clear.
+  function automatic longint stale_start();
+    longint first = drive_slot() + 2 + FILLER_SLOTS;
+    if (first < quiet_slot + 4)
+      first = quiet_slot + 4;
+    return first + ((STALE_SLOT - 13 - first) % SLOT_COUNT + SLOT_COUNT) % SLOT_COUNT;
+  endfunction
+
+  task automatic run_stale_flag(longint first);
+    longint s;
+    align_case(0, s, first);
+    stale_case = s;
+    map_booking("stale flag", 0, 0, s);
+    wait_script();
   endtask
 
   task automatic run_model_cases();
@@ -632,6 +688,7 @@
     watchdog_cycles = cycle + 90000;
     traffic = TRAFFIC_SCRIPT;
     quiet_slot = 0;
+    stale_case = -1;
     plan_reset();
 
     // Rewrite of a slot 128 on: first, right after the reset, while the start bank and every partition's booking
@@ -780,41 +837,17 @@
     // serves, or B alone on an even port as the lowest.
     for (int step = 0; step < BANK_COUNT; step++)
       for (int variant = 0; variant < 3; variant++) begin
-        int output_a = (step + variant) % PORTS;
-        int output_b = (step + variant + 3) % PORTS;
-        int pair_a = (step + variant) % 4;
-        int pair_b = (pair_a + 2 + (step / 4 + variant) % 3) % 4;
-        int rank = 0;
-        int filler = 0;
-        int extra = (variant == 2 ? 8 : 9) + pair_a;
+        if (stale_case < 0 && stale_start() < drive_slot() + 2 + FILLER_SLOTS + 2 * LATENCY_SLOTS)
+          run_stale_flag(stale_start());
         align_case(step, s);
-        for (int q = 0; q < PORTS; q++)
-          if (q != 2 * pair_a && rank < 5) begin
-            case_cell("map booking, queue", q, s, q % 4, output_a, s + 8 + rank);
-            rank++;
-          end else
-            plan_cell("map booking, filler", q, s, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
-        for (int q = 0; q < PORTS; q++)
-          if (q == 2 * pair_a)
-            case_cell("map booking, cell A", q, s + 1, q % 4, output_a, s + 13);
-          else
-            plan_cell("map booking, filler", q, s + 1, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
-        for (int q = 0; q < PORTS; q++)
-          plan_cell("map booking, filler", q, s + 2, (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
-        for (int i = 0; i < extra; i++)
-          plan_cell("map booking, filler", i < 4 ? i + 4 : i - 4, s + (i < 4 ? 3 : 4),
-                    (output_a + map_filler_outputs[filler++ % 6]) % PORTS);
-        if (variant == 2)
-          case_cell("map booking, cell B", 2 * pair_b, s + 5, 2 * pair_b % 4, output_b, s + 13);
-        else begin
-          if (variant == 1)
-            case_cell("map booking, partner", 2 * pair_b, s + 5, 2 * pair_b % 4, output_a, s + 14);
-          case_cell("map booking, cell B", 2 * pair_b + 1, s + 5, (2 * pair_b + 1) % 4, output_b, s + 13);
-        end
+        map_booking("map booking", step, variant, s);
         wait_script();
       end
     wait_slots(int'(quiet_slot - drive_slot()) + 4);
     expect_no_failure("the map booking cases");
+
+    if (stale_case < 0)
+      run_stale_flag(stale_start());
 
     // Narrow odd pick: four batches of 6, 4, 1 and 8 cells, found by a search over the stamper and placement rules,
     // leave the odd port of the last pair only position 10 from its start as the highest bank at or below the mean,
