@@ -28,6 +28,12 @@ The sign-off command drew 50 mutants over the RTL of ``sbuf_top`` (30 over all m
    * - plus the map-booking and narrow-pick cases (c87e6a1)
      - 26 of 30
      - 18 of 20
+   * - bench of b21d516 on the RTL of c4ea599, new draw
+     - 25 of 30
+     - 16 of 20
+   * - plus the stale flag case of slot 243 (ab79b29)
+     - 26 of 30
+     - 16 of 20
 
 The bars are 26 of 30 and 14 of 20, and the top now meets both.
 The start-bank change of d1f7b0e moved the draw.
@@ -55,6 +61,11 @@ The first row's figures were measured on the faulty netlist, where some catches 
 Survivors
 ---------
 
+The draw of c4ea599 left mutant 29 of the reservation agent among its survivors, and the stale flag case of the model cases now catches it.
+It makes a booking of slot 227 from the even pick in partition 2 clear the stale flag of slot 243, and a booking of slot 243 leave that flag set.
+A copy of the RTL with exactly this change passed the bench of c4ea599 and fails the run with the case (cell A never leaves, and output 0 delivers corrupted beats).
+The figures of the last row come from ``signoff run signoff/sbuf_top.toml --only lock,design,bench,coverage,mutants -j 4`` on ab79b29, in which the bench also passed all its runs.
+
 .. list-table::
    :header-rows: 1
 
@@ -62,22 +73,28 @@ Survivors
      - change
      - why the bench does not catch it
    * - 0
-     - the current slot marked stale one slot early
+     - the current slot marked stale one slot early, in slice 1
      - no query reads a slot during the slot itself (queries look at least six slots ahead), so we take it as equivalent, although the tool did not prove it
-   * - 7
-     - (caught before only through the stale bits above)
-     - no run brings a pick near its bound; the fewest free banks seen at a pick was 7
-   * - 11
-     - in-flight compare entry 5 dropped
-     - the partitions' booking queues already show those picks (the window of twelve cycles is longer than needed)
-   * - 26
-     - one slot's stale clear dropped in slice 2
-     - the same mutant in every slice is caught by the staggered workload; this one was not reached
-   * - 92
+   * - 10
+     - the in-flight compare of entry 5 never matches the even cell's slot, for bank 17 only
+     - entry 5 holds the picks made 7 cycles before the merge, which the partitions' booking queues already show from 6 cycles on; a copy with this change passes the model cases and the periodic fill, and one whose compare covers only 5 cycles passes every run, so we take it as equivalent
+   * - 13
+     - the count of bank 8 goes down only when a pick and a read of bank 8 meet in one cycle
+     - the count then follows bank 8's picks, modulo 256, and bank 8 is mostly left out of the preferred banks; the placement stays correct, and with one bank of 24 shunned we expect the bank bound to bind above 90% of the buffer; no case was searched for it
+   * - 24
+     - the egress beat index counted from phase 0 instead of phase 1, in slice 4
+     - the four beat places of the holding buffer are renumbered alike for a store and a send, as for mutant 23 of the earlier draw
+   * - 93
      - bit 16 of a received-cells counter
      - needs 65,536 cells on one port, about 262,000 cycles
-   * - 94
-     - a map read and write of one word in one cycle on one copy
-     - the register file's model returns the old word, so the collision is invisible at the ports; a model that returns unknown data there would show it
+   * - 98
+     - bit 6 of a bank count inverted on a decrement
+     - changes only the preference, as mutant 13; not examined further
+   * - 100
+     - the count of bank 7 goes up when bank 7 takes no pick
+     - changes only the preference, as mutant 13; not examined further
+   * - 103
+     - the ring master loads the access address in every cycle, not only when it leaves idle
+     - not examined
 
 These stay open as weaknesses of the bench.
