@@ -574,3 +574,64 @@ LVS alone
 The LVS check alone on the layout of 7d20e2c (``--only lvs``, 4 cores, 45 min, its process at up to 20.7 GB; ``runs/signoff/sbuf_top_7d20e2c_lvs.txt``) passed every item: the GDS holds every wire, via, pin and cell of the database, no n-well lacks a tap, no device shape is drawn over a cell, all 2,282 ports carry their label, and no short and none of the 91,408 nets is open.
 The kit has no LVS deck, so the check traces metal and vias to the cells' pins and extracts no device; the partitions are traced to their pins and not checked inside, where their own sign-off run passed LVS.
 Its one FAIL was the open item then on file for LVS, which is removed.
+
+Fill unit and the power-up hold
+-------------------------------
+
+The RTL of b00507a adds the fill unit, which counts each bank's cells for the placement unit's preference (specification, Placement bound), and the ring master's hold after overlapping resets.
+Synthesis gives 31,287 cells against 27,750 for the RTL of 3e3a98d, most of them the fill unit's 24 counts, its read-request decode and its 24 compares.
+
+The first layout of the change kept the counts inside the placement unit, in its region at the spine's centre, and decoded the read requests and summed the moves in the cycle that updates the counts.
+Its global route missed by 27.1 ps, past the 2% that the detailed routing stage accepts, and the stage stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack after global route
+     - cause
+   * - ``u_slice7/spine_rreq_in_addr[6]``
+     - -27.1 ps
+     - the read request's hop across the whole spine (DR14), 14 buffers from ``u_slice0``; the counts' new logic near the centre, where the hop passes
+   * - ``u_placer.column_pick_valid[1]``
+     - -20.4 ps
+     - the odd port's success signal, which now waited for the choice between the preferred and the other banks, to a column copy at the far end
+   * - ``u_placer.stored[10]``, ``[11]``
+     - -8.1, -7.2 ps
+     - the total count, added from the decoded picks and read requests in one cycle
+   * - ``u_slice4/spine_rreq_in_bank[15]``
+     - -5.0 ps
+     - the read request's hop, with the new tap at the centre
+
+The fill unit became a unit of its own (``rtl/sbuf_fill.sv``), outside the centre region, so that the placer puts it where its inputs and the placement unit meet, and it registers its inputs and the decoded moves before it updates the counts.
+The pick's success signals are again taken from all the available banks, as before the change, and each candidate pick is rotated for the batch boundary before the choice between the groups, with a copy of the start's step for each rotation.
+The synthesis estimate of the boundary path went from -205 ps (one rotation after the choice) through -250 ps (four rotations on one step register) to out of the 20 worst paths with the four copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 3e3a98d
+     - first layout of the change
+     - b00507a
+   * - global route, setup and hold
+     - +6.7 ps, +8.2 ps
+     - -27.1 ps, +9.9 ps
+     - +8.6 ps, +8.1 ps
+   * - after detailed routing and the ECO stage
+     - +5.5 ps, +17.7 ps
+     - not routed
+     - +7.8 ps, +18.1 ps
+   * - router's check
+     - 0 violations
+     - not routed
+     - 0 violations
+
+The flat timing of both levels (``make flat_timing``) then failed at SS in the functional mode: -12.6 ps over 411 endpoints, all of them cell bus inputs into the partitions' beat registers (``ingress7_data[39]`` into ``u_slice7``, ``ingress3_data[56]`` into ``u_slice3``).
+Each of these paths passes the top's input buffer and four hold buffers, the last one added by the ECO stage, then the partition's input buffer and its three hold buffers.
+The sign-off's timing run on the same layout, stopped after its functional sessions when this was found, read the same inputs' hold at FF at +11.7 ps (``ingress2_valid`` into ``u_slice2``, with the partition view's hold time of 83 ps), 1.7 ps above the aim of the ECO stage, which repairs hold with 10 ps more than the constraints' 8 ps of uncertainty.
+The flat timing read their hold at FF at +30 ps and more, so the partition's view asks for more hold and gives more setup on these pins than the flat timing of its netlist does, by 20 to 30 ps, and the ECO's extra margin put the paths past the flat setup.
+
+The ECO stage now repairs the cell bus inputs into the partitions with 2 ps beyond the constraints' uncertainty, by raising their minimum input delay in its session by the other 8 ps, and keeps the 10 ps on every other path (f6e0a63).
+A trial of that stage on a copy of the routed database gave +5.2 ps setup and +10.1 ps hold on the router's extraction, with no routing violation, and the flat timing at SS passed at +7.8 ps; the top built again by make from f6e0a63 gave the same slacks.
+On that top the own checks pass: the four-state reset check on the routed netlists, all 36 scan chains, the scan ports, the SLVT share (18.5% of 80,391 cells), the feed points and the floorplan check.
