@@ -1,4 +1,6 @@
 name,figure,value
+sbuf_slice,bench_bank_cells_fewest,81
+sbuf_slice,bench_bank_cells_most,88
 sbuf_slice,bench_cycles_per_cell,4
 sbuf_slice,cell_area_um2,5356.6
 sbuf_slice,core_area_um2,34806.5
