@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 03:13:05.090491053 +0000
-+++ b/tb/README.rst	2026-12-22 03:13:05.096211876 +0000
+--- a/tb/README.rst	2026-12-22 04:07:51.470333566 +0000
++++ b/tb/README.rst	2026-12-22 04:07:51.476369159 +0000
 @@ -4,6 +4,7 @@
  ``sbuf_tb`` drives the eight ingress ports, plays the eight egress neighbours and the register ring master, and checks ``sbuf_top`` at its ports against a cell-level reference model.
  The model is written from the mitre-sbuf specification and the mitre-sbuf interface note, not from the RTL.
@@ -73,7 +73,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Ingress credits: 16 in consecutive cycles within 8 cycles of each reset's release, never more than 16 beyond the cells sent, and all of them back at the end.
  - No egress valid or first beat registered while the logic is in reset, that is from the fifth ``core_clk`` edge after ``core_rst_n`` falls to the fourth after it rises. The fourth edge after the fall sets the partition's reset register, so a beat may still leave in the cycle that follows it.
  - No ingress credit during a core reset once 8 cycles have passed.
-@@ -199,7 +200,7 @@
+@@ -209,7 +210,7 @@
  ---------------
  
  The bench counts core cycles from its first edge and needs the phase of cycle 0 (mitre-sbuf specification, Time base).
@@ -82,7 +82,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  A first beat driven in cycle x is in the port register in cycle x + 1, which sets its batch.
  
  Batches are stamped in port order with the rules of the specification's Stamper section.
-@@ -211,11 +212,14 @@
+@@ -221,11 +222,14 @@
  When the cause of a drop cannot be told, the counters are checked as a sum.
  
  Each output's slot boundaries are then replayed against what left it, with the rules of the specification's Egress section.
@@ -100,8 +100,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Latency
  -------
 diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
---- a/tb/sbuf_model.sv	2026-12-22 03:13:05.090122623 +0000
-+++ b/tb/sbuf_model.sv	2026-12-22 03:13:05.096712123 +0000
+--- a/tb/sbuf_model.sv	2026-12-22 04:07:51.469827378 +0000
++++ b/tb/sbuf_model.sv	2026-12-22 04:07:51.476783264 +0000
 @@ -306,6 +306,7 @@
        int pulse = 0;
        int pulse_first;
@@ -180,8 +180,8 @@ diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
            else
              late_departures++;
 diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
---- a/tb/sbuf_tb.sv	2026-12-22 03:13:05.090199537 +0000
-+++ b/tb/sbuf_tb.sv	2026-12-22 03:13:05.097059233 +0000
+--- a/tb/sbuf_tb.sv	2026-12-22 04:07:51.469943336 +0000
++++ b/tb/sbuf_tb.sv	2026-12-22 04:07:51.477066835 +0000
 @@ -125,6 +125,10 @@
    int drain_cycles [PORTS];              // in every drain_cycles cycles, or without limit if 0
    longint drain_next [PORTS];            // earliest next return, in cycles times drain_credits
@@ -286,7 +286,7 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
    // REGISTER RING
    logic [31:0] ring_response;
    int ring_responses = 0;
-@@ -728,7 +775,9 @@
+@@ -729,7 +776,9 @@
        "directed": begin
          check_single();
          check_same_slot();
@@ -296,7 +296,7 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        "cap": check_cap();
        "credit_gap", "credit_gap_short", "credit_gap_long": check_credit_gap();
        "model_cases": check_model_cases();
-@@ -808,6 +857,7 @@
+@@ -809,6 +858,7 @@
        ingress_dest[p] = 0;
        ingress_data[p] = '0;
        egress_credit[p] = 0;
@@ -304,7 +304,7 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        in_left[p] = 0;
        out_beat[p] = 0;
        stalls[p] = 0;
-@@ -842,10 +892,12 @@
+@@ -843,10 +893,12 @@
        "directed": begin
          run_single();
          run_same_slot();
@@ -318,9 +318,9 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        end
        "ring_reset": begin
 diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
---- a/tb/sbuf_tb_cases.svh	2026-12-22 03:13:05.090539644 +0000
-+++ b/tb/sbuf_tb_cases.svh	2026-12-22 03:13:05.097453912 +0000
-@@ -78,6 +78,7 @@
+--- a/tb/sbuf_tb_cases.svh	2026-12-22 04:07:51.470427292 +0000
++++ b/tb/sbuf_tb_cases.svh	2026-12-22 04:07:51.477430737 +0000
+@@ -142,6 +142,7 @@
      end
      stop_traffic();
      drain(1200);
@@ -328,7 +328,7 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
    endtask
  
    function automatic void check_even_fill();
-@@ -86,6 +87,7 @@
+@@ -150,6 +151,7 @@
               fill_readings, fewest_free_banks, fewest_free_addresses, most_near_threshold);
      if (fill_readings < 2)
        fail($sformatf("only %0d readings of the free counts at the bound", fill_readings));
@@ -336,7 +336,7 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
    endfunction
  
    // CONGESTED OUTPUT
-@@ -250,6 +252,7 @@
+@@ -314,6 +316,7 @@
        wait_slots(burst_every);
        drain(1400);
      end
@@ -344,7 +344,7 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
    endtask
  
    function automatic void check_burst_period();
-@@ -279,6 +282,38 @@
+@@ -343,6 +346,38 @@
            break;
          end
      end
@@ -383,7 +383,7 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
    endfunction
  
    // PERIODIC TRAFFIC ON TWO CONGESTED OUTPUTS
-@@ -315,6 +350,7 @@
+@@ -379,6 +414,7 @@
        return_min[p] = 1;
        return_max[p] = RETURN_CYCLES;
      end
@@ -392,8 +392,8 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
        fail($sformatf("bench fault: no periodic pattern for %0d banks a partition", BANKS));
        return;
 diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
---- a/tb/sbuf_tb_pkg.sv	2026-12-22 03:13:05.090009400 +0000
-+++ b/tb/sbuf_tb_pkg.sv	2026-12-22 03:13:05.097709761 +0000
+--- a/tb/sbuf_tb_pkg.sv	2026-12-22 04:07:51.469675103 +0000
++++ b/tb/sbuf_tb_pkg.sv	2026-12-22 04:07:51.477687738 +0000
 @@ -32,6 +32,21 @@
    localparam int RING_RESET_MIN = 8;     // ring_clk cycles a reset input is held low
    localparam int CORE_RESET_MIN = 8;     // core_clk cycles a reset input is held low
@@ -417,8 +417,8 @@ diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
    localparam int REG_IDENTITY = 'h000;
    localparam int REG_RECEIVED = 'h001;
 diff -ruN a/tb/sbuf_tb_tests.svh b/tb/sbuf_tb_tests.svh
---- a/tb/sbuf_tb_tests.svh	2026-12-22 03:13:05.090355819 +0000
-+++ b/tb/sbuf_tb_tests.svh	2026-12-22 03:13:05.097962895 +0000
+--- a/tb/sbuf_tb_tests.svh	2026-12-22 04:07:51.470137379 +0000
++++ b/tb/sbuf_tb_tests.svh	2026-12-22 04:07:51.477923269 +0000
 @@ -19,7 +19,7 @@
                                          'h040, 'h042};
  

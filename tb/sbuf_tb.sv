@@ -721,6 +721,7 @@ module sbuf_tb;
     for (int ep = 0; ep < model.epoch(); ep++)
       model.resolve(ep, cycle);
     check_counters();
+    check_free_readings();
     case (test)
       "workload": check_workload();
       "single": check_single();

@@ -1,12 +1,76 @@
   // FREE ADDRESSES OF EVERY BANK
+  // Every reading is kept with its window, from the first access taken to the last one answered, and its sum is
+  // compared with the model once the run is resolved.
+  longint free_read_from[$];
+  longint free_read_to[$];
+  int free_read_total[$];
+
   task automatic read_free_addresses(output int free_addresses [BANK_COUNT]);
     logic [31:0] data;
+    longint from;
+    int total = 0;
     for (int p = 0; p < PORTS; p++) begin
       ring_read(p, REG_FREE_ADDRESSES, data);
-      for (int b = 0; b < BANKS; b++)
-        free_addresses[p * BANKS + b] = int'(data[8 * b +: 8]);
+      if (p == 0)
+        from = ring_accept_cycle;
+      for (int b = 0; b < BANKS; b++) begin
+        int g = p * BANKS + b;
+        free_addresses[g] = int'(data[8 * b +: 8]);
+        total += free_addresses[g];
+        if (free_addresses[g] > CELLS_PER_BANK)
+          fail($sformatf("bank %0d reports %0d free addresses at cycle %0d", g, free_addresses[g], cycle));
+      end
     end
+    free_read_from.push_back(from);
+    free_read_to.push_back(cycle);
+    free_read_total.push_back(total);
   endtask
+
+  // A bank's count is sampled once within its own access, so the sum holds every cell stored throughout the
+  // reading and none that was never stored during it. The pipeline's pop and free cycles get a few cycles of margin.
+  localparam longint POP_FIRST = 12;
+  localparam longint POP_LAST = 24;
+  localparam longint FREE_FIRST = 0;
+  localparam longint FREE_LAST = 12;
+
+  function automatic void check_free_readings();
+    int closest_high = BUFFER_CELLS;
+    int closest_low = BUFFER_CELLS;
+    foreach (free_read_total[r]) begin
+      longint from = free_read_from[r];
+      longint to = free_read_to[r];
+      int ep = -1;
+      int always_stored = 0;
+      int ever_stored = 0;
+      for (int e = 0; e <= model.epoch(); e++)
+        if (model.epoch_start[e] <= from && to < model.epoch_end[e])
+          ep = e;
+      if (ep < 0) begin
+        fail($sformatf("bench fault: the free addresses read from cycle %0d to %0d cross a core reset", from, to));
+        continue;
+      end
+      for (int id = 0; id < model.cells(); id++)
+        if (model.cell_epoch[id] == ep && model.cell_depart[id] >= 0) begin
+          longint picked = model.epoch_zero[ep] + 4 * model.cell_slot[id];
+          longint read = model.epoch_zero[ep] + 4 * model.cell_depart[id];
+          always_stored += picked + POP_LAST <= from && to < read + FREE_FIRST;
+          ever_stored += picked + POP_FIRST <= to && from < read + FREE_LAST;
+        end
+      if (free_read_total[r] > BUFFER_CELLS - always_stored)
+        fail($sformatf("free addresses read from cycle %0d to %0d total %0d, more than %0d less the %0d cells stored throughout",
+                       from, to, free_read_total[r], BUFFER_CELLS, always_stored));
+      if (free_read_total[r] < BUFFER_CELLS - ever_stored)
+        fail($sformatf("free addresses read from cycle %0d to %0d total %0d, fewer than %0d less the %0d cells stored at some cycle",
+                       from, to, free_read_total[r], BUFFER_CELLS, ever_stored));
+      if (BUFFER_CELLS - always_stored - free_read_total[r] < closest_high)
+        closest_high = BUFFER_CELLS - always_stored - free_read_total[r];
+      if (free_read_total[r] - BUFFER_CELLS + ever_stored < closest_low)
+        closest_low = free_read_total[r] - BUFFER_CELLS + ever_stored;
+    end
+    if (free_read_total.size() > 0)
+      $display("free addresses against the model, %0d readings: at least %0d below the upper bound and %0d above the lower",
+               free_read_total.size(), closest_high, closest_low);
+  endfunction
 
   function automatic string bank_list(int free_addresses [BANK_COUNT]);
     string text = "";
