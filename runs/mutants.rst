@@ -43,6 +43,10 @@ The partition's own draw (``signoff run signoff/sbuf_slice.toml --only mutants``
 The added case is its mutant 19, which inverts bit 7 of the slot of queue entry 3 in one nibble compare of map copy 1's write mask, so that the first booking of a slot from 512 to 575 made from that entry erases copy 1's bits of the slot 128 later.
 Right after the reset, 393 cells found with the specification's stamper and placement rules queue outputs 2 and 5 so that this happens for slot 530 in partition 2, and a later query of slot 658 to copy 1 then puts two outputs' reads on one bank.
 The remaining survivors are two mutants of the reservation agent's forwarding, which the top's in-flight compare makes redundant at the ports, bit 15 of a received-cells counter, and a pop when address 106 of a bank is its last free one, which needs a bank filled to 127 cells and then picked by four batches in a row.
+With the re-derived model cases of ab79b29 the draw caught 25 of 30 and 17 of 20 again, and with the free-address check of 7413153 it catches 26 of 30 and 17 of 20 (``--only lock,design,bench,mutants -j 3``, in which the bench also passed all its runs).
+The new catch is mutant 21, which holds the free count of local bank 2 at 128 whenever the core is out of reset, in every partition since all eight share the netlist.
+Register 0x004 then reads that bank empty and its free bit stays set, while its picks still take real addresses from the free map, so nothing at the ports changed before the check.
+It fails the burst period run, whose two readings of the free addresses lie 654 and 644 cells above the bound that the cells stored throughout each reading give.
 The spine-register change of the RTL moved the draw: two new survivors were both in the egress.
 Mutant 1 (the reset of ``egress_valid`` dropped in one slice) is now caught by a check that no egress valid is seen from the fifth core edge after the reset input falls until the release.
 Mutant 23 (the egress beat index counted from phase 0 instead of phase 1) renumbers the four beat places of the holding buffer alike for a store and for a send, so its behaviour at the ports is that of the design.
