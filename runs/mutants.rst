@@ -69,6 +69,7 @@ The draw of c4ea599 left mutant 29 of the reservation agent among its survivors,
 It makes a booking of slot 227 from the even pick in partition 2 clear the stale flag of slot 243, and a booking of slot 243 leave that flag set.
 A copy of the RTL with exactly this change passed the bench of c4ea599 and fails the run with the case (cell A never leaves, and output 0 delivers corrupted beats).
 The figures of the last row come from ``signoff run signoff/sbuf_top.toml --only lock,design,bench,coverage,mutants -j 4`` on ab79b29, in which the bench also passed all its runs.
+With the free-address check of 7413153 the top's draw gives the same, 26 of 30 and 16 of 20 with the same survivors (``--only mutants -j 3``), and its bench passes all 12 runs (``--only lock,design,bench -j 3``).
 
 .. list-table::
    :header-rows: 1
