@@ -5,10 +5,11 @@ source [file dirname [info script]]/setup.tcl
 # leaves one tie-low and one tie-high cell for the whole top, and these
 # two carry the partitions' port numbers (spine_port) to all eight
 # partitions across the die. Each load gets its own tie cell beside it.
-# Any other input whose slew is over 90% of its limit gets a buffer midway
-# from its driver: the sign-off's extraction reads slews a few percent
-# above this tool's (321.6 ps against 316.4 ps on one lane-merge pin of
-# c887113). repair_design is not used here: on the routed top it buffered
+# Any other input whose slew is over 80% of its limit gets a buffer midway
+# from its driver: the sign-off's extraction reads slews above this
+# tool's, by a few percent on one lane-merge pin of c887113 (321.6 ps
+# against 316.4 ps) and by 23% on a 172 um lane-merge net of f6e0a63
+# driven by an INVx3 (352 ps against 285 ps). repair_design is not used here: on the routed top it buffered
 # 4,533 nets for crosstalk, which no limit asks for. The cells that are
 # new or that legalization moves are routed again, with their nets, and
 # every other wire stays as it was. Hold is then repaired with more in
@@ -59,8 +60,8 @@ proc buffer_far_load {name index} {
   return 1
 }
 
-# The library limit of the cells' slew is 320 ps; the ECO aims at 90%.
-set eco_max_slew [expr {0.9 * 320.0}]
+# The library limit of the cells' slew is 320 ps; the ECO aims at 80%.
+set eco_max_slew [expr {0.8 * 320.0}]
 extract_for_timing $rules
 read_constraints
 set before [limit_report $build/eco_limits_before.rpt]
