@@ -1,6 +1,6 @@
 --- a/rtl/sbuf_top.sv
 +++ b/rtl/sbuf_top.sv
-@@ -823,6 +823,11 @@
+@@ -842,6 +842,11 @@
      .scan_out            (scan_out[6*SLICE_CHAINS +: SLICE_CHAINS])
    );
  
@@ -12,7 +12,7 @@
    sbuf_slice u_slice7 (
      .core_clk            (core_clk),
      .core_rst_sync       (core_rst_sync),
-@@ -831,10 +836,10 @@
+@@ -850,10 +855,10 @@
      .ingress_dest        (ingress7_dest),
      .ingress_data        (ingress7_data),
      .ingress_credit      (ingress7_credit),
@@ -27,7 +27,7 @@
      .spine_port          (PORT_W'(7)),
      .spine_query_valid   (column_query_valid[3]),
      .spine_query_slot0   (column_query_slot[3][0]),
-@@ -889,6 +894,22 @@
+@@ -908,6 +913,22 @@
      .scan_out            (scan_out[7*SLICE_CHAINS +: SLICE_CHAINS])
    );
  
