@@ -6,6 +6,7 @@ One row for each run that decided something.
 RTL freeze: the RTL of both levels is frozen at d1f7b0e, the last commit that changed ``rtl/``.
 The routed top met setup and hold with it on the router's extraction and in flat timing across both levels, the read request's single hop included (DR14).
 Later RTL changes need a reason from a report, a review or a failing test, and the landing checks measure coverage from here on.
+The RTL of the top changed since for two failing tests: the ring master's hold after overlapping resets (9d70b13, the reset check's power-up runs) and the fill unit with the placement unit's preference for banks at or below the mean (72bcc78 and b00507a, the bench run ``periodic_fill``); the partition's RTL is unchanged.
 WNS and TNS are slow-corner setup, hold is the worst over the loaded corners, and area is the cell area without macros, taps and fill.
 A dash means the stage did not measure the figure.
 
@@ -431,3 +432,58 @@ A dash means the stage did not measure the figure.
      - -
      - -
      - ``top_route.rst``
+   * - top, first layout of the fill counts inside the placement unit (RTL not committed, between 4d8b69b and 72bcc78)
+     - 4d8b69b
+     - sbuf_top
+     - global route; detailed routing refused (setup past 2% of the period)
+     - -27.1 (global route)
+     - -
+     - +9.9
+     - -
+     - -
+     - -
+     - ``top_route.rst``
+   * - top, routed with the fill unit and the ring master's hold
+     - b00507a
+     - sbuf_top
+     - GDS; router's check clean
+     - +7.8 (router's extraction, after the ECO stage)
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - -
+     - ``top_route.rst``
+   * - top, flat timing of both levels
+     - b00507a
+     - sbuf_top
+     - own check: func SS fails on 411 cell bus inputs into the partitions
+     - -12.6
+     - -1,933
+     - +7.6 (func FF)
+     - -
+     - -
+     - -
+     - ``top_route.rst``
+   * - top, ECO stage with 2 ps of hold margin on the cell bus inputs
+     - f6e0a63
+     - sbuf_top
+     - GDS; router's check clean; flat timing passes (func SS +7.8 ps)
+     - +5.2 (router's extraction)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - ``top_route.rst``
+   * - partition, whole sign-off run on the build of 155e7fd, 8 cores, 24 min
+     - 155e7fd
+     - sbuf_slice
+     - sign-off (FAIL: mutants 24 of 30, record of two new bench figures); every other check passes
+     - +0.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,357
+     - ``signoff/sbuf_slice_155e7fd.txt``

@@ -635,3 +635,9 @@ The flat timing read their hold at FF at +30 ps and more, so the partition's vie
 The ECO stage now repairs the cell bus inputs into the partitions with 2 ps beyond the constraints' uncertainty, by raising their minimum input delay in its session by the other 8 ps, and keeps the 10 ps on every other path (f6e0a63).
 A trial of that stage on a copy of the routed database gave +5.2 ps setup and +10.1 ps hold on the router's extraction, with no routing violation, and the flat timing at SS passed at +7.8 ps; the top built again by make from f6e0a63 gave the same slacks.
 On that top the own checks pass: the four-state reset check on the routed netlists, all 36 scan chains, the scan ports, the SLVT share (18.5% of 80,391 cells), the feed points and the floorplan check.
+
+The sign-off's timing checks on the layout of f6e0a63 (``--only timing,levels``, 4 cores, 1 h 28 min, ``runs/signoff/sbuf_top_f6e0a63_timing.txt``) passed slack, corners, parasitics, clocks, constrained paths, exceptions and SDC, with setup +11.8 ps at SS (``u_fill.stored`` to ``u_fill.preferred``) and hold +0.6 ps at FF on a cell bus input into ``u_slice4``, where the partition's view asks 83 ps of hold time.
+Its electrical check failed on one pin: a lane-merge input in ``g_lane[2]`` at 352 ps of slew against the limit of 320 ps.
+The ECO stage's own extraction puts that pin at 285 ps, just under its aim of 90% of the limit, on a 172 um net driven by an INVx3; the sign-off's reads 23% more, where a few percent had been seen on c887113.
+The ECO stage now buffers every input over 80% of the limit (d76fee1). On a copy of the routed database it buffered 27 inputs, that one among them, left no pin over the limit and none over 282 ps on its own extraction, gave +5.8 ps setup and +10.3 ps hold, and the flat timing at SS passed at +8.3 ps.
+The levels check failed only because the partition's run then on file had failed its mutant check.

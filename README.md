@@ -88,10 +88,10 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make eco_sources eco_gds eco_views` | the B revision from the base revision's final database to GDS, with its LEF and per-corner Liberty |
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
-| `make reset_check beat_gap latency scan_shift scan_shift_top scan_ports vt_share flat_timing ir_sources drc_windows drc_windows_grid check_floorplan_top` | the project's own checks, each with a `_fault` target that must fail; `make latency` runs the latency bench at the worst alignment |
+| `make reset_check reset_check_gates beat_gap latency bench_banks4 scan_shift scan_shift_top scan_ports vt_share flat_timing ir_sources drc_windows drc_windows_grid check_floorplan_top` | the project's own checks, each with a `_fault` target that must fail; `make latency` runs the latency bench at the worst alignment, `make bench_banks4` the periodic fill run with four banks a partition, `make reset_check_gates` the four-state reset check on the routed netlists |
 | `make top_ir_estimate` | the own resistor model of the top's static drop at each partition, in seconds (an estimate, not a check) |
 | `make signoff` | every level rebuilt to GDS with its LEF and Liberty, the sign-off command on each, and the own checks |
 
-`make ci` runs the lock check, the bench, coverage and mutants on the RTL, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check and the floorplan check, and ends with a line `N passed, N failed`.
+`make ci` runs the lock check, the bench, coverage and mutants on the RTL, the B revision's bench, the partition's flow through global placement, the equivalence check, early sign-off of both levels, the four-state reset check, the beat-gap check, the latency check, the periodic fill with four banks and the floorplan check, and ends with a line `N passed, N failed`.
 
 The top's sign-off run counts each partition with the power and the DRC and LVS results of the partition's own run in `build/signoff/sbuf_slice`, so that run comes first, as `make signoff` orders them; without it the top's power counts each partition at 0 W, with only a note.
