@@ -487,3 +487,36 @@ A dash means the stage did not measure the figure.
      - 0
      - 5,357
      - ``signoff/sbuf_slice_155e7fd.txt``
+   * - top, sign-off timing checks and levels (electrical fails on one pin at 352 ps of slew; levels on the partition's failed run)
+     - f6e0a63
+     - sbuf_top
+     - sign-off, partial: slack, corners, parasitics, clocks, constrained, exceptions, SDC pass
+     - +11.8
+     - 0
+     - +0.6
+     - -
+     - -
+     - -
+     - ``signoff/sbuf_top_f6e0a63_timing.txt``
+   * - top, ECO stage buffering every input over 80% of its slew limit
+     - d76fee1
+     - sbuf_top
+     - GDS; router's check clean; 27 inputs buffered
+     - +5.8 (router's extraction)
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - -
+     - ``top_route.rst``
+   * - partition, whole sign-off run with the bench of 7413153, 8 cores, 31 min
+     - 20bb0b2
+     - sbuf_slice
+     - sign-off (PASS); mutants 26 of 30 and 17 of 20
+     - +0.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,357
+     - ``signoff/sbuf_slice_20bb0b2.txt``
