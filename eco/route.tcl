@@ -3,8 +3,8 @@ source [file dirname [info script]]/../flow/top/setup.tcl
 # ROUTING OF THE B REVISION'S CHANGE
 # The nets that the edit stage left with global routes only are routed in
 # detail, and hold is repaired on extracted wires with the base revision
-# ECO's 10 ps more hold uncertainty (flow/top/eco.tcl), in this session
-# only.
+# ECO's 10 ps more hold uncertainty and its smaller margin on the cell bus
+# inputs (flow/top/eco.tcl), in this session only.
 set ::clock_tree_built 1
 load_top_stage edit
 set_routing_layers -signal M2-M7 -clock M4-M6
@@ -19,6 +19,10 @@ report_worst_slack -max
 report_worst_slack -min
 set hold_uncertainty [expr {8.0 + 10.0}]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks {core_clk ring_clk}]
+# The cell bus inputs keep 2 ps beyond the constraints' uncertainty, as in
+# the base revision's ECO, so that their flat setup stays met.
+set cell_bus_in [get_ports {ingress*_valid ingress*_first ingress*_dest* ingress*_data* egress*_credit}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 8.0 $cell_bus_in
 source $::env(TOP_ROUTE_REPAIR)
 repair_routed_top $rules $setup_margin $hold_margin $route_options
 
