@@ -111,3 +111,9 @@ The B revision was built again from that final database with its scripts unchang
 ``make eco_checks`` on that build passed the scan inputs' reach, the shift of all 36 chains and flat timing in both modes at SS and FF, with the figures of the table above.
 
 Not run yet: the B revision's sign-off run (``signoff/sbuf_top_b.toml``, with the frozen clock tree, outline and ports, and the 4% goal), its fault runs of the own checks, and the sign-off's DRC on its GDS, which the base revision's top cannot complete either (``top_route.rst``).
+
+The base revision's top was laid out again with the fill unit and the ring master's hold (``top_route.rst``), and the B revision was built again on its final database of d76fee1.
+Its routing stage first repaired hold with the 10 ps extra margin on every path, as the base revision's ECO stage then did, and added 577 hold buffers, most of them on the cell bus inputs into the partitions, where the base revision's ECO stage now keeps 2 ps beyond the uncertainty so that their flat setup is met.
+The routing stage now does the same (0a4cd16), and the B revision adds 407 cells (131 scan flip-flops, 130 inverters, 137 BUFx4 and the rest hold buffers and gates), removes 142, moves 134 and resizes 2: 542 of the base revision's 80,419 cells (0.67%), none of them in the clock tree, counted from the two DEFs.
+The router's extraction gives +5.84 ps setup and +10.26 ps hold, with no routing violation.
+``make eco_checks`` on that build passed the scan inputs' reach, the shift of all 36 chains, the floorplan check of the B revision (port 7's 131 pins on the east edge below the keep-out), the four-state reset check on its routed netlist and flat timing in both modes at SS and FF (functional SS setup +8.3 ps, FF hold +7.6 ps; shift FF setup +732.7 ps), and ``make eco_equiv`` proved it equal to the patched RTL.

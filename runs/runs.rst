@@ -520,3 +520,25 @@ A dash means the stage did not measure the figure.
      - 0
      - 5,357
      - ``signoff/sbuf_slice_20bb0b2.txt``
+   * - top, sign-off timing checks and levels, taken before clocks, constrained paths, exceptions, SDC and levels reported
+     - d76fee1
+     - sbuf_top
+     - sign-off, partial: electrical, slack, corners, parasitics pass
+     - +12.9
+     - 0
+     - +1.0
+     - -
+     - -
+     - -
+     - ``signoff/sbuf_top_d76fee1_timing.txt``
+   * - B revision, built again on the top of d76fee1 with the cell bus inputs' hold margin in its routing
+     - 0a4cd16
+     - sbuf_top_b
+     - GDS; router's check clean; ``make eco_checks`` and ``make eco_equiv`` pass
+     - +5.8 (router's extraction), +8.3 flat
+     - 0
+     - +10.3 (router's extraction), +7.6 flat
+     - 0
+     - 0
+     - -
+     - ``eco_b.rst``
