@@ -351,7 +351,7 @@ SIGNOFF_CORES ?= 4
 signoff:
 	$(MAKE) gds views
 	$(MAKE) $(TOP_GDS_TARGETS) top_views
-	$(MAKE) eco_sources eco_gds eco_views
+	$(MAKE) eco_sources eco_synth eco_gds eco_views
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed.txt
 	for level in sbuf_slice sbuf_top sbuf_top_b; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \

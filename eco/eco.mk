@@ -5,9 +5,10 @@
 ECO := build/sbuf_top_b
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 
-.PHONY: eco_sources
+.PHONY: eco_sources eco_synth
 
 eco_sources: $(ECO)/src/applied
+eco_synth: $(ECO)/synth.v
 
 $(ECO)/src.inputs: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*) FORCE
 	$(call stamp)

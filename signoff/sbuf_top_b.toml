@@ -12,7 +12,7 @@ gds = "build/sbuf_top_b/final.gds"
 [frozen]
 start = "build/sbuf_top/final.def"
 keep = ["clock_tree", "outline", "pins"]
-except = ["egress7_*", "slice7_egress_credit*", "eco_*"]
+except = ["egress7_*", "slice7_egress_credit*"]
 reason = "port 7's egress ports move to the east edge, and its new registers (egress7_*, slice7_egress_credit) join existing core_clk leaves; the clock tree, the die and every other port stay as they are"
 
 # MODES

@@ -83,7 +83,7 @@ The flow needs the installed synthesis, layout, equivalence and simulation tools
 | `make gds views` | the partition from RTL to GDS, with its LEF and per-corner Liberty |
 | `make top` | the top from RTL to placement, with its reports and pictures |
 | `make top_routed` | the top's clock tree, global and detailed routing, the ECO stage on the routed database, the grid stage, finishing, GDS and pictures, with its LEF and per-corner Liberty (`make top_views`) |
-| `make eco_sources eco_gds eco_views` | the B revision from the base revision's final database to GDS, with its LEF and per-corner Liberty |
+| `make eco_sources eco_synth eco_gds eco_views` | the B revision from the base revision's final database to GDS, with its LEF and per-corner Liberty, and the synthesized netlist of its patched RTL that its sign-off compares with the final netlist |
 | `make equiv` | equivalence of the partition's stitched netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `make reset_check reset_check_gates beat_gap latency bench_banks4 scan_shift scan_shift_top scan_ports vt_share flat_timing ir_sources drc_windows drc_windows_grid check_floorplan_top` | the project's own checks, each with a `_fault` target that must fail; `make latency` runs the latency bench at the worst alignment, `make bench_banks4` the periodic fill run with four banks a partition, `make reset_check_gates` the four-state reset check on the routed netlists |
