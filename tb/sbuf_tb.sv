@@ -740,6 +740,7 @@ module sbuf_tb;
       "periodic_fill": check_periodic_fill();
       default: ;
     endcase
+    check_bank_spread();
     report_model();
     if (model.errors > 0) begin
       $display("BENCH FAIL %0d errors", model.errors);

@@ -4,6 +4,10 @@
   longint free_read_from[$];
   longint free_read_to[$];
   int free_read_total[$];
+  bit spread_readings = 0;               // readings in even traffic, held to the bank spread bound
+  int spread_cells[$];                   // cells of every bank, BANK_COUNT entries a reading
+  longint spread_from[$];                // access window of every partition, PORTS entries a reading
+  longint spread_to[$];
 
   task automatic read_free_addresses(output int free_addresses [BANK_COUNT]);
     logic [31:0] data;
@@ -13,12 +17,18 @@
       ring_read(p, REG_FREE_ADDRESSES, data);
       if (p == 0)
         from = ring_accept_cycle;
+      if (spread_readings) begin
+        spread_from.push_back(ring_accept_cycle);
+        spread_to.push_back(cycle);
+      end
       for (int b = 0; b < BANKS; b++) begin
         int g = p * BANKS + b;
         free_addresses[g] = int'(data[8 * b +: 8]);
         total += free_addresses[g];
         if (free_addresses[g] > CELLS_PER_BANK)
           fail($sformatf("bank %0d reports %0d free addresses at cycle %0d", g, free_addresses[g], cycle));
+        if (spread_readings)
+          spread_cells.push_back(CELLS_PER_BANK - free_addresses[g]);
       end
     end
     free_read_from.push_back(from);
@@ -72,6 +82,109 @@
                free_read_total.size(), closest_high, closest_low);
   endfunction
 
+  // CELLS PER BANK AGAINST THE MEAN
+  // A bank takes at most one cell a batch, and the fill unit's sample misses the picks of the last three batches, so
+  // preferred picks take a bank at most 3 cells above the mean. Two more cells cover picks that find no preferred
+  // bank available. Below the mean no rule binds, and an eighth of a bank is allowed.
+  localparam int SPREAD_ABOVE = 5;
+  localparam int SPREAD_BELOW = CELLS_PER_BANK / 8;
+
+  // Each bank is compared with the mean over its own partition's access, from the cells that the model holds stored
+  // at either end of it, so the buffer's growth during a reading of about 400 cycles does not count against it. A
+  // cell is stored from its pop in cycle 15 + i of its batch (pair i) to its free in cycle 4 of its departure slot.
+  function automatic void check_bank_spread();
+    int readings = spread_cells.size() / BANK_COUNT;
+    int worst_above [BANK_COUNT];        // in 1/BANK_COUNT of a cell
+    int worst_below [BANK_COUNT];
+    int over_above [BANK_COUNT];         // readings beyond the bound
+    int over_below [BANK_COUNT];
+    string seen_above [BANK_COUNT];
+    string seen_below [BANK_COUNT];
+    int most_above = 0;
+    int most_below = 0;
+    longint popped [];
+    longint freed [];
+
+    foreach (worst_above[g]) begin
+      worst_above[g] = -BUFFER_CELLS;
+      worst_below[g] = -BUFFER_CELLS;
+      over_above[g] = 0;
+      over_below[g] = 0;
+    end
+    popped = new[model.cells()];
+    freed = new[model.cells()];
+    for (int id = 0; id < model.cells(); id++) begin
+      longint zero = model.epoch_zero[model.cell_epoch[id]];
+      popped[id] = zero + 4 * model.cell_slot[id] + 15 + model.cell_port[id] / 2;
+      freed[id] = model.cell_depart[id] >= 0 ? zero + 4 * model.cell_depart[id] + 4 : popped[id];
+    end
+
+    for (int r = 0; r < readings; r++) begin
+      int ep = -1;
+      int low [PORTS];
+      int high [PORTS];
+      for (int e = 0; e <= model.epoch(); e++)
+        if (model.epoch_start[e] <= spread_from[r * PORTS] && spread_to[r * PORTS + PORTS - 1] < model.epoch_end[e])
+          ep = e;
+      if (ep < 0) begin
+        fail($sformatf("bench fault: the free addresses read from cycle %0d to %0d cross a core reset",
+                       spread_from[r * PORTS], spread_to[r * PORTS + PORTS - 1]));
+        continue;
+      end
+
+      // stored cells at both ends of every partition's access
+      foreach (low[p]) begin
+        low[p] = 0;
+        high[p] = 0;
+      end
+      for (int id = 0; id < model.cells(); id++)
+        if (model.cell_epoch[id] == ep)
+          for (int p = 0; p < PORTS; p++) begin
+            low[p] += popped[id] <= spread_from[r * PORTS + p] && spread_from[r * PORTS + p] < freed[id];
+            high[p] += popped[id] <= spread_to[r * PORTS + p] && spread_to[r * PORTS + p] < freed[id];
+          end
+
+      for (int g = 0; g < BANK_COUNT; g++) begin
+        int p = g / BANKS;
+        int cells = spread_cells[r * BANK_COUNT + g];
+        int mean_low = low[p] < high[p] ? low[p] : high[p];
+        int mean_high = low[p] < high[p] ? high[p] : low[p];
+        int above = cells * BANK_COUNT - mean_high;
+        int below = mean_low - cells * BANK_COUNT;
+        string seen = $sformatf("%0d cells from cycle %0d to %0d, mean %0.2f to %0.2f", cells, spread_from[r * PORTS + p],
+                                spread_to[r * PORTS + p], real'(mean_low) / BANK_COUNT, real'(mean_high) / BANK_COUNT);
+        over_above[g] += above > SPREAD_ABOVE * BANK_COUNT;
+        over_below[g] += below > SPREAD_BELOW * BANK_COUNT;
+        if (above > worst_above[g]) begin
+          worst_above[g] = above;
+          seen_above[g] = seen;
+        end
+        if (below > worst_below[g]) begin
+          worst_below[g] = below;
+          seen_below[g] = seen;
+        end
+      end
+    end
+
+    // one line per bank and side, with its worst reading
+    for (int g = 0; g < BANK_COUNT && readings > 0; g++) begin
+      if (over_above[g] > 0)
+        fail($sformatf("bank %0d above the mean by more than %0d cells in %0d of %0d readings, by %0.2f at most (%s)", g,
+                       SPREAD_ABOVE, over_above[g], readings, real'(worst_above[g]) / BANK_COUNT, seen_above[g]));
+      if (over_below[g] > 0)
+        fail($sformatf("bank %0d below the mean by more than %0d cells in %0d of %0d readings, by %0.2f at most (%s)", g,
+                       SPREAD_BELOW, over_below[g], readings, real'(worst_below[g]) / BANK_COUNT, seen_below[g]));
+      if (worst_above[g] > worst_above[most_above])
+        most_above = g;
+      if (worst_below[g] > worst_below[most_below])
+        most_below = g;
+    end
+    if (readings > 0)
+      $display("cells per bank against the mean, %0d readings: at most %0.2f above (bank %0d, bound %0d) and %0.2f below (bank %0d, bound %0d)",
+               readings, real'(worst_above[most_above]) / BANK_COUNT, most_above, SPREAD_ABOVE,
+               real'(worst_below[most_below]) / BANK_COUNT, most_below, SPREAD_BELOW);
+  endfunction
+
   function automatic string bank_list(int free_addresses [BANK_COUNT]);
     string text = "";
     foreach (free_addresses[g])
@@ -122,6 +235,7 @@
 
     // hold at the bound
     limit = cycle + 4 * 400;
+    spread_readings = 1;
     while (reached && cycle < limit) begin
       int near = 0;
       ring_read(TOP_NODE, REG_FREE_BANKS, data);
@@ -140,6 +254,7 @@
         $display("free addresses per bank at the bound:%s", bank_list(free_addresses));
       expect_no_failure("cells kept coming at the bank bound");
     end
+    spread_readings = 0;
     stop_traffic();
     drain(1200);
   endtask
@@ -398,6 +513,7 @@
     periodic_readings = 0;
     periodic_most = -1;
     stop = model.epoch_zero[model.epoch()] + 4 * (periodic_from + PERIODIC_SLOTS);
+    spread_readings = 1;
     while (cycle < stop) begin
       int total = 0;
       int most = 0;
@@ -416,6 +532,7 @@
       end
       periodic_readings++;
     end
+    spread_readings = 0;
     wait_script();
     drain(1300);
 
@@ -426,6 +543,11 @@
       for (int p = 0; p < PORTS; p++)
         if (three_pattern[j % 3][p] >= 0)
           script_cell(p, three_from + j, 0, three_pattern[j % 3][p]);
+    stop = model.epoch_zero[model.epoch()] + 4 * (three_from + THREE_SLOTS);
+    spread_readings = 1;
+    while (cycle < stop)
+      read_free_addresses(free_addresses);
+    spread_readings = 0;
     wait_script();
     drain(1400);
   endtask
