@@ -34,6 +34,9 @@ The sign-off command drew 50 mutants over the RTL of ``sbuf_top`` (30 over all m
    * - plus the stale flag case of slot 243 (ab79b29)
      - 26 of 30
      - 16 of 20
+   * - plus the cells-per-bank check (956b8f3)
+     - 27 of 30
+     - 18 of 20
 
 The bars are 26 of 30 and 14 of 20, and the top now meets both.
 The start-bank change of d1f7b0e moved the draw.
@@ -68,8 +71,39 @@ Survivors
 The draw of c4ea599 left mutant 29 of the reservation agent among its survivors, and the stale flag case of the model cases now catches it.
 It makes a booking of slot 227 from the even pick in partition 2 clear the stale flag of slot 243, and a booking of slot 243 leave that flag set.
 A copy of the RTL with exactly this change passed the bench of c4ea599 and fails the run with the case (cell A never leaves, and output 0 delivers corrupted beats).
-The figures of the last row come from ``signoff run signoff/sbuf_top.toml --only lock,design,bench,coverage,mutants -j 4`` on ab79b29, in which the bench also passed all its runs.
+The figures of the stale flag row come from ``signoff run signoff/sbuf_top.toml --only lock,design,bench,coverage,mutants -j 4`` on ab79b29, in which the bench also passed all its runs.
 With the free-address check of 7413153 the top's draw gives the same, 26 of 30 and 16 of 20 with the same survivors (``--only mutants -j 3``), and its bench passes all 12 runs (``--only lock,design,bench -j 3``).
+
+Mutants 13, 98 and 100 change only the fill unit's count of one bank: bank 8's count falls only when a pick and a read of bank 8 meet, bit 6 of bank 0's count is inverted on a decrement, and bank 7's count rises in every cycle with neither a pick nor a read of bank 7.
+The free bits alone decide whether a bank may take a cell, so every placement stays legal, but the bank is shunned or favoured and nothing at the ports showed it.
+The cells-per-bank check of 956b8f3 compares every bank's cells, read from register 0x004 in the even fill and in both patterns of the periodic fill, with the mean of all banks, and fails a bank more than 5 cells above it or 16 below (Testbench, Cells per bank).
+Copies of the RTL with these three changes, run without the RTL's assertions as the sign-off runs its mutants, fail it in two-state and four-state runs, and the good RTL keeps within 2.42 cells above and 5.46 below at three banks a partition and 2.88 above and 10.16 below at four.
+The same command, ``signoff run signoff/sbuf_top.toml --only lock,design,bench,mutants -j 3``, gave 26 of 30 and 16 of 20 on 543b75a, before the check, and on 956b8f3 it makes the same draw and catches all three, 27 of 30 and 18 of 20, with the bench passing all 12 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before (ab79b29 to 543b75a)
+     - with the cells-per-bank check (956b8f3)
+   * - 13, bank 8
+     - survived
+     - caught by the even fill, bank 8 26.33 cells below the mean at the bound (85.58 below in the periodic fill)
+   * - 98, bank 0
+     - survived
+     - caught by the periodic fill, bank 0 11.42 cells above the mean, 6 of 57 readings above the bound
+   * - 100, bank 7
+     - survived
+     - caught by the periodic fill, bank 7 24.33 cells below the mean while the buffer fills and 7.42 above later
+
+Mutant 103 makes the ring master load the access address in every cycle, not only when it leaves idle.
+The master uses the address only in the two cycles after it leaves idle, for the local decision and the top registers' request in START and for the ring's valid in the first ROUND cycle.
+It leaves idle on the synchronized request, so the front end's request was high at the core edge before.
+The front end loads a new address only when it takes an access, which needs its request low, and it lowers the request only on the synchronized acknowledge of this access or on a ring reset, which holds ready low while it lasts.
+A new address therefore comes at least one ring cycle (5 ns, 5.6 core cycles) after the request falls, which is after those two cycles, and busy then holds the front end off until the master is idle again.
+The same holds after a ring reset alone, whose request the master may still see and perform, after a core reset alone, when the front end keeps its request and address and the master starts the access again, and at power-up with an unreset front end, whose address register changes only when an access is taken.
+Outside those two cycles the address reaches the ring nodes and the top registers only without a valid.
+No legal port sequence tells the mutant apart, so we take it as equivalent and add no case; the sign-off did not try it for differences that no output uses, because the design is too large.
 
 .. list-table::
    :header-rows: 1
@@ -83,23 +117,14 @@ With the free-address check of 7413153 the top's draw gives the same, 26 of 30 a
    * - 10
      - the in-flight compare of entry 5 never matches the even cell's slot, for bank 17 only
      - entry 5 holds the picks made 7 cycles before the merge, which the partitions' booking queues already show from 6 cycles on; a copy with this change passes the model cases and the periodic fill, and one whose compare covers only 5 cycles passes every run, so we take it as equivalent
-   * - 13
-     - the count of bank 8 goes down only when a pick and a read of bank 8 meet in one cycle
-     - the count then follows bank 8's picks, modulo 256, and bank 8 is mostly left out of the preferred banks; the placement stays correct, and with one bank of 24 shunned we expect the bank bound to bind above 90% of the buffer; no case was searched for it
    * - 24
      - the egress beat index counted from phase 0 instead of phase 1, in slice 4
      - the four beat places of the holding buffer are renumbered alike for a store and a send, as for mutant 23 of the earlier draw
    * - 93
      - bit 16 of a received-cells counter
      - needs 65,536 cells on one port, about 262,000 cycles
-   * - 98
-     - bit 6 of a bank count inverted on a decrement
-     - changes only the preference, as mutant 13; not examined further
-   * - 100
-     - the count of bank 7 goes up when bank 7 takes no pick
-     - changes only the preference, as mutant 13; not examined further
    * - 103
      - the ring master loads the access address in every cycle, not only when it leaves idle
-     - not examined
+     - the front end changes the address no earlier than one ring cycle after the request that the master took has fallen, and the master uses it only in the two cycles after leaving idle, so we take it as equivalent
 
-These stay open as weaknesses of the bench.
+Mutants 0, 10, 24 and 93 stay open as weaknesses of the bench.
