@@ -542,3 +542,47 @@ A dash means the stage did not measure the figure.
      - 0
      - -
      - ``eco_b.rst``
+   * - partition, whole sign-off run, built again from the committed files
+     - 543b75a
+     - sbuf_slice
+     - sign-off (PASS); mutants 26 of 30 and 17 of 20
+     - +0.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,357
+     - ``signoff/sbuf_slice_543b75a.txt``
+   * - top, sign-off timing checks, levels and placement, on d76fee1's layout built again
+     - 543b75a
+     - sbuf_top
+     - sign-off, partial: all nine timing checks and levels pass, placement open (tool)
+     - +12.9
+     - 0
+     - +1.0
+     - -
+     - -
+     - 10,797
+     - ``signoff/sbuf_top_543b75a_timing.txt``
+   * - B revision, sign-off logic and frozen checks
+     - 05d34e5
+     - sbuf_top_b
+     - sign-off, partial: lock, design, size, structure, equivalence, RTL and frozen pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff/sbuf_top_b_543b75a_logic.txt``
+   * - top mutant draw with the cells-per-bank check
+     - 956b8f3
+     - sbuf_top
+     - sign-off, partial: bench passes its 12 runs; mutants 27 of 30 and 18 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
