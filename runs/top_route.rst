@@ -641,3 +641,35 @@ Its electrical check failed on one pin: a lane-merge input in ``g_lane[2]`` at 3
 The ECO stage's own extraction puts that pin at 285 ps, just under its aim of 90% of the limit, on a 172 um net driven by an INVx3; the sign-off's reads 23% more, where a few percent had been seen on c887113.
 The ECO stage now buffers every input over 80% of the limit (d76fee1). On a copy of the routed database it buffered 27 inputs, that one among them, left no pin over the limit and none over 282 ps on its own extraction, gave +5.8 ps setup and +10.3 ps hold, and the flat timing at SS passed at +8.3 ps.
 The levels check failed only because the partition's run then on file had failed its mutant check.
+
+Sign-off checks on the build of 543b75a
+---------------------------------------
+
+The whole design was built again by make from the committed files of 543b75a on a new machine, and the router gave the same figures as on d76fee1 (+5.84 ps setup, +10.26 ps hold after the ECO stage).
+The partition's whole run on that build gives SIGNOFF PASS with unchanged figures (``runs/signoff/sbuf_slice_543b75a.txt``).
+
+The top's timing checks, levels and placement (``--only timing,levels,placement``, 4 cores, 1 h 29 min, ``runs/signoff/sbuf_top_543b75a_timing.txt``) pass all nine timing checks: setup +12.9 ps at SS (``u_fill.stored[4]`` to ``u_fill.preferred[17]``), hold +1.0 ps at FF (``ingress4_data[6]`` into ``u_slice4``), and the worst slew 281 ps against 320 ps.
+The levels check passes on the partition's run.
+OpenROAD's placement check stops again with an index fault (772 of 716), so that item stays open as a tool fault.
+
+The power and IR checks alone (4 cores, 1 h 53 min, ``runs/signoff/sbuf_top_543b75a_ir.txt``) give 1,117 mW at TT on the workload and judge the drop with the chip grid's feed points for the first time since the M7 bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - 7d20e2c, no bands
+     - d76fee1, M7 bands
+     - own resistor model
+   * - VDD
+     - 5.65% (``u_slice3``)
+     - 1.52% (northern partitions)
+     - 1.65%
+   * - VSS
+     - not reached
+     - 1.43% (northern partitions)
+     - -
+
+The southern partitions read 1.13% (VDD) and 1.25% (VSS), and the worst top cell 1.07% and 1.27%.
+The own DRC windows pass on this layout, 36 over the die and 12 over the M7 bands (``runs/signoff/sbuf_top_543b75a_drc_windows.txt`` and ``_drc_windows_grid.txt``).
+The sign-off's DRC and routing checks were not run.
