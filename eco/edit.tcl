@@ -327,7 +327,9 @@ foreach entry $ports {
     set flop_output $inner
   } else {
     set suffix [expr {$name in {egress7_valid egress7_first} ? {$_SDFF_PP0_} : {$_DFF_P_}}]
-    set flop_name "$name$suffix"
+    # Bus registers are named as synthesis names them in the database, with
+    # escaped brackets, so that the extracted parasitics find them.
+    set flop_name "[string map {[ \\[ ] \\]} $name]$suffix"
     set flop_output $port_net
     # The partition's output pin drives a buffer beside it, which drives
     # the 140 um up to the reserve.
