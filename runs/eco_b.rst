@@ -117,3 +117,8 @@ Its routing stage first repaired hold with the 10 ps extra margin on every path,
 The routing stage now does the same (0a4cd16), and the B revision adds 407 cells (131 scan flip-flops, 130 inverters, 137 BUFx4 and the rest hold buffers and gates), removes 142, moves 134 and resizes 2: 542 of the base revision's 80,419 cells (0.67%), none of them in the clock tree, counted from the two DEFs.
 The router's extraction gives +5.84 ps setup and +10.26 ps hold, with no routing violation.
 ``make eco_checks`` on that build passed the scan inputs' reach, the shift of all 36 chains, the floorplan check of the B revision (port 7's 131 pins on the east edge below the keep-out), the four-state reset check on its routed netlist and flat timing in both modes at SS and FF (functional SS setup +8.3 ps, FF hold +7.6 ps; shift FF setup +732.7 ps), and ``make eco_equiv`` proved it equal to the patched RTL.
+
+The sign-off's timing run on the B revision built at 543b75a failed its parasitics check on 390 nets, the data, output and clock leaf nets of the 128 bus registers that the edit stage adds (``runs/signoff/sbuf_top_b_05d34e5_timing.txt``).
+The edit stage had named them ``egress7_data[N]$_DFF_P_``, while synthesis's registers stand in the database as ``wbus_far\[N\]$_DFF_P_``, and the timing sessions found no instance for the extracted pins of the new ones.
+The edit stage now escapes the brackets (5bff7c5).
+Built again, the B revision routes clean with the same slacks, changes 542 cells by a count of the two DEFs (407 added, 133 moved and 2 resized, with 142 removed), and passes its equivalence with the patched RTL and ``make eco_checks``: flat timing in both modes at SS and FF, the scan ports, the shift of all 36 chains, the floorplan check and the four-state reset check in three runs.

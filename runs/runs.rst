@@ -586,3 +586,25 @@ A dash means the stage did not measure the figure.
      - -
      - -
      - ``mutants.rst``
+   * - top, LVS and the power and IR checks
+     - 543b75a
+     - sbuf_top
+     - sign-off, partial: LVS, power and IR pass (1.52% VDD, 1.43% VSS, 1,117 mW)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff/sbuf_top_543b75a_ir.txt``, ``signoff/sbuf_top_543b75a_lvs.txt``
+   * - B revision with escaped register names, sign-off logic, crossings and timing checks
+     - 5bff7c5
+     - sbuf_top_b
+     - sign-off, partial: size, structure, equivalence, RTL and crossings pass; ``make eco_checks`` and ``make eco_equiv`` pass
+     - +8.3 flat
+     - 0
+     - +20.0 flat (SS)
+     - 0
+     - 0
+     - -
+     - ``signoff/sbuf_top_b_5bff7c5.txt``

@@ -9,19 +9,26 @@ The top level `sbuf_top` holds the stamper, the pipelined placement unit, the sp
 The design is **not signed off**.
 
 The RTL of the top changed after the freeze at d1f7b0e for two failing tests (`runs/runs.rst`).
-Periodic traffic with two congested outputs filled four of the 24 banks and admission dropped whole batches at 33% occupancy (bench run `periodic_fill`), so a fill unit now counts each bank's cells and the placement unit prefers the banks at or below the mean (mitre-sbuf specification, Placement bound; design review DR17 to DR25).
-At power-up the ring master performed the front end's unreset request when a short core reset ended before the ring reset reached the front end (`make reset_check`), so it now takes no request after a core reset that met a ring reset until `ring_rst_n` has risen.
+A fill unit counts each bank's cells, and the placement unit prefers the banks at or below the mean fill, so that traffic whose batch sizes repeat with a short period fills the banks evenly (mitre-sbuf specification, Data flow and Placement bound; design review DR17 to DR25).
+The ring master takes no request after a core reset that met a ring reset until `ring_rst_n` has risen, so that no access is made from the front end's state before its reset.
 The partition's RTL is unchanged.
 
-The partition `sbuf_slice` is routed to GDS; its layout is that of 0a87f9e, whose whole sign-off run gave SIGNOFF PASS.
-Its whole run on the build of 155e7fd passed every layout, timing, power, LVS and DRC check with the same figures (setup +0.7 ps, hold +6.7 ps, 132.5 mW) and failed its mutant check, which runs the top's bench on mutants of the partition, at 24 of 30 (`runs/signoff/sbuf_slice_155e7fd.txt`): the bench's scripted cases had been found with the old placement rule. With the cases derived again and a check of the free addresses that the partitions report, its whole run at 20bb0b2 gives SIGNOFF PASS with the same figures and 26 of 30 mutants caught (`runs/signoff/sbuf_slice_20bb0b2.txt`).
+The partition `sbuf_slice` is routed to GDS with the layout of 0a87f9e.
+Its whole sign-off run on the build of 543b75a gives SIGNOFF PASS (setup +0.7 ps, hold +6.7 ps, 132.5 mW, 26 of 30 and 17 of 20 mutants caught; `runs/signoff/sbuf_slice_543b75a.txt`).
 
-The top `sbuf_top` was laid out again with the new RTL (`runs/top_route.rst`): the router's check reads no violation, and after the ECO stage of d76fee1 the router's extraction gives +5.8 ps setup and +10.3 ps hold. Flat timing across both levels passes at SS and FF in both modes (functional SS setup +8.3 ps, FF hold +7.6 ps), and the own checks pass on its routed netlist: all 36 scan chains, the scan ports, the four-state reset check, the SLVT share (18.5% of 80,411 cells), the feed points and the floorplan check.
-The sign-off's timing checks on the layout of f6e0a63 passed slack, corners, parasitics, clocks, constrained paths, exceptions and SDC (setup +11.8 ps at SS, hold +0.6 ps at FF) and failed electrical on one pin at 352 ps of slew (limit 320), which the ECO stage of d76fee1 buffers (`runs/signoff/sbuf_top_f6e0a63_timing.txt`). On the layout of d76fee1 the same checks passed electrical, slack, corners and parasitics (setup +12.9 ps at SS, hold +1.0 ps at FF, no pin over its slew limit); its clocks, constrained paths, exceptions, SDC and levels had not reported when this was written (`runs/signoff/sbuf_top_d76fee1_timing.txt`).
-The top has no whole sign-off run: on this machine its DRC process outgrows the memory (a tool fault; 36 own DRC windows stand in, `make drc_windows`, passed on 5eb7621 and not run on the new layout), its routing check needs more than 8 h, OpenROAD's placement check stops with an index fault (a tool fault, again on the new layout), and its static IR drop has not been judged since the M7 bands of 5eb7621: on the layout of f6e0a63 the power check passed with each partition counted at its own run's 132.5 mW, and the IR solution was stopped twice by an own memory guard while it ran beside the timing checks. The own resistor model reads 1.65% at worst against the top's 2%. LVS has not been run on the layouts since 7d20e2c. What is open stands in `signoff/pending`.
+The top `sbuf_top` is routed to GDS with the layout of d76fee1 (`runs/top_route.rst`): the router's check reads no violation, and after the ECO stage the router's extraction gives +5.8 ps setup and +10.3 ps hold.
+Flat timing across both levels passes at SS and FF in both modes (functional SS setup +8.3 ps, FF hold +7.6 ps), and the own checks pass on its routed netlist: all 36 scan chains, the scan ports, the four-state reset check, the SLVT share (18.5% of 80,411 cells), the feed points, the floorplan check, and 36 DRC windows over the die and 12 over the M7 bands.
+On the build of 543b75a the sign-off's nine timing checks pass (setup +12.9 ps at SS in the fill unit, hold +1.0 ps at FF on a cell bus input into `u_slice4`, the worst slew 281 of 320 ps), and so does its levels check on the partition's run (`runs/signoff/sbuf_top_543b75a_timing.txt`).
+Its power and IR checks on the same build give 1,117 mW at TT on the workload and a static drop of 1.52% on VDD and 1.43% on VSS at the chip grid's feed points, within the top's 2% (`runs/signoff/sbuf_top_543b75a_ir.txt`).
+LVS passes on the same build: no open among 92,817 nets, no short, and every port labelled (`runs/signoff/sbuf_top_543b75a_lvs.txt`).
+The top has no whole sign-off run: its DRC process outgrows the machine's memory (a tool fault, for which the own DRC windows stand in), its routing check needs more than 8 h, and OpenROAD's placement check stops with an index fault (a tool fault, seen again on this layout).
+What is open stands in `signoff/pending`.
 
-The B revision, port 7's egress bus and credit moved to the east edge with a register each, is a patch of the RTL and bench in `eco/` and a script on the base revision's routed top (`make eco_gds`), built again on the new top of d76fee1: it routes clean, adds, moves or resizes 542 of the top's 80,419 cells (0.67%, counted from the two DEFs) and none of the clock tree's, and passes its own checks: flat timing in both modes at SS and FF, the scan ports, the shift of all 36 chains, the floorplan check, the four-state reset check on its netlist and its equivalence with the patched RTL. Its sign-off run has not been made (`runs/eco_b.rst`).
-The top and the B revision now have an abstract and SS, TT and FF Liberty views built from their final databases (`make top_views eco_views`).
+The B revision, port 7's egress bus and credit moved to the east edge with a register each, is a patch of the RTL and bench in `eco/` and a script on the base revision's routed top (`make eco_gds`).
+Built again at 5bff7c5, it routes clean, adds, moves or resizes 542 of the top's 80,419 cells (0.67%, counted from the two DEFs) and none of the clock tree's, and passes its own checks: flat timing in both modes at SS and FF, the scan ports, the shift of all 36 chains, the floorplan check, the four-state reset check on its netlist and its equivalence with the patched RTL (`runs/eco_b.rst`).
+Its sign-off checks of size, structure, equivalence and RTL pass on that build, and lock, design and the frozen clock tree on the build before, whose bus registers differed only in their names (`runs/signoff/sbuf_top_b_5bff7c5.txt`, `runs/signoff/sbuf_top_b_543b75a_logic.txt`).
+Its timing checks on that build had not reported when this was written, apart from its crossings check, which passes.
+The top and the B revision have an abstract and SS, TT and FF Liberty views built from their final databases (`make top_views eco_views`).
 
 ![The top's M7 supply after the grid stage (d76fee1): the bands of both nets over each partition's middle](runs/pictures/sbuf_top_grid.png)
 
@@ -31,26 +38,26 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.8 ps on the router's extraction (d76fee1), flat across both levels +8.3 ps (d76fee1); the sign-off's timing checks +11.8 ps on f6e0a63 (in the fill unit) and +12.9 ps on d76fee1 | partition sign-off (20bb0b2); top ECO stage, `make flat_timing`, the sign-off's timing checks alone | partition met; top met, its whole sign-off run open |
-| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +10.3 ps on the router's extraction (d76fee1), flat +7.6 ps (d76fee1); the sign-off's timing checks +0.6 ps on f6e0a63 (a cell bus input into `u_slice4`, where the ECO stage keeps 2 ps beyond the uncertainty, so that the flat setup of these inputs is met) and +1.0 ps on d76fee1 | as above | partition met; top met with under 1 ps in hand, its whole sign-off run open |
-| ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes, `ring_rst_n` also synchronized to `core_clk` for the ring master's hold; clocks check of the top passes | partition sign-off; top route (1942ebf); the top's crossings (third run, 7d20e2c) and timing checks (f6e0a63) | met, the top's whole sign-off run open |
+| core clock, setup at SS 0.63 V 100 C | 888 ps, 25 ps uncertainty, 5% OCV | partition +0.7 ps; top +5.8 ps on the router's extraction, flat across both levels +8.3 ps (d76fee1), the sign-off's timing checks +12.9 ps (in the fill unit) | partition sign-off (543b75a); top ECO stage and `make flat_timing` (d76fee1), the sign-off's timing checks alone (543b75a) | partition met; top met, its whole sign-off run open |
+| hold at FF | 8 ps uncertainty | partition +6.7 ps; top +10.3 ps on the router's extraction, flat +7.6 ps (d76fee1), the sign-off's timing checks +1.0 ps (a cell bus input into `u_slice4`, where the ECO stage keeps 2 ps beyond the uncertainty, so that the flat setup of these inputs is met) | as above | partition met; top met with 1 ps in hand, its whole sign-off run open |
+| ring clock | 200 MHz asynchronous, I/O 2.0 ns | partition crossings pass; top tree of 6 buffers; ring crossings listed in both modes, `ring_rst_n` also synchronized to `core_clk` for the ring master's hold; clocks check of the top passes | partition sign-off; top route (1942ebf); the top's crossings (third run, 7d20e2c) and timing checks (543b75a) | met, the top's whole sign-off run open |
 | scan shift | 100 MHz, full scan | partition setup +9.1 ns in shift; all 36 chains of the top shift on its routed netlist; scan inputs reach only scan inputs (`make scan_ports`); flat timing in shift passes at SS and FF | partition sign-off; `make scan_shift scan_shift_top scan_ports flat_timing` (d76fee1) | partition met; top met by the own checks, its sign-off run open |
-| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; the top's port paths pass the sign-off's slack check | partition sign-off; the top's timing checks alone (f6e0a63) | met at the 444 ps budget, the top's whole sign-off run open |
+| cell bus and credit delays | 356 ps | constrained at 444 ps (the B revision's budget) at both levels; the top's port paths pass the sign-off's slack check | partition sign-off; the top's timing checks alone (543b75a) | met at the 444 ps budget, the top's whole sign-off run open |
 | partition outline and utilization | about 2:1, 46% | 280.0 x 127.44 um (2.2:1), 46.6% routed | partition sign-off | met |
 | partition routing layers | M1 to M6 | M2 to M6 signal, M6 supply pins | partition sign-off | met |
 | top floorplan | two mirrored rows, channels at most 12 um, M1 to M7, 40 x 40 um keep-out at mid east, ports 0 to 3 north and 4 to 7 south, ring, clocks, resets and test west | 9.87 to 10.02 um channels, R0 and MX rows, keep-out blocked on M1 to M7 with no instance inside, every port on its edge, 181.15 um spine (die 1,170.0 x 456.0 um, above the plan's 420 to 440 um, DR14 to DR16); routed with no violation; on the B revision's final layout port 7's 131 egress and credit pins stand on the east edge from 139.4 to 201.9 um, below the keep-out from 208.0 um | top route (1942ebf); `make check_floorplan_top` on the final layout of the top (d76fee1) and on the B revision's ECO of it, which `make eco_checks` checks the same way, both part of `make signoff` | met |
 | SLVT share | at most 32% per level | partition 16.2%; top 18.5% of 80,411 cells on its routed layout | `make vt_share` (d76fee1) | met |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top of 7d20e2c fed at the chip grid's points 5.65% (VDD, at `u_slice3`); with the M7 bands over the partitions (5eb7621 and later) 1.65% in the own model, unchanged on d76fee1; the sign-off's IR check not run to its end since (its power check passes on f6e0a63 with each partition at 132.5 mW) | partition sign-off; top IR check (7d20e2c); `make top_ir_estimate` (d76fee1) | partition met; top missed on 7d20e2c, open since |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top 1.52% (VDD) and 1.43% (VSS) at the northern partitions, fed at the chip grid's points, with each partition at its own run's 132.5 mW | partition sign-off; the top's power and IR checks alone (543b75a) | met |
 | B revision: port 7's egress pins | east edge below the keep-out, partition pins unmoved | 131 ports on the east edge from 139.4 to 201.9 um, below the keep-out from 208.0 um; one partition master | `make check_floorplan_top` in `make eco_checks` (B revision on d76fee1) | met, sign-off run open |
 | B revision: budgets and latency | 444 ps on every cell bus port, up to two more cycles on port 7 | constrained at 444 ps; one register each on egress and credit, bench passes with port 7's new timing; flat timing func SS setup +8.3 ps, func FF hold +7.6 ps | B bench, `make eco_checks` (B revision on d76fee1) | met in both modes by the own checks, sign-off open |
-| B revision: frozen clock tree and ECO size | no clock buffer added, moved or resized; at most 4% of the top's and 1% of the partition's cells added or moved | no clock cell changed; 131 registers on the two existing spare-flop leaves and in chain 34; 542 of 80,419 top cells (0.67%), partition 0% | B revision on d76fee1, DEF comparison (`runs/eco_b.rst`) | met, sign-off's frozen check open |
-| B revision: equivalence | ECO proved equal to the patched RTL | equivalent; the base netlist against the patched RTL is not | `make eco_equiv eco_equiv_fault` | met |
+| B revision: frozen clock tree and ECO size | no clock buffer added, moved or resized; at most 4% of the top's and 1% of the partition's cells added or moved | no clock cell changed; 131 registers on the two existing spare-flop leaves and in chain 34; 542 of 80,419 top cells (0.67%), partition 0% | the sign-off's frozen check (05d34e5); DEF comparison (`runs/eco_b.rst`) | met |
+| B revision: equivalence | ECO proved equal to the patched RTL | equivalent; the base netlist against the patched RTL is not | `make eco_equiv eco_equiv_fault`; the sign-off's equivalence and RTL checks (05d34e5) | met |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `make latency` (28d2b20), part of `make ci` and `make signoff` | met |
 | throughput | one cell per port every 4 cycles | 4.000 cycles per cell | bench workload | met |
-| admission drops only above 90% occupancy | plan's placement bound | no bank drop under periodic traffic with two congested outputs at 3 and 4 banks a partition (cells lost only at the caps, 81 to 88 cells a bank at 3 banks, 62 to 66 at 4) and under a three-slot pattern; first bank drop at 96.8% with even filling, 96.8% and 97.2% with bursts in 12 of 24 and 24 of 48 slots | bench `periodic_fill`, `even_fill`, `burst_period`, `make bench_banks4` (b00507a) | met |
+| admission drops only above 90% occupancy | plan's placement bound | no bank drop under periodic traffic with two congested outputs at 3 and 4 banks a partition (cells lost only at the caps, 81 to 88 cells a bank at 3 banks, 62 to 66 at 4) and under a three-slot pattern; first bank drop at 96.8% with even filling, 96.8% and 97.2% with bursts in 12 of 24 and 24 of 48 slots; every bank within 2.42 cells above and 5.46 below the mean (10.16 below at 4 banks), where the bench allows 5 and 16 | bench `periodic_fill`, `even_fill`, `burst_period`, `make bench_banks4` (b00507a; bank spread 956b8f3) | met |
 | no control output unknown after reset | four-state simulation | none unknown after both resets at their minimum in three power-up orders, with the ring front end's request starting high, on the RTL (6 runs of 2,040 cycles) and on the routed netlists of the top (3 runs) and of the B revision; every scratch register reads 0 | `make reset_check reset_check_gates` (d76fee1), `make eco_checks` | met |
 | line and branch coverage | 90% | partition 100% and 100% (0a87f9e); the top's coverage check passes on the RTL with the fill unit | partition sign-off; top coverage check (ab79b29) | met |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 17 (20bb0b2); top 26 and 16 (ab79b29, again on 7413153) | sign-off mutant check (`runs/mutants.rst`) | met |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 17 (543b75a); top 27 and 18 (956b8f3) | sign-off mutant check (`runs/mutants.rst`) | met |
 
 The SRAM views have a typical corner only, so every figure that includes an SRAM arc is an estimate.
 What is open stands in `signoff/pending`.
