@@ -603,7 +603,7 @@ A dash means the stage did not measure the figure.
      - sign-off, partial: size, structure, equivalence, RTL and crossings pass; ``make eco_checks`` and ``make eco_equiv`` pass
      - +8.3 flat
      - 0
-     - +20.0 flat (SS)
+     - +7.6 flat (FF)
      - 0
      - 0
      - -
