@@ -600,7 +600,7 @@ A dash means the stage did not measure the figure.
    * - B revision with escaped register names, sign-off logic, crossings and timing checks
      - 5bff7c5
      - sbuf_top_b
-     - sign-off, partial: size, structure, equivalence, RTL, crossings, electrical, parasitics, slack and corners pass; ``make eco_checks`` and ``make eco_equiv`` pass
+     - sign-off, partial: size, structure, equivalence, RTL, crossings and all nine timing checks pass; ``make eco_checks`` and ``make eco_equiv`` pass
      - +8.3 flat
      - 0
      - +7.6 flat (FF)

@@ -27,7 +27,7 @@ What is open stands in `signoff/pending`.
 The B revision, port 7's egress bus and credit moved to the east edge with a register each, is a patch of the RTL and bench in `eco/` and a script on the base revision's routed top (`make eco_gds`).
 Built again at 5bff7c5, it routes clean, adds, moves or resizes 542 of the top's 80,419 cells (0.67%, counted from the two DEFs) and none of the clock tree's, and passes its own checks: flat timing in both modes at SS and FF, the scan ports, the shift of all 36 chains, the floorplan check, the four-state reset check on its netlist and its equivalence with the patched RTL (`runs/eco_b.rst`).
 Its sign-off checks of size, structure, equivalence and RTL pass on that build, and lock, design and the frozen clock tree on the build before, whose bus registers differed only in their names (`runs/signoff/sbuf_top_b_5bff7c5.txt`, `runs/signoff/sbuf_top_b_543b75a_logic.txt`).
-Its crossings, electrical, parasitics, slack and corners checks pass on that build too (setup +12.9 ps at SS, hold +1.0 ps at FF, as in the base revision), and its clocks, constrained paths, exceptions and SDC had not reported when this was written.
+Its crossings check and all nine timing checks pass on that build too (setup +12.9 ps at SS, hold +1.0 ps at FF, as in the base revision; `runs/signoff/sbuf_top_b_5bff7c5.txt`). Its frozen check has not been run again since the rename, and its LVS, power, IR, DRC and gate-level simulation have not been run.
 The top and the B revision have an abstract and SS, TT and FF Liberty views built from their final databases (`make top_views eco_views`).
 
 ![The top's M7 supply after the grid stage (d76fee1): the bands of both nets over each partition's middle](runs/pictures/sbuf_top_grid.png)
@@ -49,7 +49,7 @@ Figures come from the runs named, on the commits given in `runs/runs.rst`.
 | SLVT share | at most 32% per level | partition 16.2%; top 18.5% of 80,411 cells on its routed layout | `make vt_share` (d76fee1) | met |
 | static IR drop | 3% per rail, 1% partition and 2% top | partition 0.96% (VSS), 0.78% (VDD); top 1.52% (VDD) and 1.43% (VSS) at the northern partitions, fed at the chip grid's points, with each partition at its own run's 132.5 mW | partition sign-off; the top's power and IR checks alone (543b75a) | met |
 | B revision: port 7's egress pins | east edge below the keep-out, partition pins unmoved | 131 ports on the east edge from 139.4 to 201.9 um, below the keep-out from 208.0 um; one partition master | `make check_floorplan_top` in `make eco_checks` (5bff7c5) | met, sign-off run open |
-| B revision: budgets and latency | 444 ps on every cell bus port, up to two more cycles on port 7 | constrained at 444 ps; one register each on egress and credit, bench passes with port 7's new timing; flat timing func SS setup +8.3 ps, func FF hold +7.6 ps; the sign-off's slack check +12.9 ps and +1.0 ps | B bench, `make eco_checks` (5bff7c5), the sign-off's timing checks (5bff7c5) | met by the own checks and the sign-off's slack check, its whole run open |
+| B revision: budgets and latency | 444 ps on every cell bus port, up to two more cycles on port 7 | constrained at 444 ps; one register each on egress and credit, bench passes with port 7's new timing; flat timing func SS setup +8.3 ps, func FF hold +7.6 ps; the sign-off's timing checks +12.9 ps and +1.0 ps | B bench, `make eco_checks` (5bff7c5), the sign-off's timing checks (5bff7c5) | met, its whole sign-off run open |
 | B revision: frozen clock tree and ECO size | no clock buffer added, moved or resized; at most 4% of the top's and 1% of the partition's cells added or moved | no clock cell changed; 131 registers on the two existing spare-flop leaves and in chain 34; 542 of 80,419 top cells (0.67%), partition 0% | the sign-off's frozen check (05d34e5); DEF comparison (`runs/eco_b.rst`) | met |
 | B revision: equivalence | ECO proved equal to the patched RTL | equivalent; the base netlist against the patched RTL is not | `make eco_equiv eco_equiv_fault`; the sign-off's equivalence and RTL checks (05d34e5) | met |
 | ingress to first payload write | at most 24 cycles | 20 cycles at the worst alignment | `make latency` (28d2b20), part of `make ci` and `make signoff` | met |
