@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 15:56:45.146752097 +0000
-+++ b/tb/README.rst	2026-12-22 15:56:45.152197628 +0000
+--- a/tb/README.rst	2026-12-22 22:53:56.852802703 +0000
++++ b/tb/README.rst	2026-12-22 22:53:56.845240764 +0000
 @@ -4,6 +4,7 @@
  ``sbuf_tb`` drives the eight ingress ports, plays the eight egress neighbours and the register ring master, and checks ``sbuf_top`` at its ports against a cell-level reference model.
  The model is written from the mitre-sbuf specification and the mitre-sbuf interface note, not from the RTL.
@@ -26,11 +26,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -     - ``FIGURE cycles_per_cell``, the worst output's cycles per delivered cell over the steady window (slots 100 to 1,490)
 +     - every port first sends to output k for four slots, for k = 1 to 7, which leaves output k 4k slots behind; then every port sends a cell every slot at a fixed phase, and each slot's destinations are a permutation of the outputs, for 1,500 slots, so the cells of one departure slot come from eight batches; the neighbour of output 7 returns every credit 22 cycles after the first beat, the latest its contract allows
 +     - ``FIGURE cycles_per_cell``, the worst output's cycles per delivered cell over the steady window (slots 100 to 1,490), which stays 4 only if output 7's eight credits carry one cell a slot
-    * - ``+test=directed +seed=2``
--     - one lone cell per port and phase; then eight cells to one output in one slot, for every output; two such batches back to back; two outputs interleaved in one batch
--     - 38, 37, 36 and 35 cycles from the ingress port register to the egress first beat for phases 0 to 3; departure slot s + 8 + rank, cells leave in port order four cycles apart
-+     - one lone cell per port and phase; then eight cells to one output in one slot, for every output; two such batches back to back; two outputs interleaved in one batch; then the neighbour of output 7 keeps back its credits while eight cells use them up, and gives single credits exactly 10 cycles before the start they must allow, to a cell coming off the lane, to two cells of consecutive slots and to a cell waiting in the holding buffer for the start two slots after its own
-+     - 38, 37, 36 and 35 cycles from the ingress port register to the egress first beat for phases 0 to 3, and 39, 38, 37 and 36 at output 7; departure slot s + 8 + rank, cells leave in port order four cycles apart; each cell of output 7 leaves by the start 10 cycles after its credit, the first three in their own slots
+    * - ``+test=counter_carry +seed=2``
+-     - one lone cell per port and phase; then eight cells to one output in one slot, for every output; two such batches back to back; two outputs interleaved in one batch; then every port sends a cell every slot in phase p mod 4, each slot's destinations a permutation of the outputs, until every port has sent and every output has been offered 65,536 cells since the reset (about 262,000 cycles)
+-     - 38, 37, 36 and 35 cycles from the ingress port register to the egress first beat for phases 0 to 3; departure slot s + 8 + rank, cells leave in port order four cycles apart; the closing check reads every partition's received and sent counters with bit 16 set
++     - one lone cell per port and phase; then eight cells to one output in one slot, for every output; two such batches back to back; two outputs interleaved in one batch; then the neighbour of output 7 keeps back its credits while eight cells use them up, and gives single credits exactly 10 cycles before the start they must allow, to a cell coming off the lane, to two cells of consecutive slots and to a cell waiting in the holding buffer for the start two slots after its own; then every port sends a cell every slot in phase p mod 4, each slot's destinations a permutation of the outputs, until every port has sent and every output has been offered 65,536 cells since the reset (about 262,000 cycles)
++     - 38, 37, 36 and 35 cycles from the ingress port register to the egress first beat for phases 0 to 3, and 39, 38, 37 and 36 at output 7; departure slot s + 8 + rank, cells leave in port order four cycles apart; each cell of output 7 leaves by the start 10 cycles after its credit, the first three in their own slots; the closing check reads every partition's received and sent counters with bit 16 set
     * - ``+test=random +seed=3``
       - 97% load with one hot output for 500 slots, then 90% uniform load for 700 slots
       - ranks and departure slots beyond s + 8 under a building and draining queue
@@ -64,7 +64,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - in each pattern the outputs offered more than one cell a slot (2 and 7, then 1 and 6) reach their caps, with the first cap drop at 1,024 held cells, and lose cells only there, and the other outputs lose none; a bank drop, if any, comes at 90% of the buffer or more, which this traffic, holding about 2,070 cells, never reaches; at every reading of either pattern no bank holds more than 5 cells above the mean of all banks or 16 below it (Cells per bank); prints ``FIGURE bank_drop_held`` with the cells held at the first bank drop of the first pattern, if there is one, and ``FIGURE bank_cells_fewest`` and ``FIGURE bank_cells_most`` with the fewest and most cells in a bank at the first reading that found the fullest bank
  
  The periodic fill sends 8 and 4 cells in turn, so a start bank that moved only by the admitted cells would come back to the same few banks every four slots at 24 banks.
-@@ -186,7 +187,7 @@
+@@ -192,7 +193,7 @@
  
  - Four consecutive beats per egress cell, ``first`` on the first only, and the data of every beat.
  - Every cell of an output in order and in its departure slot, from the reference model.
@@ -73,7 +73,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Ingress credits: 16 in consecutive cycles within 8 cycles of each reset's release, never more than 16 beyond the cells sent, and all of them back at the end.
  - No egress valid or first beat registered while the logic is in reset, that is from the fifth ``core_clk`` edge after ``core_rst_n`` falls to the fourth after it rises. The fourth edge after the fall sets the partition's reset register, so a beat may still leave in the cycle that follows it.
  - No ingress credit during a core reset once 8 cycles have passed.
-@@ -258,7 +259,7 @@
+@@ -264,7 +265,7 @@
  ---------------
  
  The bench counts core cycles from its first edge and needs the phase of cycle 0 (mitre-sbuf specification, Time base).
@@ -82,7 +82,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  A first beat driven in cycle x is in the port register in cycle x + 1, which sets its batch.
  
  Batches are stamped in port order with the rules of the specification's Stamper section.
-@@ -270,11 +271,14 @@
+@@ -276,11 +277,14 @@
  When the cause of a drop cannot be told, the counters are checked as a sum.
  
  Each output's slot boundaries are then replayed against what left it, with the rules of the specification's Egress section.
@@ -100,8 +100,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Latency
  -------
 diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
---- a/tb/sbuf_model.sv	2026-12-22 15:56:45.146155178 +0000
-+++ b/tb/sbuf_model.sv	2026-12-22 15:56:45.152615822 +0000
+--- a/tb/sbuf_model.sv	2026-12-22 22:53:56.852920334 +0000
++++ b/tb/sbuf_model.sv	2026-12-22 22:44:51.171321370 +0000
 @@ -306,6 +306,7 @@
        int pulse = 0;
        int pulse_first;
@@ -180,8 +180,8 @@ diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
            else
              late_departures++;
 diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
---- a/tb/sbuf_tb.sv	2026-12-22 15:56:45.146324616 +0000
-+++ b/tb/sbuf_tb.sv	2026-12-22 15:56:45.152964626 +0000
+--- a/tb/sbuf_tb.sv	2026-12-22 22:53:56.853068622 +0000
++++ b/tb/sbuf_tb.sv	2026-12-22 22:44:56.910173757 +0000
 @@ -125,6 +125,10 @@
    int drain_cycles [PORTS];              // in every drain_cycles cycles, or without limit if 0
    longint drain_next [PORTS];            // earliest next return, in cycles times drain_credits
@@ -286,17 +286,19 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
    // REGISTER RING
    logic [31:0] ring_response;
    int ring_responses = 0;
-@@ -729,7 +776,9 @@
-       "directed": begin
+@@ -729,9 +776,11 @@
+       "directed", "counter_carry": begin
          check_single();
          check_same_slot();
 +        check_credit_edge();
+         if (test == "counter_carry")
+           check_counter_carry();
        end
 +      "core_reset": check_reset_credit();
        "cap": check_cap();
        "credit_gap", "credit_gap_short", "credit_gap_long": check_credit_gap();
        "model_cases": check_model_cases();
-@@ -810,6 +859,7 @@
+@@ -812,6 +861,7 @@
        ingress_dest[p] = 0;
        ingress_data[p] = '0;
        egress_credit[p] = 0;
@@ -304,11 +306,13 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        in_left[p] = 0;
        out_beat[p] = 0;
        stalls[p] = 0;
-@@ -844,10 +894,12 @@
-       "directed": begin
+@@ -846,12 +896,14 @@
+       "directed", "counter_carry": begin
          run_single();
          run_same_slot();
 +        run_credit_edge();
+         if (test == "counter_carry")
+           run_counter_carry();
        end
        "random": run_random();
        "core_reset": begin
@@ -318,8 +322,8 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        end
        "ring_reset": begin
 diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
---- a/tb/sbuf_tb_cases.svh	2026-12-22 15:56:45.146661527 +0000
-+++ b/tb/sbuf_tb_cases.svh	2026-12-22 15:56:45.153332436 +0000
+--- a/tb/sbuf_tb_cases.svh	2026-12-22 22:53:56.853179790 +0000
++++ b/tb/sbuf_tb_cases.svh	2026-12-22 22:44:51.171603920 +0000
 @@ -257,6 +257,7 @@
      spread_readings = 0;
      stop_traffic();
@@ -392,8 +396,8 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
        fail($sformatf("bench fault: no periodic pattern for %0d banks a partition", BANKS));
        return;
 diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
---- a/tb/sbuf_tb_pkg.sv	2026-12-22 15:56:45.146488352 +0000
-+++ b/tb/sbuf_tb_pkg.sv	2026-12-22 15:56:45.153675028 +0000
+--- a/tb/sbuf_tb_pkg.sv	2026-12-22 22:53:56.853286721 +0000
++++ b/tb/sbuf_tb_pkg.sv	2026-12-22 22:44:51.171724616 +0000
 @@ -32,6 +32,21 @@
    localparam int RING_RESET_MIN = 8;     // ring_clk cycles a reset input is held low
    localparam int CORE_RESET_MIN = 8;     // core_clk cycles a reset input is held low
@@ -417,8 +421,8 @@ diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
    localparam int REG_IDENTITY = 'h000;
    localparam int REG_RECEIVED = 'h001;
 diff -ruN a/tb/sbuf_tb_tests.svh b/tb/sbuf_tb_tests.svh
---- a/tb/sbuf_tb_tests.svh	2026-12-22 15:56:45.146537064 +0000
-+++ b/tb/sbuf_tb_tests.svh	2026-12-22 15:56:45.153953330 +0000
+--- a/tb/sbuf_tb_tests.svh	2026-12-22 22:53:56.852666127 +0000
++++ b/tb/sbuf_tb_tests.svh	2026-12-22 22:44:51.188375339 +0000
 @@ -19,7 +19,7 @@
                                          'h040, 'h042};
  
@@ -548,7 +552,7 @@ diff -ruN a/tb/sbuf_tb_tests.svh b/tb/sbuf_tb_tests.svh
    // RANDOM TRAFFIC WITH A BUILDING AND DRAINING HOT SPOT
    task automatic run_random();
      watchdog_cycles = cycle + 40000;
-@@ -281,6 +354,57 @@
+@@ -318,6 +391,57 @@
        fail($sformatf("no cell delivered in the 150 slots after core reset %0d", model.epoch()));
    endfunction
  

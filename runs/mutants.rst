@@ -121,10 +121,38 @@ No legal port sequence tells the mutant apart, so we take it as equivalent and a
      - the egress beat index counted from phase 0 instead of phase 1, in slice 4
      - the four beat places of the holding buffer are renumbered alike for a store and a send, as for mutant 23 of the earlier draw
    * - 93
-     - bit 16 of a received-cells counter
-     - needs 65,536 cells on one port, about 262,000 cycles
+     - bit 16 of slice 5's received-cells counter never sets
+     - it needs 65,536 cells on one port, about 262,000 cycles; the counter run now sends them (Mutant 93), and a copy of the RTL with this change fails it, but the draw has not been run again
    * - 103
      - the ring master loads the access address in every cycle, not only when it leaves idle
      - the front end changes the address no earlier than one ring cycle after the request that the master took has fallen, and the master uses it only in the two cycles after leaving idle, so we take it as equivalent
 
-Mutants 0, 10, 24 and 93 stay open as weaknesses of the bench.
+Mutants 0, 10 and 24 stay open as weaknesses of the bench.
+
+Mutant 93
+---------
+
+The mutant holds the next value of bit 16 of ``received`` in slice 5's ring node at 0 (the multiplexer after ``if (rst)`` in ``sbuf_node``), so register 0x001 of partition 5 wraps at 65,536 cells.
+No run sent that many cells on one port, and the closing check read every counter below the carry.
+The counter run (``+test=counter_carry +seed=2``, which replaces the directed run in both levels' lists and opens with the same directed cells) has every port send a cell every slot to a permutation of the outputs until every port has sent and every output has been offered 65,536 cells, then drains the buffer and reads the counters.
+This needs 262,144 cycles at one cell a slot, the least that any traffic allows, and the run ends 269,759 cycles after its start.
+
+We ran it in Verilator, built as the sign-off builds its bench, on the RTL and on a copy whose ``sbuf_node`` clears ``received[16]`` in every cycle when its port is 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - counter run
+     - time
+   * - as committed
+     - BENCH PASS
+     - 12.4 s, 77 MB (15 to 18 s with the machine loaded)
+   * - bit 16 of slice 5's received counter never sets
+     - BENCH FAIL, ``node 5 register 0x001 (cells received) reads 0x00000003, expected 0x00010003``
+     - 18.0 s, machine loaded
+
+The same copy passes the directed, workload and periodic fill runs.
+``signoff run signoff/sbuf_top.toml --only lock,design,bench -j 3`` passes all 12 runs with the counter run in the list, and gives 28.4 s for them together (12.5 s before), within its 40 s, of which the counter run took 14.6 s.
+In the last draw every mutant's runs went shortest first, each with a processor-time limit that grew with the run's own time (12 to 25 s), so only mutants that pass every other run will pay for the counter run.
+The draw of the top was not run again, so mutant 93 stays in the survivors table until it is.

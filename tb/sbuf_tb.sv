@@ -726,9 +726,11 @@ module sbuf_tb;
       "workload": check_workload();
       "single": check_single();
       "same_slot": check_same_slot();
-      "directed": begin
+      "directed", "counter_carry": begin
         check_single();
         check_same_slot();
+        if (test == "counter_carry")
+          check_counter_carry();
       end
       "cap": check_cap();
       "credit_gap", "credit_gap_short", "credit_gap_long": check_credit_gap();
@@ -841,9 +843,11 @@ module sbuf_tb;
       "workload": run_workload();
       "single": run_single();
       "same_slot": run_same_slot();
-      "directed": begin
+      "directed", "counter_carry": begin
         run_single();
         run_same_slot();
+        if (test == "counter_carry")
+          run_counter_carry();
       end
       "random": run_random();
       "core_reset": begin

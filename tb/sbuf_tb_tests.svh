@@ -184,6 +184,43 @@
     drain(400);
   endtask
 
+  // COUNTER CARRY
+  // Every port sends a cell every slot at a fixed phase, to a permutation of the outputs, until each port has sent
+  // and each output has been offered 65,536 cells since the reset. Every partition's received and sent counters then
+  // carry into bit 16 just before the closing check reads them. That takes about 262,000 cycles, the least that one
+  // cell a slot on each port allows.
+  localparam int CARRY_CELLS = 1 << 16;
+
+  task automatic run_counter_carry();
+    int offered [PORTS] = '{default: 0};
+    int counted = 0;
+    bit more = 1;
+    watchdog_cycles = cycle + 4 * longint'(CARRY_CELLS) + 20000;
+    return_min = '{4, 4, 4, 4, 4, 4, 4, 4};
+    return_max = '{12, 12, 12, 12, 12, 12, 12, 12};
+    foreach (port_phase[p])
+      port_phase[p] = p % 4;
+    traffic = TRAFFIC_PERMUTATION;
+    while (more) begin
+      wait_slots(1);
+      for (; counted < model.cells(); counted++)
+        if (model.cell_epoch[counted] == model.epoch())
+          offered[model.cell_dest[counted]]++;
+      more = 0;
+      for (int p = 0; p < PORTS; p++)
+        more |= in_cells[p] < CARRY_CELLS || offered[p] < CARRY_CELLS;
+    end
+    drain(200);
+  endtask
+
+  function automatic void check_counter_carry();
+    for (int p = 0; p < PORTS; p++)
+      if (model.received[p] < CARRY_CELLS || model.sent[p] < CARRY_CELLS)
+        fail($sformatf("bench fault: partition %0d counted %0d cells in and %0d out, short of %0d", p,
+                       model.received[p], model.sent[p], CARRY_CELLS));
+    $display("every port sent and every output delivered at least %0d cells", CARRY_CELLS);
+  endfunction
+
   // CORE RESET IN MID-TRAFFIC
   // Four core resets cut running traffic. Before the first two a ring write is taken just ahead of the reset, once
   // for the last slice on the ring and once for the top, which is the first node, and the second reset is held low
