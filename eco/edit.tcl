@@ -15,6 +15,16 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+
+# The finishing stage's rows under the partitions go, so that the new cells
+# are legalized on the base revision's own rows. They come back in the
+# B revision's finishing stage.
+foreach row [$block getRows] {
+  if {[string match ROW_COVER_* [$row getName]]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 lassign [[odb::dbStringProperty_find $block reserve] getValue] rx0 ry0 rx1 ry1
 set die_x1 [expr {[[$block getDieArea] xMax] / double($dbu)}]
 

@@ -22,6 +22,33 @@ if {$opens} {
   error "finish: $opens wiring faults"
 }
 
+# ROWS UNDER THE PARTITIONS
+# OpenROAD's check_placement stops with an index fault on a core whose rows
+# leave out whole bands, so every free row position gets a full row once the
+# cells are final. The partitions cover these rows, and the B revision's ECO
+# removes them before it places anything.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set row_sites [expr {[$core dx] / [$site getWidth]}]
+set taken {}
+foreach row [$block getRows] {
+  dict set taken [[$row getBBox] yMin] 1
+}
+set added 0
+for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+  if {[dict exists $taken $y]} {
+    continue
+  }
+  set index [expr {($y - [$core yMin]) / $row_height}]
+  set orient [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block ROW_COVER_$index $site [$core xMin] $y $orient HORIZONTAL \
+    $row_sites [$site getWidth]
+  incr added
+}
+puts "finish: $added rows added under the partitions"
+
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
 write_db $build/final.odb
