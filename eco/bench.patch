@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 22:53:56.852802703 +0000
-+++ b/tb/README.rst	2026-12-22 22:53:56.845240764 +0000
+--- a/tb/README.rst	2026-12-22 23:04:50.904421364 +0000
++++ b/tb/README.rst	2026-12-22 23:04:50.895347950 +0000
 @@ -4,6 +4,7 @@
  ``sbuf_tb`` drives the eight ingress ports, plays the eight egress neighbours and the register ring master, and checks ``sbuf_top`` at its ports against a cell-level reference model.
  The model is written from the mitre-sbuf specification and the mitre-sbuf interface note, not from the RTL.
@@ -43,8 +43,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - light traffic, then every register of every node read and written, scratch patterns, unused addresses; then eight ring resets of 8 to 10 ring cycles cut a ring write 0 to 3 ring cycles after it was taken, and a write follows in the first ring cycle after each; one ring reset while idle
       - identities, scratch values and reset values, writes to read-only registers ignored, unused addresses read 0; the following write is performed, a write cut two or more cycles after it was taken is performed too, no stale response, traffic untouched
 @@ -67,16 +68,16 @@
-      - first, right after the reset, a rewrite of the slot 128 on: output 2 queued to slot 699 and output 5 to slot 702, so that the first booking of slot 534 in partition 2 is the fourth entry of its booking queue and a later cell of output 5 asks map copy 1 for slot 662; then the cases found by the protocol models, each once every cell of the one before has left: the boundary compare (port 0 or port 1 of the next batch on the bank of port 6) and the window edge (port 5 merged 4 cycles after the pick of an earlier cell of its slot), each at the 24 start banks, and a booking-queue peak, three times in every partition; ports 0 and 6 in one write slot, to one output and to two; ports 0, 1, 6 and 7 to one output in one slot; address reuse, where a cell alone in its batch is picked on the bank of a cell read in slot D, from 5 cycles before that cell's address is freed to 2 cycles after; a booking that only the map shows, where a cell on an even port and a cell of another output four batches later share a departure slot and the later one would take the earlier one's bank, at the 24 start banks, with the later cell alone on an odd port, beside an even partner of another slot, or alone on an even port, and the first of these once more with the earlier cell on bank 8 for slot 243 of the slot count, once no cell leaves in slot 227 or later; four batches that leave the odd port of the last pair only position 10 from the start bank as its highest preferred bank; then every port sends every slot to output 3 until it has dropped 512 cells at its cap
-      - every listed cell, fillers included, leaves intact in the departure slot the case gives it, two cells of one departure slot included, and the placement failure register reads 0 after each group; at the cap no port ever waits for an ingress credit
+      - first, right after the reset, a rewrite of the slot 128 on: output 2 queued to slot 699 and output 5 to slot 702, so that the first booking of slot 534 in partition 2 is the fourth entry of its booking queue and a later cell of output 5 asks map copy 1 for slot 662; then the cases found by the protocol models, each once every cell of the one before has left: the boundary compare (port 0 or port 1 of the next batch on the bank of port 6) and the window edge (port 5 merged 4 cycles after the pick of an earlier cell of its slot), each at the 24 start banks, and a booking-queue peak, three times in every partition; ports 0 and 6 in one write slot, to one output and to two; ports 0, 1, 6 and 7 to one output in one slot; address reuse, where a cell alone in its batch is picked on the bank of a cell read in slot D, from 5 cycles before that cell's address is freed to 2 cycles after; a booking that only the map shows, where a cell on an even port and a cell of another output four batches later share a departure slot and the later one would take the earlier one's bank, at the 24 start banks, with the later cell alone on an odd port, beside an even partner of another slot, or alone on an even port, and the first of these once more with the earlier cell on bank 8 for slot 243 of the slot count, once no cell leaves in slot 227 or later; four batches that leave the odd port of the last pair only position 10 from the start bank as its highest preferred bank; for every partition, three full batches to one output, which put one cell on every bank, with that partition's free addresses read while its cells are stored; then every port sends every slot to output 3 until it has dropped 512 cells at its cap
+      - every listed cell, fillers included, leaves intact in the departure slot the case gives it, two cells of one departure slot included, and the placement failure register reads 0 after each group; every partition reads 127 free addresses in each of its banks with one cell in every bank; at the cap no port ever waits for an ingress credit
     * - ``+test=even_fill +seed=11``
 -     - every port sends every slot, port p to output (p + s) mod 6, until the top reports fewer than 22 free banks, then 400 more slots in which the free counts of the top and of every partition are read over the ring
 -     - the first admission drop is a bank drop at 90% of 3,072 cells or more, outputs 0 to 5 send one cell a slot while batches are dropped, the placement failure register reads 0 at every reading, and no bank holds more than 5 cells above the mean of all banks or 16 below it (Cells per bank); prints the fewest banks reporting free and the fewest free addresses seen in a bank
@@ -73,7 +73,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Ingress credits: 16 in consecutive cycles within 8 cycles of each reset's release, never more than 16 beyond the cells sent, and all of them back at the end.
  - No egress valid or first beat registered while the logic is in reset, that is from the fifth ``core_clk`` edge after ``core_rst_n`` falls to the fourth after it rises. The fourth edge after the fall sets the partition's reset register, so a beat may still leave in the cycle that follows it.
  - No ingress credit during a core reset once 8 cycles have passed.
-@@ -264,7 +265,7 @@
+@@ -276,7 +277,7 @@
  ---------------
  
  The bench counts core cycles from its first edge and needs the phase of cycle 0 (mitre-sbuf specification, Time base).
@@ -82,7 +82,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  A first beat driven in cycle x is in the port register in cycle x + 1, which sets its batch.
  
  Batches are stamped in port order with the rules of the specification's Stamper section.
-@@ -276,11 +277,14 @@
+@@ -288,11 +289,14 @@
  When the cause of a drop cannot be told, the counters are checked as a sum.
  
  Each output's slot boundaries are then replayed against what left it, with the rules of the specification's Egress section.
@@ -100,7 +100,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Latency
  -------
 diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
---- a/tb/sbuf_model.sv	2026-12-22 22:53:56.852920334 +0000
+--- a/tb/sbuf_model.sv	2026-12-22 23:04:50.904566626 +0000
 +++ b/tb/sbuf_model.sv	2026-12-22 22:44:51.171321370 +0000
 @@ -306,6 +306,7 @@
        int pulse = 0;
@@ -180,7 +180,7 @@ diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
            else
              late_departures++;
 diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
---- a/tb/sbuf_tb.sv	2026-12-22 22:53:56.853068622 +0000
+--- a/tb/sbuf_tb.sv	2026-12-22 23:04:50.904727157 +0000
 +++ b/tb/sbuf_tb.sv	2026-12-22 22:44:56.910173757 +0000
 @@ -125,6 +125,10 @@
    int drain_cycles [PORTS];              // in every drain_cycles cycles, or without limit if 0
@@ -322,7 +322,7 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        end
        "ring_reset": begin
 diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
---- a/tb/sbuf_tb_cases.svh	2026-12-22 22:53:56.853179790 +0000
+--- a/tb/sbuf_tb_cases.svh	2026-12-22 23:04:50.904848846 +0000
 +++ b/tb/sbuf_tb_cases.svh	2026-12-22 22:44:51.171603920 +0000
 @@ -257,6 +257,7 @@
      spread_readings = 0;
@@ -396,7 +396,7 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
        fail($sformatf("bench fault: no periodic pattern for %0d banks a partition", BANKS));
        return;
 diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
---- a/tb/sbuf_tb_pkg.sv	2026-12-22 22:53:56.853286721 +0000
+--- a/tb/sbuf_tb_pkg.sv	2026-12-22 23:04:50.904966336 +0000
 +++ b/tb/sbuf_tb_pkg.sv	2026-12-22 22:44:51.171724616 +0000
 @@ -32,6 +32,21 @@
    localparam int RING_RESET_MIN = 8;     // ring_clk cycles a reset input is held low
@@ -421,8 +421,8 @@ diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
    localparam int REG_IDENTITY = 'h000;
    localparam int REG_RECEIVED = 'h001;
 diff -ruN a/tb/sbuf_tb_tests.svh b/tb/sbuf_tb_tests.svh
---- a/tb/sbuf_tb_tests.svh	2026-12-22 22:53:56.852666127 +0000
-+++ b/tb/sbuf_tb_tests.svh	2026-12-22 22:44:51.188375339 +0000
+--- a/tb/sbuf_tb_tests.svh	2026-12-22 23:04:50.904279828 +0000
++++ b/tb/sbuf_tb_tests.svh	2026-12-22 23:04:50.896244180 +0000
 @@ -19,7 +19,7 @@
                                          'h040, 'h042};
  

@@ -898,6 +898,11 @@
     wait_slots(int'(quiet_slot - drive_slot()) + 4);
     expect_no_failure("the narrow odd pick");
 
+    for (int p = 0; p < PORTS; p++)
+      run_one_per_bank(p);
+    wait_slots(int'(quiet_slot - drive_slot()) + 4);
+    expect_no_failure("the cells of one per bank");
+
     // Every port sends to one output until it is at its cap, then keeps sending. A dropped cell that kept its
     // ingress credit would stall its port after 16 drops, so the drops are run well past that.
     traffic = TRAFFIC_RANDOM;
@@ -916,6 +921,40 @@
       fail($sformatf("output %0d made only %0d cap drops", cap_case_output, cap_case_drops));
     stop_traffic();
     drain(1200);
+  endtask
+
+  // One cell in every bank: from an empty buffer, three full batches to one output put one cell on every bank. Batch
+  // s + j starts on bank k + 8j, its even ports take the four banks from its start and its odd ports the four before
+  // it, and the 24 departure slots differ, so no booking excludes a bank. At the sample of batch s + 2 only the
+  // picks of pairs 0 and 1 of batch s are counted, on banks that batch s + 2 does not reach. With k = 3p - 13,
+  // ports 5, 3 and 1 of batch s + 2 put the cells of slots s + 29, s + 27 and s + 25 on partition p's banks, which
+  // then hold one cell each from cycle 4s + 26 to cycle 4s + 104, and the partition is read within that window.
+  localparam longint ONE_FIRST = 28;     // cycles from 4s to the earliest taking of the access
+  localparam longint ONE_LAST = 104;     // cycles from 4s to the first free of the partition's cells
+  localparam logic [31:0] ONE_PER_BANK = EMPTY_FREE_ADDRESSES - (32'h01010101 >> (8 * (4 - BANKS)));
+
+  task automatic run_one_per_bank(int p);
+    logic [31:0] data;
+    longint s;
+    longint first;
+    int dest = (p + 3) % PORTS;
+    align_case((3 * p - 13 + 2 * BANK_COUNT) % BANK_COUNT, s);
+    for (int j = 0; j < 3; j++)
+      for (int q = 0; q < PORTS; q++)
+        plan_cell("one per bank", q, s + j, dest);
+    first = model.epoch_zero[model.epoch()] + 4 * s + ONE_FIRST;
+    while (cycle < first)
+      @(negedge core_clk);
+    ring_read(p, REG_FREE_ADDRESSES, data);
+    if (ring_accept_cycle < first || cycle >= model.epoch_zero[model.epoch()] + 4 * s + ONE_LAST)
+      fail($sformatf("bench fault: the free addresses of partition %0d read from cycle %0d to %0d, outside the cells' window",
+                     p, ring_accept_cycle, cycle));
+    if (data !== ONE_PER_BANK)
+      fail($sformatf("partition %0d reads free addresses 0x%08x with one cell in each of its banks, expected 0x%08x", p,
+                     data, ONE_PER_BANK));
+    $display("one cell per bank: partition %0d reads 0x%08x from cycle %0d to %0d of slot %0d", p, data,
+             unit_cycle(ring_accept_cycle) - 4 * s, unit_cycle(cycle) - 4 * s, s);
+    wait_script();
   endtask
 
   function automatic void check_model_cases();
