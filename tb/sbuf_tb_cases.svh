@@ -85,9 +85,10 @@
   // CELLS PER BANK AGAINST THE MEAN
   // A bank takes at most one cell a batch, and the fill unit's sample misses the picks of the last three batches, so
   // preferred picks take a bank at most 3 cells above the mean. Two more cells cover picks that find no preferred
-  // bank available. Below the mean no rule binds, and an eighth of a bank is allowed.
+  // bank available. Below the mean the rule forces no pick, and the banks' deviations sum to zero, so a bank lies at
+  // most as far below as all the others can lie above.
   localparam int SPREAD_ABOVE = 5;
-  localparam int SPREAD_BELOW = CELLS_PER_BANK / 8;
+  localparam int SPREAD_BELOW = (BANK_COUNT - 1) * SPREAD_ABOVE;
 
   // Each bank is compared with the mean over its own partition's access, from the cells that the model holds stored
   // at either end of it, so the buffer's growth during a reading of about 400 cycles does not count against it. A
