@@ -57,7 +57,7 @@
     ],
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=directed +seed=2",
+      "+test=counter_carry +seed=2",
       "+test=random +seed=3",
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",

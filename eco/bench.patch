@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 23:22:34.347649135 +0000
-+++ b/tb/README.rst	2026-12-22 23:22:34.342258487 +0000
+--- a/tb/README.rst	2026-12-22 23:29:52.641526321 +0000
++++ b/tb/README.rst	2026-12-22 23:29:52.652245360 +0000
 @@ -4,6 +4,7 @@
  ``sbuf_tb`` drives the eight ingress ports, plays the eight egress neighbours and the register ring master, and checks ``sbuf_top`` at its ports against a cell-level reference model.
  The model is written from the mitre-sbuf specification and the mitre-sbuf interface note, not from the RTL.
@@ -47,9 +47,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - every listed cell, fillers included, leaves intact in the departure slot the case gives it, two cells of one departure slot included, and the placement failure register reads 0 after each group; every partition reads 127 free addresses in each of its banks with one cell in every bank; at the cap no port ever waits for an ingress credit
     * - ``+test=even_fill +seed=11``
 -     - every port sends every slot, port p to output (p + s) mod 6, until the top reports fewer than 22 free banks, then 400 more slots in which the free counts of the top and of every partition are read over the ring
--     - the first admission drop is a bank drop at 90% of 3,072 cells or more, outputs 0 to 5 send one cell a slot while batches are dropped, the placement failure register reads 0 at every reading, and no bank holds more than 5 cells above the mean of all banks or 115 below it (Cells per bank); prints the fewest banks reporting free and the fewest free addresses seen in a bank
+-     - the first admission drop is a bank drop at 90% of 3,072 cells or more, outputs 0 to 5 send one cell a slot while batches are dropped, the placement failure register reads 0 at every reading, and no bank holds more than 5 cells above the mean of all banks or 16 below it (Cells per bank); prints the fewest banks reporting free and the fewest free addresses seen in a bank
 +     - every port sends every slot, port p to output (p + s) mod 6, until the top reports fewer than 22 free banks, then 400 more slots in which the free counts of the top and of every partition are read over the ring; after the buffer has drained, one lone cell to output 7 from each phase
-+     - the first admission drop is a bank drop at 90% of 3,072 cells or more, outputs 0 to 5 send one cell a slot while batches are dropped, the placement failure register reads 0 at every reading, and no bank holds more than 5 cells above the mean of all banks or 115 below it (Cells per bank); prints the fewest banks reporting free and the fewest free addresses seen in a bank; the lone cells leave output 7 39, 38, 37 and 36 cycles after their first beats
++     - the first admission drop is a bank drop at 90% of 3,072 cells or more, outputs 0 to 5 send one cell a slot while batches are dropped, the placement failure register reads 0 at every reading, and no bank holds more than 5 cells above the mean of all banks or 16 below it (Cells per bank); prints the fewest banks reporting free and the fewest free addresses seen in a bank; the lone cells leave output 7 39, 38, 37 and 36 cycles after their first beats
     * - ``+test=congested_output +seed=12``
       - ports 0 and 1 send every slot to output 3 for 300 slots, the other ports 30% to the other outputs; first the neighbour of output 3 returns every credit 24 cycles after the cell's first beat, then, after the buffer has drained, it forwards cells at the 100G rate only (25 credits in 144 cycles)
       - output 3 sends one cell a slot and drops nothing while credits come back in time; at the 100G rate it drops cells, exactly where the replay of the holding buffer finds it full; prints the share dropped
@@ -61,7 +61,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=periodic_fill +seed=15``
 -     - from an even slot, for 2,400 slots, every port sends in phase 0: ports 2 and 6 every slot to output 2, port 4 to output 0 and port 5 to output 1, and ports 0, 1, 3 and 7 to output 7 in even slots only; the neighbours return each credit 1 to 24 cycles after the cell's first beat; the free addresses of every bank are read over the ring while the traffic runs; then, after the buffer has drained, a three-slot pattern for 3,300 slots, in phase 0: in slot 3k ports 5, 6 and 7 send to outputs 0, 6 and 1, in slot 3k + 1 ports 1, 2, 3, 5 and 7 to outputs 5, 3, 1, 3 and 6, and in slot 3k + 2 ports 0, 1, 2, 4, 5, 6 and 7 to outputs 6, 4, 0, 1, 0, 1 and 6, with the free addresses read as in the first pattern
 +     - from an even slot, for 2,400 slots, every port sends in phase 0: ports 2 and 6 every slot to output 2, port 4 to output 0 and port 5 to output 1, and ports 0, 1, 3 and 7 to output 7 in even slots only; the neighbours return each credit 1 to 24 cycles after the cell's first beat, or 1 to 22 at output 7; the free addresses of every bank are read over the ring while the traffic runs; then, after the buffer has drained, a three-slot pattern for 3,300 slots, in phase 0: in slot 3k ports 5, 6 and 7 send to outputs 0, 6 and 1, in slot 3k + 1 ports 1, 2, 3, 5 and 7 to outputs 5, 3, 1, 3 and 6, and in slot 3k + 2 ports 0, 1, 2, 4, 5, 6 and 7 to outputs 6, 4, 0, 1, 0, 1 and 6, with the free addresses read as in the first pattern
-      - in each pattern the outputs offered more than one cell a slot (2 and 7, then 1 and 6) reach their caps, with the first cap drop at 1,024 held cells, and lose cells only there, and the other outputs lose none; a bank drop, if any, comes at 90% of the buffer or more, which this traffic, holding about 2,070 cells, never reaches; at every reading of either pattern no bank holds more than 5 cells above the mean of all banks or 115 below it (Cells per bank); prints ``FIGURE bank_drop_held`` with the cells held at the first bank drop of the first pattern, if there is one, and ``FIGURE bank_cells_fewest`` and ``FIGURE bank_cells_most`` with the fewest and most cells in a bank at the first reading that found the fullest bank
+      - in each pattern the outputs offered more than one cell a slot (2 and 7, then 1 and 6) reach their caps, with the first cap drop at 1,024 held cells, and lose cells only there, and the other outputs lose none; a bank drop, if any, comes at 90% of the buffer or more, which this traffic, holding about 2,070 cells, never reaches; at every reading of either pattern no bank holds more than 5 cells above the mean of all banks or 16 below it (Cells per bank); prints ``FIGURE bank_drop_held`` with the cells held at the first bank drop of the first pattern, if there is one, and ``FIGURE bank_cells_fewest`` and ``FIGURE bank_cells_most`` with the fewest and most cells in a bank at the first reading that found the fullest bank
  
  The periodic fill sends 8 and 4 cells in turn, so a start bank that moved only by the admitted cells would come back to the same few banks every four slots at 24 banks.
 @@ -192,7 +193,7 @@
@@ -73,7 +73,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Ingress credits: 16 in consecutive cycles within 8 cycles of each reset's release, never more than 16 beyond the cells sent, and all of them back at the end.
  - No egress valid or first beat registered while the logic is in reset, that is from the fifth ``core_clk`` edge after ``core_rst_n`` falls to the fourth after it rises. The fourth edge after the fall sets the partition's reset register, so a beat may still leave in the cycle that follows it.
  - No ingress credit during a core reset once 8 cycles have passed.
-@@ -288,7 +289,7 @@
+@@ -290,7 +291,7 @@
  ---------------
  
  The bench counts core cycles from its first edge and needs the phase of cycle 0 (mitre-sbuf specification, Time base).
@@ -82,7 +82,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  A first beat driven in cycle x is in the port register in cycle x + 1, which sets its batch.
  
  Batches are stamped in port order with the rules of the specification's Stamper section.
-@@ -300,11 +301,14 @@
+@@ -302,11 +303,14 @@
  When the cause of a drop cannot be told, the counters are checked as a sum.
  
  Each output's slot boundaries are then replayed against what left it, with the rules of the specification's Egress section.
@@ -100,8 +100,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Latency
  -------
 diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
---- a/tb/sbuf_model.sv	2026-12-22 23:22:34.347775242 +0000
-+++ b/tb/sbuf_model.sv	2026-12-22 22:44:51.171321370 +0000
+--- a/tb/sbuf_model.sv	2026-12-22 23:29:52.641647829 +0000
++++ b/tb/sbuf_model.sv	2026-12-22 23:29:52.652710893 +0000
 @@ -306,6 +306,7 @@
        int pulse = 0;
        int pulse_first;
@@ -180,8 +180,8 @@ diff -ruN a/tb/sbuf_model.sv b/tb/sbuf_model.sv
            else
              late_departures++;
 diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
---- a/tb/sbuf_tb.sv	2026-12-22 23:22:34.347971099 +0000
-+++ b/tb/sbuf_tb.sv	2026-12-22 22:44:56.910173757 +0000
+--- a/tb/sbuf_tb.sv	2026-12-22 23:29:52.641839919 +0000
++++ b/tb/sbuf_tb.sv	2026-12-22 23:29:52.653054227 +0000
 @@ -125,6 +125,10 @@
    int drain_cycles [PORTS];              // in every drain_cycles cycles, or without limit if 0
    longint drain_next [PORTS];            // earliest next return, in cycles times drain_credits
@@ -322,8 +322,8 @@ diff -ruN a/tb/sbuf_tb.sv b/tb/sbuf_tb.sv
        end
        "ring_reset": begin
 diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
---- a/tb/sbuf_tb_cases.svh	2026-12-22 23:22:34.348093078 +0000
-+++ b/tb/sbuf_tb_cases.svh	2026-12-22 23:22:21.434667958 +0000
+--- a/tb/sbuf_tb_cases.svh	2026-12-22 23:29:52.641953191 +0000
++++ b/tb/sbuf_tb_cases.svh	2026-12-22 23:29:52.653410235 +0000
 @@ -258,6 +258,7 @@
      spread_readings = 0;
      stop_traffic();
@@ -396,8 +396,8 @@ diff -ruN a/tb/sbuf_tb_cases.svh b/tb/sbuf_tb_cases.svh
        fail($sformatf("bench fault: no periodic pattern for %0d banks a partition", BANKS));
        return;
 diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
---- a/tb/sbuf_tb_pkg.sv	2026-12-22 23:22:34.348211079 +0000
-+++ b/tb/sbuf_tb_pkg.sv	2026-12-22 22:44:51.171724616 +0000
+--- a/tb/sbuf_tb_pkg.sv	2026-12-22 23:29:52.642071193 +0000
++++ b/tb/sbuf_tb_pkg.sv	2026-12-22 23:29:52.653690601 +0000
 @@ -32,6 +32,21 @@
    localparam int RING_RESET_MIN = 8;     // ring_clk cycles a reset input is held low
    localparam int CORE_RESET_MIN = 8;     // core_clk cycles a reset input is held low
@@ -421,8 +421,8 @@ diff -ruN a/tb/sbuf_tb_pkg.sv b/tb/sbuf_tb_pkg.sv
    localparam int REG_IDENTITY = 'h000;
    localparam int REG_RECEIVED = 'h001;
 diff -ruN a/tb/sbuf_tb_tests.svh b/tb/sbuf_tb_tests.svh
---- a/tb/sbuf_tb_tests.svh	2026-12-22 23:22:34.347514773 +0000
-+++ b/tb/sbuf_tb_tests.svh	2026-12-22 23:04:50.896244180 +0000
+--- a/tb/sbuf_tb_tests.svh	2026-12-22 23:29:52.641393371 +0000
++++ b/tb/sbuf_tb_tests.svh	2026-12-22 23:29:52.653986335 +0000
 @@ -19,7 +19,7 @@
                                          'h040, 'h042};
  

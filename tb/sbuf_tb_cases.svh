@@ -85,10 +85,10 @@
   // CELLS PER BANK AGAINST THE MEAN
   // A bank takes at most one cell a batch, and the fill unit's sample misses the picks of the last three batches, so
   // preferred picks take a bank at most 3 cells above the mean. Two more cells cover picks that find no preferred
-  // bank available. Below the mean the rule forces no pick, and the banks' deviations sum to zero, so a bank lies at
-  // most as far below as all the others can lie above.
+  // bank available. Below the mean the rule guarantees only the zero sum of the deviations, 23 x 5 cells, so the
+  // bound of an eighth of a bank comes from runs of the RTL, which have stayed within 10.2 cells.
   localparam int SPREAD_ABOVE = 5;
-  localparam int SPREAD_BELOW = (BANK_COUNT - 1) * SPREAD_ABOVE;
+  localparam int SPREAD_BELOW = CELLS_PER_BANK / 8;
 
   // Each bank is compared with the mean over its own partition's access, from the cells that the model holds stored
   // at either end of it, so the buffer's growth during a reading of about 400 cycles does not count against it. A
