@@ -54,8 +54,9 @@ module resv_miter
   );
 
   // RESET AND TIME BASE
-  // Each copy powers up in a state of its own, the partition's reset register is high in cycle 0,
-  // and its counter gives the phase and slot.
+  // Both copies power up in one state, since the map macros keep whatever the reset cycle writes
+  // into them. The partition's reset register is high in cycle 0, and its counter gives the phase
+  // and slot.
   logic                  started = 1'b0;
   logic                  rst_last;
   logic [SLOT_W+1:0]     time_last;
@@ -70,9 +71,16 @@ module resv_miter
     query_slot_last <= {query_slot1_in, query_slot0_in};
   end
 
+`define SAME(name) (u_true.name == u_mutant.name)
+
   always_comb begin
     if (!started) begin
       assume (rst);
+      assume (`SAME(stale) && `SAME(entry_slot) && `SAME(entry_bank) && `SAME(entry_first)
+              && `SAME(entry_pending0) && `SAME(entry_pending1) && `SAME(tail) && `SAME(head0) && `SAME(head1)
+              && `SAME(query_valid) && `SAME(query_slot) && `SAME(answer_valid) && `SAME(answer_slot)
+              && `SAME(answer_stale) && `SAME(answer_forward) && `SAME(answer_hide) && `SAME(answer_copy)
+              && `SAME(spine_answer0) && `SAME(spine_answer1));
     end else begin
       assume ({slot, phase} == (rst_last ? '0 : time_last + 1'b1));
     end
@@ -104,31 +112,31 @@ module resv_miter
     assume (u_true.u_map1.u_macro.rdata_out == u_mutant.u_map1.u_macro.rdata_out);
   end
 
+`undef SAME
+
   // OUTPUTS AND MACRO PINS
   always_comb begin
-    if (started) begin
-      assert (answer0[0] == answer0[1]);
-      assert (answer1[0] == answer1[1]);
-      assert (u_true.write0 == u_mutant.write0);
-      assert (u_true.write1 == u_mutant.write1);
-      assert (u_true.read0 == u_mutant.read0);
-      assert (u_true.read1 == u_mutant.read1);
-      if (u_true.write0) begin
-        assert (u_true.head_word0 == u_mutant.head_word0);
-        assert (u_true.write_data0 == u_mutant.write_data0);
-        assert (u_true.write_mask0 == u_mutant.write_mask0);
-      end
-      if (u_true.write1) begin
-        assert (u_true.head_word1 == u_mutant.head_word1);
-        assert (u_true.write_data1 == u_mutant.write_data1);
-        assert (u_true.write_mask1 == u_mutant.write_mask1);
-      end
-      if (u_true.read0) begin
-        assert (u_true.read_word0 == u_mutant.read_word0);
-      end
-      if (u_true.read1) begin
-        assert (u_true.read_word1 == u_mutant.read_word1);
-      end
+    assert (answer0[0] == answer0[1]);
+    assert (answer1[0] == answer1[1]);
+    assert (u_true.write0 == u_mutant.write0);
+    assert (u_true.write1 == u_mutant.write1);
+    assert (u_true.read0 == u_mutant.read0);
+    assert (u_true.read1 == u_mutant.read1);
+    if (u_true.write0) begin
+      assert (u_true.head_word0 == u_mutant.head_word0);
+      assert (u_true.write_data0 == u_mutant.write_data0);
+      assert (u_true.write_mask0 == u_mutant.write_mask0);
+    end
+    if (u_true.write1) begin
+      assert (u_true.head_word1 == u_mutant.head_word1);
+      assert (u_true.write_data1 == u_mutant.write_data1);
+      assert (u_true.write_mask1 == u_mutant.write_mask1);
+    end
+    if (u_true.read0) begin
+      assert (u_true.read_word0 == u_mutant.read_word0);
+    end
+    if (u_true.read1) begin
+      assert (u_true.read_word1 == u_mutant.read_word1);
     end
   end
 
