@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs the top's bench with the slot and answer checks bound into the RTL; it passes when every run
-# prints BENCH PASS and no check reports an error.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 : "${SIMULATOR:?SIMULATOR must name the simulator}"
@@ -23,6 +21,7 @@ else
   tr ',' '\n' <<< "$runs" > "$out/runs.txt"
 fi
 
+# A run passes with BENCH PASS and no check failure.
 status=0
 while read -r run; do
   name=$(sed 's/+//g; s/ /,/g' <<< "$run")

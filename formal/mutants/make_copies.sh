@@ -1,7 +1,4 @@
 #!/bin/bash
-# Writes the mutated copy of each patch in patches/ into OUT_DIR as NAME.sv, with its module renamed to
-# MODULE_mutant. A patch whose header names a unit (a line "Unit: rtl/FILE.sv") also gets a copy of that
-# module, renamed alike, that instantiates the mutated one.
 set -euo pipefail
 out=$(realpath -m "${1:?usage: make_copies.sh OUT_DIR}")
 cd "$(dirname "$0")/../.."
@@ -24,6 +21,8 @@ for patch in formal/mutants/patches/*.patch; do
   fi
 
   # Enclosing unit
+  # A patch whose header has a line "Unit: rtl/FILE.sv" also gets a renamed copy of that module,
+  # which instantiates the mutated one.
   unit=$(sed -n 's|^Unit: \(rtl/[a-z0-9_]*\.sv\)$|\1|p' "$patch")
   if [ -n "$unit" ]; then
     parent=$(basename "$unit" .sv)

@@ -1,7 +1,5 @@
 # PROOFS OF SURVIVING MUTANTS
-# Each proof compares a unit of the RTL with a copy that carries one mutant, made from a patch
-# in formal/mutants/patches. Every proof must pass, and the same setup must find a
-# counterexample (status 2) for each deliberately non-equivalent copy.
+# A fault task must end with a counterexample (status 2), not with an undecided proof.
 MUTANT_OUT := build/formal/mutants
 MUTANT_TIMEOUT := 1500
 
@@ -26,9 +24,8 @@ mutant_proofs_fault: mutant_copies
 	status=0; $(call mutant_sby,time_base,fault) || status=$$?; test $$status -eq 2
 
 # ENVIRONMENT OF THE PROOFS
-# The slots of bookings and queries and the partitions' answers, which the proofs of mutants 0
-# and 10 take as given, checked by the top's bench. The fault copies move departures to two
-# slots after the batch and drop the reservation agent's forward path.
+# The fault copies move departures to two slots after the batch and drop the reservation
+# agent's forward path.
 MUTANT_FAULT_RUN := +test=model_cases +seed=10
 
 mutant_environment:
