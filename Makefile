@@ -158,4 +158,5 @@ FORCE:
 
 include flow/top/top.mk
 include checks.mk
+include formal/mutants/mutants.mk
 include eco/eco.mk

@@ -7,6 +7,7 @@ MUTANT_TIMEOUT := 1500
 mutant_sby = cd formal/mutants && timeout $(MUTANT_TIMEOUT) sby -f $(1).sby --prefix $(CURDIR)/$(MUTANT_OUT)/proofs/$(1) $(2)
 
 .PHONY: mutant_copies mutant_proofs mutant_proofs_fault mutant_environment mutant_environment_fault
+OWN_CHECKS += mutant_proofs mutant_proofs_fault mutant_environment mutant_environment_fault
 
 mutant_copies:
 	formal/mutants/make_copies.sh $(MUTANT_OUT)/copies
