@@ -113,21 +113,22 @@ No legal port sequence tells the mutant apart, so we take it as equivalent and a
      - why the bench does not catch it
    * - 0
      - the current slot marked stale one slot early, in slice 1
-     - no query reads a slot during the slot itself (queries look at least six slots ahead), so we take it as equivalent, although the tool did not prove it
+     - proved equivalent at the reservation agent's ports and map pins by k-induction, while no booking names the current slot (nor, in phase 0, the slot before) and no query reads the moving flag, which the bench checks in all its runs (Proofs of surviving mutants)
    * - 10
      - the in-flight compare of entry 5 never matches the even cell's slot, for bank 17 only
-     - entry 5 holds the picks made 7 cycles before the merge, which the partitions' booking queues already show from 6 cycles on; a copy with this change passes the model cases and the periodic fill, and one whose compare covers only 5 cycles passes every run, so we take it as equivalent
+     - proved equivalent at the placement unit's ports by k-induction, while every pick made 4 to 10 cycles before a pair's answers shows in them, which the bench checks in all its runs (Proofs of surviving mutants)
    * - 24
      - the egress beat index counted from phase 0 instead of phase 1, in slice 4
-     - the four beat places of the holding buffer are renumbered alike for a store and a send, as for mutant 23 of the earlier draw
-   * - 93
-     - bit 16 of slice 5's received-cells counter never sets
-     - it needs 65,536 cells on one port, about 262,000 cycles; the counter run now sends them (Mutant 93), and a copy of the RTL with this change fails it, but the draw has not been run again
+     - proved equivalent at the egress's ports by PDR from any power-up state, once the partition's reset and counter have acted; the four beat places of the holding buffer are renumbered alike for a store and a send
    * - 103
      - the ring master loads the access address in every cycle, not only when it leaves idle
      - the front end changes the address no earlier than one ring cycle after the request that the master took has fallen, and the master uses it only in the two cycles after leaving idle, so we take it as equivalent
 
-Mutants 0, 10 and 24 stay open as weaknesses of the bench.
+The sign-off does not try survivors of a design this large for differences that no output uses, so these proofs are the project's own (``make mutant_proofs``, 9 minutes, with ``make mutant_proofs_fault`` failing on non-equivalent copies).
+Mutant 103 rests on the argument above, which no proof or check covers.
+
+The draw on f52dc9a (``--only lock,design,bench,coverage,mutants,gatesim,goals,faults,rebuilt,levels -j 4`` on the build of a22e164, ``runs/signoff/sbuf_top_f52dc9a_function.txt``) catches mutant 93 with the counter run and gives 27 of 30 and 19 of 20, with 0, 10, 24 and 103 surviving.
+The partition's draw on the same commit gives 27 of 30 and 17 of 20 (``runs/signoff/sbuf_slice_f52dc9a.txt``).
 
 Mutant 93
 ---------
@@ -155,4 +156,4 @@ We ran it in Verilator, built as the sign-off builds its bench, on the RTL and o
 The same copy passes the directed, workload and periodic fill runs.
 ``signoff run signoff/sbuf_top.toml --only lock,design,bench -j 3`` passes all 12 runs with the counter run in the list, and gives 28.4 s for them together (12.5 s before), within its 40 s, of which the counter run took 14.6 s.
 In the last draw every mutant's runs went shortest first, each with a processor-time limit that grew with the run's own time (12 to 25 s), so only mutants that pass every other run will pay for the counter run.
-The draw of the top was not run again, so mutant 93 stays in the survivors table until it is.
+The draw of f52dc9a catches it.
