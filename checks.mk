@@ -358,7 +358,7 @@ signoff:
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.log || echo $$level >> $(SIGNOFF_OUT)/failed.txt; \
 	done
-	for check in $(OWN_CHECKS) eco_equiv eco_equiv_fault eco_checks; do \
+	for check in $(OWN_CHECKS) eco_equiv eco_equiv_fault eco_checks drc_windows_eco; do \
 	  if $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
 	    echo "$$check: pass"; \
 	  else \

@@ -93,3 +93,20 @@ ECO_OWN_ENV := TOP_FINAL=$(ECO)/final.odb TOP_FINAL_NETLIST=$(ECO)/final.v TOP_F
 .PHONY: eco_checks
 eco_checks: $(ECO)/final.odb
 	$(MAKE) $(ECO_OWN_ENV) scan_ports scan_shift_top flat_timing check_floorplan_top reset_check_gates
+
+# DRC OF THE CHANGED AREA
+# The flow's deck, flat, on 12 windows of 10 um of the B revision's GDS
+# where the ECO placed the most cells: the reserve at the spine's east end,
+# port 7's pins on the east edge and the cells at the south edge below the
+# reserve. drc_windows_fault shows the same script failing.
+ECO_DRC_WINDOWS := 1120.0,140.0 1130.0,140.0 1140.0,140.0 1150.0,140.0 1158.0,150.0 1158.0,170.0 \
+  1158.0,190.0 1100.0,0.0 1110.0,0.0 1120.0,0.0 1130.0,0.0 1140.0,0.0
+
+.PHONY: drc_windows_eco
+drc_windows_eco: $(ECO)/final.gds
+	mkdir -p build/own_checks_b
+	python3 scripts/drc_windows.py --gds $(ECO)/final.gds --top sbuf_top --allow scripts/drc_allowed.txt \
+	  --out build/own_checks_b/drc_windows_eco --windows $(words $(ECO_DRC_WINDOWS)) \
+	  $(addprefix --at ,$(ECO_DRC_WINDOWS)) --jobs $(DRC_WINDOWS_JOBS) > build/own_checks_b/drc_windows_eco.log 2>&1 \
+	  || { cat build/own_checks_b/drc_windows_eco.log; exit 1; }
+	grep -v '^  window' build/own_checks_b/drc_windows_eco.log
