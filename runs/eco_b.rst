@@ -110,7 +110,7 @@ The base revision's top later gained M7 bands over its partitions in a grid stag
 The B revision was built again from that final database with its scripts unchanged: the edit, routing and finishing gave the same router's slack (+5.58 ps setup, +18.08 ps hold), no wiring fault or routing marker, and a DEF whose M7 straps give exactly the feed points of ``signoff/sbuf_top.sources.toml`` (``make ir_sources``).
 ``make eco_checks`` on that build passed the scan inputs' reach, the shift of all 36 chains and flat timing in both modes at SS and FF, with the figures of the table above.
 
-Not run yet: the B revision's sign-off run (``signoff/sbuf_top_b.toml``, with the frozen clock tree, outline and ports, and the 4% goal), its fault runs of the own checks, and the sign-off's DRC on its GDS, which the base revision's top cannot complete either (``top_route.rst``).
+At that build the B revision's sign-off checks had not been run.
 
 The base revision's top was laid out again with the fill unit and the ring master's hold (``top_route.rst``), and the B revision was built again on its final database of d76fee1.
 Its routing stage first repaired hold with the 10 ps extra margin on every path, as the base revision's ECO stage then did, and added 577 hold buffers, most of them on the cell bus inputs into the partitions, where the base revision's ECO stage now keeps 2 ps beyond the uncertainty so that their flat setup is met.
@@ -122,3 +122,31 @@ The sign-off's timing run on the B revision built at 543b75a failed its parasiti
 The edit stage had named them ``egress7_data[N]$_DFF_P_``, while synthesis's registers stand in the database as ``wbus_far\[N\]$_DFF_P_``, and the timing sessions found no instance for the extracted pins of the new ones.
 The edit stage now escapes the brackets (5bff7c5).
 Built again, the B revision routes clean with the same slacks, changes 542 cells by a count of the two DEFs (407 added, 133 moved and 2 resized, with 142 removed), and passes its equivalence with the patched RTL and ``make eco_checks``: flat timing in both modes at SS and FF, the scan ports, the shift of all 36 chains, the floorplan check and the four-state reset check in three runs.
+
+Sign-off checks on the build of a22e164
+---------------------------------------
+
+The base revision's finishing stage now adds rows under the partitions, which the B revision's edit removes before it legalizes, so the B revision rebuilt on it gives the DEF of 5bff7c5 but for those rows.
+Its sign-off checks were run in groups, since the routing and DRC checks cannot end on this machine at this size (``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - result
+     - record
+   * - frozen, placement, goals
+     - frozen passes (no change to the clock tree, outline or pins beyond port 7's), placement passes (check_placement clean, taps within 12.42 um), the ECO goal gives 0.67% of at most 4%; the throughput goal has no bench figure in this group
+     - ``signoff/sbuf_top_b_a22e164_layout.txt``
+   * - power, IR
+     - 1,118 mW at TT on the workload, 1.52% on VDD and 1.43% on VSS at the chip grid's feed points, at most 2%
+     - ``signoff/sbuf_top_b_a22e164_ir.txt``
+   * - lock, design, bench, coverage, mutants, gatesim, levels (bench of f52dc9a)
+     - pass; mutants 27 of 30 and 19 of 20
+     - ``signoff/sbuf_top_b_f52dc9a_function.txt``
+   * - LVS, macros, grid
+     - LVS passes (no open among 93,082 nets, no short, every port labelled), macros and grid pass
+     - ``signoff/sbuf_top_b_a22e164_layout.txt``
+
+The size, structure, equivalence, RTL, crossings and nine timing checks passed on the build of 5bff7c5, whose DEF differs only in the rows.
+``make drc_windows_eco`` runs the flow's deck on 12 windows of 10 um where the ECO placed the most cells, and passes with only allowed rules inside them.

@@ -608,3 +608,91 @@ A dash means the stage did not measure the figure.
      - 0
      - -
      - ``signoff/sbuf_top_b_5bff7c5.txt``
+   * - partition, whole sign-off run with the counter run and the model cases' bank check
+     - f52dc9a
+     - sbuf_slice
+     - sign-off: SIGNOFF PASS; mutants 27 of 30 and 17 of 20
+     - +0.7
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 5,357
+     - ``signoff/sbuf_slice_f52dc9a.txt``
+   * - top with rows under the partitions, placement, macros, grid and logic checks
+     - a22e164
+     - sbuf_top
+     - sign-off, partial: placement runs to its end and passes; macros, grid, size, equivalence, RTL, structure and crossings pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,797
+     - ``signoff/sbuf_top_a22e164_layout.txt``
+   * - top, function checks with the counter run
+     - f52dc9a
+     - sbuf_top
+     - sign-off, partial: bench, coverage, gate-level simulation, levels and goals pass; mutants 27 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff/sbuf_top_f52dc9a_function.txt``
+   * - B revision, frozen check and function checks
+     - 1c5b3de
+     - sbuf_top_b
+     - sign-off, partial: frozen passes on the build with escaped register names; bench, coverage, gate-level simulation and mutants pass with the bench of 1c5b3de
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff/sbuf_top_b_1c5b3de.txt``
+   * - B revision, function checks with the counter run
+     - f52dc9a
+     - sbuf_top_b
+     - sign-off, partial: bench, coverage, gate-level simulation and levels pass; mutants 27 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff/sbuf_top_b_f52dc9a_function.txt``
+   * - proofs of the top's surviving mutants 0, 10 and 24
+     - cc5443b
+     - sbuf_top
+     - ``make mutant_proofs mutant_proofs_fault mutant_environment mutant_environment_fault``: the three proofs and the time base proof pass, the four fault setups fail as they must, the bench checks of the assumptions pass all 12 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
+   * - B revision with rows under the partitions, power and IR checks
+     - a22e164
+     - sbuf_top_b
+     - sign-off, partial: power and IR pass (1,118 mW, 1.52% VDD, 1.43% VSS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff/sbuf_top_b_a22e164_ir.txt``
+   * - B revision with rows under the partitions, frozen, placement, goals, LVS, macros and grid checks, and the own DRC windows over the ECO's area
+     - a22e164
+     - sbuf_top_b
+     - sign-off, partial: frozen, placement, LVS, macros and grid pass, the ECO goal 0.67%; the throughput goal has no bench figure in that group; ``make drc_windows_eco`` passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,857
+     - ``signoff/sbuf_top_b_a22e164_layout.txt``
